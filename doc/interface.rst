@@ -1,0 +1,192 @@
+Maipure-TNR interface
+=====================
+
+The block has three AXI4-Stream links and a register port. The core runs on
+``clk`` and the registers on ``cfg_clk``, which is asynchronous to it. Each
+domain has its own active-low reset, asserted asynchronously and released
+through a synchronizer in its own domain.
+
+Ports
+-----
+
+=====================  ====  =====  ==========  ===========================================
+ Port                  Dir   Bits   Clock       Use
+=====================  ====  =====  ==========  ===========================================
+ ``clk``               in    1                  core clock, 117.5 MHz
+ ``rst_n``             in    1                  core reset, active low
+ ``isp_tdata``         in    40     ``clk``     current-tile beat
+ ``isp_tvalid``        in    1      ``clk``
+ ``isp_tready``        out   1      ``clk``
+ ``isp_tlast``         in    1      ``clk``     last beat of a tile
+ ``isp_tuser``         in    3      ``clk``     [0] first beat of a frame, [2:1] frame number
+ ``dma_ref_tdata``     in    40     ``clk``     reference window beat
+ ``dma_ref_tvalid``    in    1      ``clk``
+ ``dma_ref_tready``    out   1      ``clk``
+ ``dma_ref_tlast``     in    1      ``clk``     last beat of a strip
+ ``dma_ref_tuser``     in    3      ``clk``     [0] first beat of a frame, [2:1] frame served
+ ``dma_out_tdata``     out   40     ``clk``     denoised beat
+ ``dma_out_tvalid``    out   1      ``clk``
+ ``dma_out_tready``    in    1      ``clk``
+ ``dma_out_tlast``     out   1      ``clk``     last beat of a tile
+ ``dma_out_tuser``     out   3      ``clk``     [0] first beat of a frame, [2:1] frame denoised
+ ``cfg_clk``           in    1                  register clock, 50 MHz
+ ``cfg_rst_n``         in    1                  register reset, active low
+ ``reg_req``           in    1      ``cfg_clk`` request
+ ``reg_write``         in    1      ``cfg_clk`` 1 for a write
+ ``reg_addr``          in    8      ``cfg_clk`` register address
+ ``reg_wdata``         in    32     ``cfg_clk`` write data
+ ``reg_ack``           out   1      ``cfg_clk`` acknowledge
+ ``reg_rdata``         out   32     ``cfg_clk`` read data, valid while ``reg_ack`` is high
+ ``scan_mode``         in    1                  0 in functional mode
+ ``scan_en``           in    1                  scan shift enable
+ ``scan_in``           in    8                  chain inputs
+ ``scan_out``          out   8                  chain outputs
+=====================  ====  =====  ==========  ===========================================
+
+Beats
+-----
+
+A beat carries one pixel pair: Y0 in bits 9:0, Cb in 19:10, Y1 in 29:20 and Cr
+in 39:30. Y0 is the even column, and Cb and Cr are co-sited with it.
+
+A tile is 512 beats, 32 lines of 16 beats, line by line and left to right.
+Tiles follow in raster order, and ``tlast`` marks the last beat of each. The
+ISP sends every line of the bottom tile row, padded lines included, and the
+block returns them all.
+
+A strip is 768 beats, 48 lines of 16 beats, and ``tlast`` marks its last beat.
+For each tile row the DMA sends strips 0 to ``TW``, as the specification
+describes them, with the edge pixels of the frame replicated beyond it: a beat
+wholly outside the frame repeats the nearest edge pixel in Y0 and Y1 and that
+pixel's Cb and Cr.
+
+On each stream ``tuser[0]`` is 1 on the first beat of a frame and 0 elsewhere,
+and ``tuser[2:1]`` carries the frame number on every beat of the frame. The
+reference stream carries the number of the frame that it serves, and the output
+echoes the number of the ISP frame that it denoises.
+
+Register port
+-------------
+
+The port is four-phase and timed to ``cfg_clk``. The master sets ``reg_write``,
+``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the
+access, drives ``reg_rdata`` and raises ``reg_ack`` one or two cycles later.
+The master drops ``reg_req``, and the block then drops ``reg_ack``. The inputs
+must stay stable while ``reg_req`` is high. ``reg_ack`` never waits for the
+core, so every access ends within three ``cfg_clk`` cycles of the request,
+whatever the core's state.
+
+Registers
+---------
+
+Addresses not listed read as zero and ignore writes. Fields not listed read as
+zero.
+
+=========  ==============  ======  ===========================================  ==================
+ Address   Name            Access  Fields                                       Reset
+=========  ==============  ======  ===========================================  ==================
+ 0x00      ``ID``          RO      [31:0] block identity                        0x544E5201
+ 0x01      ``SIZE``        RW      [10:5] width / 32, [25:20] height / 16       1280 x 720
+ 0x02      ``PEN_ST``      RW      [11:0] spatial, [27:16] temporal             0, 16
+ 0x03      ``PEN_UZ``      RW      [11:0] update, [27:16] zero                  64, 32
+ 0x04      ``FLOOR``       RW      [3:0] floor shift ``FS``                     8
+ 0x08-0F   ``UPD0``-7      RW      [4:0] vx, [11:8] vy, two's complement        see below
+ 0x10-13   ``KTAB0``-3     RW      [5:0] ``K[4a]``, [13:8] ``K[4a+1]``,         see below
+                                   [21:16] ``K[4a+2]``, [29:24] ``K[4a+3]``
+ 0x20      ``COMMIT``      RW      write: bit 0 set commits;
+                                   read: [0] pending, [1] recorded              0
+ 0x21      ``STATUS``      RO      [0] core holds a set, [1] core busy          0
+=========  ==============  ======  ===========================================  ==================
+
+``SIZE`` holds the width in units of 32 and the height in units of 16, so that
+the low bits of each dimension read as zero. A written width outside ``WMIN``
+to 1280 and a height outside 16 to 720 are stored clamped to the nearest legal
+value. The reset update table is (1, 0), (0, 1), (3, 0), (0, 2), (-1, 0),
+(0, -1), (-3, 0) and (0, -2). The reset strength table ``K[0]`` to ``K[15]`` is
+4, 6, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56 and 63.
+
+Commit
+------
+
+The core uses a shadow copy of the registers, which changes only at a frame
+boundary, so every frame is processed with one whole set.
+
+A write of 1 to ``COMMIT`` bit 0 loads every register into the commit set in
+one ``cfg_clk`` cycle and raises a request, which crosses into ``clk`` through a
+synchronizer. The commit set has no reset and changes only on a commit, so it
+stays stable while the core copies it. The core copies the commit set into its
+shadow in one cycle when it is between frames, that is before the search of a
+frame's first tile, or at once while idle, and then returns an acknowledge. The
+request falls when the acknowledge is seen, and the acknowledge falls when the
+request has. ``COMMIT`` bit 0 reads 1 from the write until the acknowledge has
+fallen.
+
+A commit written while another is pending is recorded (``COMMIT`` bit 1). When
+the first handshake ends, the commit set is loaded from the registers as they
+are then and the request is raised again. A commit written while the core is
+held in reset is acknowledged by the register port at once and completes once
+the core runs.
+
+Until the first commit after power-up the core keeps ``isp_tready`` and
+``dma_ref_tready`` low.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+``isp_tready``, ``dma_ref_tready`` and ``dma_out_tvalid`` are low while the
+core reset is asserted, and ``reg_ack`` is low while the register reset is.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the core: tiles, strips and output beats in flight are lost,
+the strip counter restarts at 0 and the vector field is cleared. The registers,
+the commit set and a commit in flight on the register side are kept. After the
+reset ends, the core asks the register side to offer the commit set again,
+which it does through the same handshake when a commit has been made since the
+register reset, and copies it. The field is then cleared (460 cycles) while the
+streams stay idle.
+
+The core then takes beats on the ISP and reference streams, discarding them,
+until each shows the first beat of a frame, and holds each stream there. When
+the two frame numbers are equal, the frame starts. Otherwise the stream that is
+behind, the one whose number ``nb`` gives ``(na - nb) mod 4`` of 1 or 2 against
+the other's ``na``, discards its whole frame and is compared again at its next
+frame start. The reference stream counts as behind when the difference is 2.
+Output starts with the first matched frame. Frame numbers are compared only
+after a core reset, and in normal operation the streams must stay in step.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` returns the registers to their reset values and ends any
+handshake on the register side, including a recorded commit. The commit set and
+the core's shadow are kept, and the core goes on with its current set. A frame
+that starts during the register reset uses either the whole old set or the
+whole new one. The register side raises no request until the core's
+acknowledge has fallen. After a register reset, a later core reset leaves the
+core idle until the next commit.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that is high in the first ``cfg_clk`` cycle after the register reset
+ends is taken as a new access. The stream ports accept beats only as described
+above, and a beat held valid across the end of a core reset is transferred when
+``tready`` rises.
+
+Requests that meet
+------------------
+
+=================================================  ===========================================
+ Case                                              Outcome
+=================================================  ===========================================
+ window write and read of the same bank            the write goes first, the read waits a cycle
+ field write and read of the same entry            the read returns the new vector
+ ISP write and tile read of the same cur bank      cannot meet: the ISP fills the other bank
+ commit and frame start in the same ``clk`` cycle  the new set serves the frame
+ register write and commit load in one cycle       cannot meet: the port serves one access
+ register reset during a commit                    the frame uses the whole old or new set
+ core reset during a commit                        the set is offered again after the reset
+=================================================  ===========================================

@@ -1,0 +1,297 @@
+Maipure-TNR specification
+=========================
+
+Maipure-TNR is the motion-compensated temporal noise reducer of a 720p60
+camera processor. It takes the current frame of 10-bit 4:2:2 video in 32x32
+tiles, estimates one integer vector for each 16x16 luma block against the
+previous denoised frame by 3D recursive search, predicts every pixel from the
+four nearest block vectors, and mixes prediction and input with a strength
+that follows their difference. Each denoised tile returns to the frame buffer,
+where it becomes the reference of the next frame.
+
+The block is hardened as one level, ``tnr``, on IHP SG13G2 with a core clock
+``clk`` of 117.5 MHz (8.51 ns) and a register clock ``cfg_clk`` of 50 MHz. The
+ports, beat formats and registers are given in the interface description. This
+document gives the function exactly as the reference model computes it, the
+memory organization, the tile schedule with its cycle budget, the floorplan and
+the clocking.
+
+Frames, tiles and blocks
+------------------------
+
+A frame is ``W`` luma columns by ``H`` lines. ``W`` is a multiple of 32 from
+``WMIN`` to 1280 and ``H`` a multiple of 16 from 16 to 720. ``WMIN`` is 64 (see
+`Cycle budget`_). The frame is cut into ``TW = W/32`` by ``TH = ceil(H/32)``
+tiles, processed in raster order. When ``H`` is an odd multiple of 16, the
+bottom tile row holds 16 padded lines, which the ISP sends and the block
+returns like any other line.
+
+Chroma is 4:2:2: each line has ``W/2`` Cb and ``W/2`` Cr samples, co-sited with
+the even luma columns. Inside the block the two chroma planes are kept
+interleaved, Cb at even and Cr at odd positions, so that an interleaved chroma
+line has ``W`` samples. The interleaved column of chroma sample ``xc`` of
+component ``q`` (0 for Cb, 1 for Cr) is ``2 xc + q``.
+
+The luma frame has ``BW = W/16`` by ``BH = H/16`` blocks of 16x16. Block
+``(bx, by)`` covers columns ``16 bx`` to ``16 bx + 15`` and lines ``16 by`` to
+``16 by + 15``. Tile ``(tx, ty)`` holds blocks ``(2tx, 2ty)``, ``(2tx+1, 2ty)``,
+``(2tx, 2ty+1)`` and ``(2tx+1, 2ty+1)``, numbered 0 to 3 in that order. A block
+with ``by >= BH`` lies wholly in padded lines. It is neither searched nor
+written.
+
+Throughout, ``clamp(a, lo, hi)`` is ``min(max(a, lo), hi)``, ``>>`` is an
+arithmetic shift (rounding toward minus infinity), and the block clamp is
+
+.. code-block:: text
+
+   cb(bx, by) = (clamp(bx, 0, BW-1), clamp(by, 0, BH-1))
+
+Samples
+-------
+
+``C(x, y)`` is the luma sample of the current frame and ``CC(xc, y, q)`` its
+chroma, for ``0 <= y < 32 TH`` (padded lines included). The reference frame is
+the previous denoised frame as the DMA returns it, with its edge pixels
+replicated:
+
+.. code-block:: text
+
+   R(x, y)      = Rframe(clamp(x, 0, W-1),   clamp(y, 0, H-1))
+   RC(xc, y, q) = RCframe(clamp(xc, 0, W/2-1), clamp(y, 0, H-1), q)
+
+Motion estimation
+-----------------
+
+The vector field ``F`` has 3,600 entries, one for each block of the largest
+frame. Entry ``by * 80 + bx`` holds the vector ``(vx, vy)`` of block
+``(bx, by)``, with ``vx`` from -16 to +15 and ``vy`` from -8 to +7. The field is
+cleared to zero vectors after a core reset and is otherwise updated in place, so
+a block not yet estimated in the current frame still holds its vector of the
+last frame.
+
+Blocks are searched in the tile and block order above. Block ``(bx, by)``
+scores seven candidates. Its rank is its position in this list:
+
+======  ============  ===========================================  =========
+ Rank   Candidate     Vector                                       Penalty
+======  ============  ===========================================  =========
+ 0      left          ``F[cb(bx-1, by)]``                          spatial
+ 1      above-right   ``F[cb(bx+1, by-1)]``                        spatial
+ 2      below         ``F[cb(bx, by+1)]``                          temporal
+ 3      below-right   ``F[cb(bx+1, by+1)]``                        temporal
+ 4      update 1      ``cv(left + U[n mod 8])``                    update
+ 5      update 2      ``cv(above-right + U[(n+4) mod 8])``         update
+ 6      zero          ``(0, 0)``                                   zero
+======  ============  ===========================================  =========
+
+``U`` is the update table of eight register vectors, and ``n`` counts the
+blocks searched earlier in the same frame, so the table steps by one entry a
+block and restarts at each frame. ``cv`` clamps a vector to the range,
+``cv(vx, vy) = (clamp(vx, -16, 15), clamp(vy, -8, 7))``. The field entries read
+by ranks 0 to 3 are always in range.
+
+The score of a candidate ``v`` is
+
+.. code-block:: text
+
+   SAD(v)   = sum over i, j in 0..15 of |C(16bx+i, 16by+j) - R(16bx+i+vx, 16by+j+vy)|
+   score(v) = SAD(v) + P[penalty type]
+
+with the four 12-bit penalties ``P`` from the registers. The winner has the
+least score. Among equal scores the lower rank wins, whatever the order in
+which the hardware computes them. The winner's vector is written to
+``F[by * 80 + bx]`` before the next block reads the field, and its SAD (not the
+score) is kept as the block's winning SAD ``S(bx, by)`` for the tile's blend.
+
+The left neighbour of blocks 1 and 3 and the above-right neighbour of block 2
+are the block just searched, so their winners feed the next block directly.
+No other candidate of a block reads the entry of the block searched just before
+it, with or without the clamp.
+
+Vector median
+-------------
+
+After the four blocks of a tile are searched, the median vector ``M`` is formed
+for the 4x4 blocks ``(i, j)``, ``i`` from ``2tx-1`` to ``2tx+2`` and ``j`` from
+``2ty-1`` to ``2ty+2``, from the field as it then stands. With
+``(a, b) = cb(i, j)``:
+
+.. code-block:: text
+
+   M(i, j) = med5(F[cb(a, b)], F[cb(a-1, b)], F[cb(a+1, b)], F[cb(a, b-1)], F[cb(a, b+1)])
+
+``med5`` takes the median of five values separately for ``vx`` and for ``vy``.
+Blocks outside the frame and padded blocks thus take the median of the nearest
+block inside it.
+
+Prediction
+----------
+
+Luma pixel ``(x, y)`` of tile ``(tx, ty)`` is predicted from the four nearest
+block centres, which lie at ``16 i + 8``:
+
+.. code-block:: text
+
+   i0 = (x - 8) >> 4        fx = (x - 8) - 16 i0
+   j0 = (y - 8) >> 4        fy = (y - 8) - 16 j0
+   v_ab = M(i0 + a, j0 + b)     a, b in {0, 1}
+   p = ( (16-fx)(16-fy) R(x+v_00) + fx (16-fy) R(x+v_10)
+       + (16-fx) fy     R(x+v_01) + fx fy      R(x+v_11) + 128 ) >> 8
+
+where ``R(x+v)`` is ``R(x + vx, y + vy)``. The weights are sixteenths in each
+direction, and the sum is rounded half up.
+
+Chroma sample ``(xc, y, q)`` is predicted in the same way at the luma position
+``x = 2 xc``, so ``i0``, ``fx`` and the four vectors follow from ``2 xc``. Each
+vector's horizontal part is halved toward minus infinity, ``vxc = vx >> 1``,
+and the reference sample is ``RC(xc + vxc, y + vy, q)``.
+
+Output mix
+----------
+
+With ``c`` the current sample and ``p`` its prediction (luma or chroma alike):
+
+.. code-block:: text
+
+   d     = c - p
+   k0    = K[min(|d| >> 2, 15)]
+   floor = min(63, S(cb(x >> 4, y >> 4)) >> FS)
+   k     = max(k0, floor)
+   out   = clamp(p + ((k d + 32) >> 6), 0, 1023)
+
+``K`` is the 16-entry table of 6-bit strengths and ``FS`` the 4-bit floor shift,
+both from the registers. ``x`` is the luma column (``2 xc`` for chroma). The
+floor comes from the winning SAD of the block that holds the pixel, and a pixel
+of a padded block takes that of the block above it in the same tile. A larger
+``k`` keeps more of the current frame, so a poorly matched block is filtered
+less.
+
+Output pixel ``(x, y)`` is returned at the same place in the same tile.
+
+Memories
+--------
+
+All eight memories are RM_IHPSG13_1P_512x64_c2_bm_bist: 512 words of 64 bits,
+one port, a write mask per bit and read data one cycle after the address. A
+word that is only written keeps its last read data at the output. Each pair is
+read together, one word from each bank in the same cycle.
+
+Reference windows
+~~~~~~~~~~~~~~~~~
+
+The luma window holds 48 lines of 96 columns, circular in columns. Window line
+``l`` of tile row ``ty`` is frame line ``32 ty - 8 + l``. Column slot ``s``
+(0 to 95) of line ``l`` is in word ``w = s div 6`` at bits ``10 (s mod 6)``
+upward, bits 63 to 60 are zero, and word ``w`` lies in bank ``w mod 2``
+(``luma0`` or ``luma1``) at address ``8 l + w div 2``. The chroma window is
+organized the same, with interleaved chroma columns in place of luma columns.
+
+The reference stream arrives in strips, each 32 columns by 48 lines. The
+strips of tile row ``ty`` are numbered ``j`` from 0 to ``TW``. Strip ``j``
+covers luma columns ``32 j - 16`` to ``32 j + 15`` (interleaved chroma alike)
+and lines ``32 ty - 8`` to ``32 ty + 39``, with the DMA replicating edge pixels
+beyond the frame. One counter ``k`` numbers the strips from a core reset
+onward, across rows and frames, and strip ``k`` is written to slots
+``(32 k + col) mod 96``, where ``col`` is the column inside the strip.
+
+Tile ``t`` reads strips ``s(t)`` and ``s(t) + 1``. The first tile after a core
+reset has ``s = 0``, the next tile of the same row ``s + 1``, and the first
+tile of a new row (or frame) ``s + 2``. Frame column ``X`` of tile ``t`` at
+``tx`` is in slot ``(32 s(t) + X - 32 tx + 16) mod 96``. A run of consecutive
+samples from slot ``S`` starts in word ``S div 6`` at offset ``S mod 6``. Two
+reads of both banks give four consecutive words (modulo 16), which hold any 16
+consecutive samples, and three reads give six words, which hold any 24.
+
+Window writes are masked to the strip's columns and always write both banks
+together: a strip line covers six words, written as three double writes.
+
+Current tile
+~~~~~~~~~~~~
+
+One tile fills each of ``cur0`` and ``cur1`` in turn. Each 16-sample half row
+takes three words of its own, so that a block row is word-aligned:
+
+============  ========================================  =====================
+ Plane        Word address                              Samples
+============  ========================================  =====================
+ luma         ``(2 r + h) * 3 + j``                     columns ``16 h + 6 j`` upward
+ chroma       ``192 + (2 r + h) * 3 + j``               interleaved ``16 h + 6 j`` upward
+============  ========================================  =====================
+
+for tile row ``r`` (0 to 31), half ``h`` (0, 1) and word ``j`` (0 to 2), with
+sample ``i`` of a word at bits ``10 i`` upward. The third word of each half row
+holds four samples.
+
+Vector field
+~~~~~~~~~~~~
+
+Entry ``(bx, by)`` is in bank ``by mod 2`` (``field0`` or ``field1``) at address
+``(by div 2) * 20 + bx div 4``, bits ``9 (bx mod 4)`` upward, with ``vx`` in the
+low five bits and ``vy`` in the next four, both two's complement. Every entry
+address ``by * 80 + bx`` is below 3,600, and the highest word address is 459.
+After a core reset the 460 words of each bank are written with zeros before the
+first tile is accepted.
+
+Tile schedule
+-------------
+
+The tile sequencer runs one tile at a time through search, median and blend.
+Streams fill the memories in the background.
+
+Search
+   For each block row ``j`` (0 to 15) the current block row is read once and
+   held, and the row of each candidate is read from the luma window, two read
+   cycles a candidate, 14 cycles a row. The candidates that do not depend on
+   the block searched just before are issued first in each row, so the window
+   stays busy while that winner is decided. With ``LANES`` absolute-difference
+   lanes the 16 samples of a row take ``16 / LANES`` cycles, and an adder tree
+   and seven accumulators, each preloaded with its candidate's penalty, collect
+   the scores. The compare of ``{score, rank}`` against the best, with strict
+   less-than, and the update of the best score, vector and rank take one cycle.
+   From the last window read of a block to the first window read of a candidate
+   that depends on its winner is at most 11 cycles, without contention.
+
+Median
+   The field words of the 6x6 blocks around the tile are read, and the 16
+   medians formed.
+
+Blend
+   Luma and chroma are blended in step, a pixel row at a time. A row of 32
+   samples takes its reference samples from block columns ``2tx-1`` to
+   ``2tx+2`` in runs of 8, 24, 24 and 8 samples (2, 3, 3 and 2 read cycles), for
+   each of the two block rows around it: 20 read cycles a row. ``LANES`` blend
+   lanes multiply samples by their weights and accumulate them. The output mix
+   follows in its own pipeline stages, and each row goes to the output packer
+   as 16 beats.
+
+The window fill and the ISP fill obey these rules, which keep every read of
+stale data and every overwrite of data in use out:
+
+* Line ``l`` of strip ``k`` may be written once every tile ``t`` with
+  ``s(t) <= k - 3`` has blended pixel row ``min(l, 31)``.
+* The search of tile ``t``'s block row 0 starts once lines 0 to 31 of strip
+  ``s(t) + 1`` have landed, its block row 1 once that strip is complete.
+* A window write takes both banks of its plane for one cycle and goes ahead of
+  a read, which waits one cycle.
+* The ISP fills the bank that the previous tile used, once that tile's blend has
+  read it. A tile is processed once all its 512 beats are in its bank.
+
+Cycle budget
+------------
+
+The budget for one tile at ``LANES = 8``, with every stream ready, is:
+
+=========================================================  ==========
+ Step                                                      Cycles
+=========================================================  ==========
+ Search: 4 blocks x 16 rows x 7 candidates x 2 reads         896
+ Block turnarounds, 4 x 11                                    44
+ Field reads and median                                       24
+ Blend: 32 rows x 2 block rows x (2 + 3 + 3 + 2) reads       640
+ Luma window writes, 48 lines x 3                            144
+ Total                                                     1,748
+=========================================================  ==========
+
+The reference model counts the cycles of each tile under the rules above, and
+the block takes no more. The goal is a mean of at most 2,000 cycles a tile
+(58,750 tiles/s, against the 55,200 of 720p60).
