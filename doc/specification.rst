@@ -295,3 +295,103 @@ The budget for one tile at ``LANES = 8``, with every stream ready, is:
 The reference model counts the cycles of each tile under the rules above, and
 the block takes no more. The goal is a mean of at most 2,000 cycles a tile
 (58,750 tiles/s, against the 55,200 of 720p60).
+
+Units
+-----
+
+=====================  ====================  ==========================================================
+ Instance              Module                Job
+=====================  ====================  ==========================================================
+ ``u_regs``            ``tnr_regs``          register port, commit set and handshake, core shadow, status
+ ``u_seq``             ``tnr_seq``           frame, tile and strip counters, phases, gating, frame matching
+ ``u_cur``             ``tnr_cur``           ISP stream into ``cur0`` and ``cur1``, block and pixel rows out
+ ``u_fill``            ``tnr_fill``          reference strips into both windows, two words a write cycle
+ ``u_luma_extract``    ``tnr_extract``       ``luma0`` and ``luma1``, kept reads, word select, shift, run register
+ ``u_chroma_extract``  ``tnr_extract``       the same for ``chroma0`` and ``chroma1``
+ ``u_search``          ``tnr_search``        candidates, ``LANES`` SAD lanes, adder tree, accumulators, compare
+ ``u_field``           ``tnr_field``         ``field0`` and ``field1``, clear, in-place writes, forwarding
+ ``u_median``          ``tnr_median``        the 16 medians around the tile
+ ``u_luma_blend``      ``tnr_blend``         ``LANES`` blend lanes, accumulation, k table, output mix
+ ``u_chroma_blend``    ``tnr_blend``         the same for interleaved chroma
+ ``u_out``             ``tnr_out``           pixel pairs to ``dma_out``
+=====================  ====================  ==========================================================
+
+Memories, clock gates (sg13g2_slgcp_1), synchronizers and reset synchronizers
+sit behind the wrappers ``tnr_sram``, ``tnr_clock_gate``, ``tnr_sync`` and
+``tnr_reset_sync``. ``tnr_sram`` holds the registers at the macro pins: every
+macro input comes from a register and every output bit drives only a capture
+register, because the macro's clock-to-output (6.4 to 6.6 ns at the slow
+corner) leaves little of the 8.51 ns period. Each SAD lane and each blend lane
+has its own clock gate, enabled only while the lane works, and every gate takes
+``scan_en`` on its test enable.
+
+The lane count ``LANES`` is a parameter of the top. At 8, the SAD lanes take a
+16-sample row in two cycles, the same two cycles that the two window reads of
+the row take. A wider setting therefore adds no throughput, and 8 is the
+setting of the block.
+
+Floorplan
+---------
+
+The die is 3:1 with the long edges north and south. The eight macros (784.48 x
+191.34 um each, pins along one long edge in bit order) stand in two rows of
+four, flush with the north and south core edges. Their columns are, from west
+to east, vector field, luma window, current tile and chroma window. Bank 0 of
+each pair is in the north row, placed R0 with its pins facing south, and bank 1
+in the south row, placed MX with its pins facing north, so that bit ``i`` of
+both banks lies at the same ``x``. The datapath channel runs between the rows.
+
+Macros in a row stand 10 um apart, except for a 40 um gap between the
+luma-window and current-tile columns. No vertical signal layer is free over the
+macros, so the gap carries the ISP stream down from the north edge and the DMA
+streams up from the south edge. The ISP pins stand above the gap, the DMA pins
+and ``clk`` below it, and the register port and scan pins on the west edge at
+the channel's height. The 10 um spaces and the slivers at the row ends get hard
+placement blockages.
+
+The core area follows from the cell area ``A`` after synthesis and scan at the
+starting utilization of 53%:
+
+.. code-block:: text
+
+   core area   = (A + 8 x 0.150102 mm2) / 0.53
+   core width  = sqrt(3 x core area)
+   core height = core width / 3
+   channel     = core height - 2 x 191.34 um
+
+A row of four macros with its spaces and gap is 3,197.9 um, so the rows fit
+when ``A`` is at least about 0.62 mm2. Below that, the spaces shrink to 5 um
+and the gap to 30 um (down to about 0.59 mm2), and below that again the field
+pair moves to the west end of the channel, placed R90 back to back. The
+floorplan script derives the outline from the measured ``A`` and stops if the
+rows do not fit. Inside the channel, the pin registers of each macro stand in
+bit order along its pin edge, and the lanes of each window in lane order
+beneath it. This placement is scripted, and each scripted register ends within
+one row height (3.78 um) and 5 um of its slot.
+
+Power
+-----
+
+Metal1 carries the cell rails. TopMetal1 straps run north to south and are the
+block's supply pins, which the chip feeds from TopMetal2. Metal5 straps run
+east to west across the core and over the macros, where they cross the
+macros' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. The Metal5 pitch leaves
+tracks for the horizontal buses over the macros. Signals use Metal1 to Metal5
+only. The static IR drop on each rail must stay within 3% of 1.08 V (32 mV).
+
+Clocking
+--------
+
+``clk`` enters at the south-centre pin. The macro clock pins have their own
+balanced branch ahead of the register tree, which gives the read path time and
+helps the macros' input hold. Each lane's clock gate is placed with its lane.
+``cfg_clk`` has a small tree on the west. ``cfg_clk`` and ``clk`` are
+asynchronous: every crossing goes through a two-stage synchronizer or is held
+stable and qualified by a synchronized handshake (the commit set), and each
+crossing path is bounded to one ``clk`` period in the constraints.
+
+In scan shift (mode ``shift``) both clock ports run at 25 MHz from the tester,
+``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate. There are eight chains, stitched by location after global
+placement. The ``cfg_clk`` registers form a chain of their own, and no chain
+ends on a synchronizer's first stage.

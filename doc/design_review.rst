@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: once for ordinary operation, once at limits,
+errors and mode changes, and once against the area, pin and timing budgets.
+Each finding below was fixed in the plan, and each fix is held by a test or a
+run. Bench runs are named by their plusargs, as the sign-off command names
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A search row at word offset 0 needs samples from four words, and an
+       aligner that keeps only the last 12 samples loses the second half of
+       about two thirds of the rows.
+     - high
+     - The reads of a run are kept until the run is complete, then a word
+       select and a 0-to-5 shift load an aligned run register.
+     - Unit bench ``tests/unit/extract_tb.sv`` (all offsets, every slot with
+       the wrap, runs of 8, 16 and 24 with writes between); bench run
+       ``test=vx_sweep``.
+   * - R2
+     - Block 1 issues its left candidate last, and a running strict compare in
+       arrival order keeps above-right where the specification keeps left.
+     - high
+     - The compare key is ``{score, rank}`` with strict less-than, still one
+       cycle.
+     - Bench run ``test=ties`` (every pair of candidate types ties in blocks 1
+       to 3); the eleven-cycle assertion in the search on every block.
+   * - R3
+     - With a fixed column-to-slot map, the first strip of a new tile row
+       overwrites the reference of the row's last tile.
+     - high
+     - Strip ``k`` takes slots from ``32 k mod 96``, with one counter that
+       restarts only at a core reset.
+     - Bench runs ``test=workload`` and ``test=size_1280``; the assertion that
+       no window write touches a slot in use.
+   * - R4
+     - A core reset between the reference and ISP frame starts leaves the
+       streams a frame apart for good.
+     - high
+     - Each stream carries a frame number; after a core reset the stream that
+       is behind drops whole frames until the numbers match.
+     - Bench runs ``test=core_reset_gap`` and ``test=core_reset_sof``.
+   * - R5
+     - A densely packed tile buffer spreads a 16-sample half row over four
+       words, and a three-word fetch drops two samples.
+     - medium
+     - Each half row takes three words of its own, 384 words a bank.
+     - Unit bench ``tests/unit/cur_tb.sv`` (ramp tile, all 128 half rows).
+   * - R6
+     - Waiting for a whole strip at each tile-row start costs 768 cycles a
+       row, more than the slack at small widths.
+     - medium
+     - The second strip of a row is written line by line behind the last
+       tile's blend, and the search starts once its first block row's lines
+       have landed. The smallest legal width follows from the model's count.
+     - Bench runs ``test=workload`` (``FIGURE tile_cycles``), ``test=paced``
+       and ``test=size_min``.
+   * - R7
+     - A commit that waits for a core in reset hangs the register port, and a
+       register reset during a pending commit can give a frame mixed settings.
+     - medium
+     - A commit set without reset, copied by the core under a handshake;
+       ``reg_ack`` never waits for the core; a second commit is recorded.
+     - Bench runs ``test=registers`` and ``test=cfg_reset``; unit bench
+       ``tests/unit/regs_tb.sv``.
+   * - R8
+     - At 720 lines the bottom tile row writes 80 entries past the cleared
+       field, and candidates above or left of the frame read uncleared words.
+     - medium
+     - Every field address is formed from a block clamped into the frame;
+       padded blocks are neither searched nor written.
+     - Bench run ``test=size_128x48``; the field assertion that every entry is
+       below 3,600.
+   * - R9
+     - Logic placed in the strips along the north and south edges reaches the
+       channel only through narrow gaps and overflows them.
+     - medium
+     - Macro rows stand flush with the core edges, port registers stand at the
+       gap's mouths, and the spaces and row ends get hard blockages.
+     - CI floorplan check (no standard cell outside channel and gap); global
+       route overflow at the CI placement stage.
+   * - R10
+     - Four macro columns fit the 53% outline only above 0.62 mm2 of cells.
+     - medium
+     - The floorplan script derives the outline from the measured cell area
+       and stops if the rows do not fit, with smaller spaces and then a moved
+       field pair as fallbacks.
+     - First synthesis run record; CI floorplan check (fit and utilization).
