@@ -1,0 +1,142 @@
+module tnr_blend_lane #(
+    parameter FX = 0
+) (
+    input  wire         clk,
+    input  wire         scan_en,
+
+    input  wire         mul_valid,
+    input  wire [9:0]   sample,
+    input  wire         fx_high,
+    input  wire         fx_near,
+    input  wire [4:0]   wy,
+
+    input  wire         acc_valid,
+    input  wire [1:0]   acc_group,
+    input  wire         acc_first,
+    input  wire         row_load,
+
+    input  wire         cur_load,
+    input  wire         cur_half,
+    input  wire [9:0]   cur_low,
+    input  wire [9:0]   cur_high,
+
+    input  wire         mix_valid,
+    input  wire [1:0]   mix_group,
+    input  wire [5:0]   mix_floor,
+    input  wire [95:0]  ktab,
+    input  wire         scale_valid,
+    input  wire         out_valid,
+    input  wire [1:0]   out_group,
+    output wire [39:0]  out
+);
+
+    wire gclk;
+
+    tnr_clock_gate u_gate (
+        .clk(clk),
+        .enable(mul_valid | acc_valid | row_load | cur_load | mix_valid | scale_valid | out_valid),
+        .test_enable(scan_en),
+        .gclk(gclk)
+    );
+
+    // weight of this lane's pixel, sixteenths in each direction
+    localparam [4:0] FX_LOW = FX[4:0];
+    localparam [4:0] FX_HIGH = FX_LOW + 5'd8;
+
+    wire [4:0]  fx = fx_high ? FX_HIGH : FX_LOW;
+    wire [4:0]  wx = fx_near ? fx : 5'd16 - fx;
+    wire [8:0]  weight = wx * wy;
+
+    // product stage
+    reg  [17:0] product_q;
+    wire [17:0] product = sample * weight;
+
+    always @(posedge gclk) begin
+        if (mul_valid) begin
+            product_q <= product;
+        end
+    end
+
+    // accumulators, preloaded with the rounding constant
+    reg  [17:0] acc_q [0:3];
+    wire [17:0] acc_base = acc_first ? 18'd128 : acc_q[acc_group];
+
+    always @(posedge gclk) begin
+        if (acc_valid) begin
+            acc_q[acc_group] <= acc_base + product_q;
+        end
+    end
+
+    // prediction and current samples of the row being mixed
+    reg  [9:0]  pred_q [0:3];
+    reg  [9:0]  cur_q [0:3];
+    integer     group;
+
+    always @(posedge gclk) begin
+        if (row_load) begin
+            for (group = 0; group < 4; group = group + 1) begin
+                pred_q[group] <= acc_q[group][17:8];
+            end
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (cur_load) begin
+            cur_q[{cur_half, 1'b0}] <= cur_low;
+            cur_q[{cur_half, 1'b1}] <= cur_high;
+        end
+    end
+
+    // strength from the table and the block floor
+    wire [9:0]  mix_pred = pred_q[mix_group];
+    wire [9:0]  mix_cur = cur_q[mix_group];
+    wire [10:0] above = {1'b0, mix_cur} - {1'b0, mix_pred};
+    wire [10:0] below = {1'b0, mix_pred} - {1'b0, mix_cur};
+    // the two low bits of |c - p| do not take part in the table index
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] magnitude = above[10] ? below : above;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  index = (magnitude[10:6] != 5'd0) ? 4'd15 : magnitude[5:2];
+    wire [5:0]  strength_table = ktab[6*index +: 6];
+    wire [5:0]  strength = (strength_table > mix_floor) ? strength_table : mix_floor;
+
+    reg  [5:0]  strength_q;
+    reg  [10:0] difference_q;
+
+    always @(posedge gclk) begin
+        if (mix_valid) begin
+            strength_q <= strength;
+            difference_q <= above;
+        end
+    end
+
+    // k x (c - p)
+    reg  signed [16:0] scaled_q;
+    wire signed [16:0] scaled = $signed({1'b0, strength_q}) * $signed(difference_q);
+
+    always @(posedge gclk) begin
+        if (scale_valid) begin
+            scaled_q <= scaled;
+        end
+    end
+
+    // round half up, add back to the prediction, clip
+    // the shift by 6 drops the low bits of the rounded product
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [16:0] rounded = scaled_q + 17'sd32;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [10:0] step = rounded[16:6];
+    wire signed [11:0] sum = $signed({2'b00, pred_q[out_group]}) + step;
+    wire [9:0]  clipped = sum[11] ? 10'd0 : sum[10] ? 10'd1023 : sum[9:0];
+
+    reg  [9:0]  out_q [0:3];
+
+    always @(posedge gclk) begin
+        if (out_valid) begin
+            out_q[out_group] <= clipped;
+        end
+    end
+
+    assign out = {out_q[3], out_q[2], out_q[1], out_q[0]};
+
+endmodule

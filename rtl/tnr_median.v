@@ -1,0 +1,291 @@
+module tnr_median (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         start,
+    input  wire [5:0]   tile_x,
+    input  wire [4:0]   tile_y,
+    input  wire [6:0]   blocks_w,
+    input  wire [5:0]   blocks_h,
+    output wire         done,
+    output wire [143:0] vectors,
+
+    output wire         row_rd_valid,
+    input  wire         row_rd_ready,
+    output wire [5:0]   row_rd_by0,
+    output wire [5:0]   row_rd_by1,
+    output wire [4:0]   row_rd_word,
+    input  wire         row_data_valid,
+    input  wire [35:0]  row_data0,
+    input  wire [35:0]  row_data1
+);
+
+    // median of five, on offset-binary values
+    function [4:0] median_x;
+        input [4:0] a;
+        input [4:0] b;
+        input [4:0] c;
+        input [4:0] d;
+        input [4:0] e;
+        reg   [4:0] low_ab;
+        reg   [4:0] high_ab;
+        reg   [4:0] low_cd;
+        reg   [4:0] high_cd;
+        reg   [4:0] second;
+        reg   [4:0] fourth;
+        reg   [4:0] lower;
+        reg   [4:0] upper;
+        begin
+            low_ab = (a < b) ? a : b;
+            high_ab = (a < b) ? b : a;
+            low_cd = (c < d) ? c : d;
+            high_cd = (c < d) ? d : c;
+            second = (low_ab < low_cd) ? low_cd : low_ab;
+            fourth = (high_ab < high_cd) ? high_ab : high_cd;
+            lower = (second < fourth) ? second : fourth;
+            upper = (second < fourth) ? fourth : second;
+            median_x = (e < lower) ? lower : (upper < e) ? upper : e;
+        end
+    endfunction
+
+    function [3:0] median_y;
+        input [3:0] a;
+        input [3:0] b;
+        input [3:0] c;
+        input [3:0] d;
+        input [3:0] e;
+        reg   [3:0] low_ab;
+        reg   [3:0] high_ab;
+        reg   [3:0] low_cd;
+        reg   [3:0] high_cd;
+        reg   [3:0] second;
+        reg   [3:0] fourth;
+        reg   [3:0] lower;
+        reg   [3:0] upper;
+        begin
+            low_ab = (a < b) ? a : b;
+            high_ab = (a < b) ? b : a;
+            low_cd = (c < d) ? c : d;
+            high_cd = (c < d) ? d : c;
+            second = (low_ab < low_cd) ? low_cd : low_ab;
+            fourth = (high_ab < high_cd) ? high_ab : high_cd;
+            lower = (second < fourth) ? second : fourth;
+            upper = (second < fourth) ? fourth : second;
+            median_y = (e < lower) ? lower : (upper < e) ? upper : e;
+        end
+    endfunction
+
+    // component-wise median of five field entries
+    function [8:0] vector_median;
+        input [8:0] centre;
+        input [8:0] left;
+        input [8:0] right;
+        input [8:0] up;
+        input [8:0] down;
+        reg   [4:0] x;
+        reg   [3:0] y;
+        begin
+            x = median_x({~centre[4], centre[3:0]}, {~left[4], left[3:0]}, {~right[4], right[3:0]},
+                         {~up[4], up[3:0]}, {~down[4], down[3:0]});
+            y = median_y({~centre[8], centre[7:5]}, {~left[8], left[7:5]}, {~right[8], right[7:5]},
+                         {~up[8], up[7:5]}, {~down[8], down[7:5]});
+            vector_median = {~y[3], y[2:0], ~x[4], x[3:0]};
+        end
+    endfunction
+
+    // clamp a signed block coordinate into 0..limit-1
+    function [6:0] clamp_block;
+        input [7:0] value;
+        input [6:0] limit;
+        begin
+            if (value[7]) begin
+                clamp_block = 7'd0;
+            end else if (value[6:0] >= limit) begin
+                clamp_block = limit - 7'd1;
+            end else begin
+                clamp_block = value[6:0];
+            end
+        end
+    endfunction
+
+    // tile
+    reg  [5:0] tile_x_q;
+    reg  [4:0] tile_y_q;
+    reg  [6:0] blocks_w_q;
+    reg  [5:0] blocks_h_q;
+
+    always @(posedge clk) begin
+        if (start) begin
+            tile_x_q <= tile_x;
+            tile_y_q <= tile_y;
+            blocks_w_q <= blocks_w;
+            blocks_h_q <= blocks_h;
+        end
+    end
+
+    wire [7:0] first_column = {1'b0, tile_x_q, 1'b0} - 8'd2;
+    wire [7:0] first_row = {2'b00, tile_y_q, 1'b0} - 8'd2;
+    wire [6:0] rows_limit = {1'b0, blocks_h_q};
+
+    // columns of the 6x6 neighbourhood, clamped, as {second word, entry}
+    reg  [6:0] column [0:5];
+    reg  [2:0] column_select [0:5];
+    integer    u;
+
+    always @(*) begin
+        for (u = 0; u < 6; u = u + 1) begin
+            column[u] = clamp_block(first_column + u[7:0], blocks_w_q);
+        end
+        for (u = 0; u < 6; u = u + 1) begin
+            column_select[u] = {column[u][6:2] != column[0][6:2], column[u][1:0]};
+        end
+    end
+
+    wire [4:0] word_first = column[0][6:2];
+    wire [4:0] word_last = column[5][6:2];
+
+    // rows in pairs, clamped: a pair is one row or an even and an odd row
+    reg  [6:0] row_even [0:2];
+    reg  [6:0] row_odd [0:2];
+    integer    p;
+
+    always @(*) begin
+        for (p = 0; p < 3; p = p + 1) begin
+            row_even[p] = clamp_block(first_row + {p[6:0], 1'b0}, rows_limit);
+            row_odd[p] = clamp_block(first_row + {p[6:0], 1'b1}, rows_limit);
+        end
+    end
+
+    // medians of blocks outside the frame repeat the nearest block inside it
+    wire       left_outside = tile_x_q == 6'd0;
+    wire       right_outside = {tile_x_q, 1'b0} + 7'd2 >= blocks_w_q;
+    wire       top_outside = tile_y_q == 5'd0;
+    wire       lower_padded = {1'b0, tile_y_q, 1'b0} + 7'd1 >= rows_limit;
+    wire       bottom_outside = {1'b0, tile_y_q, 1'b0} + 7'd2 >= rows_limit;
+    wire [1:0] source_row [0:3];
+
+    assign source_row[0] = top_outside ? 2'd1 : 2'd0;
+    assign source_row[1] = 2'd1;
+    assign source_row[2] = lower_padded ? 2'd1 : 2'd2;
+    assign source_row[3] = lower_padded ? 2'd1 : bottom_outside ? 2'd2 : 2'd3;
+
+    // field reads: word pairs (first, last) of row pairs 0, 1, 2
+    reg        busy_q;
+    reg        reading_q;
+    reg  [2:0] read_index_q;
+    reg  [2:0] data_index_q;
+    reg        computing_q;
+    reg  [1:0] compute_row_q;
+    reg        done_q;
+
+    wire       read_accept = reading_q & row_rd_ready;
+    wire       data_take = busy_q & row_data_valid;
+    wire [1:0] read_pair = read_index_q[2:1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_q <= 1'b0;
+            reading_q <= 1'b0;
+            read_index_q <= 3'd0;
+            data_index_q <= 3'd0;
+            computing_q <= 1'b0;
+            compute_row_q <= 2'd0;
+            done_q <= 1'b0;
+        end else begin
+            done_q <= 1'b0;
+            if (start) begin
+                busy_q <= 1'b1;
+                reading_q <= 1'b1;
+                read_index_q <= 3'd0;
+                data_index_q <= 3'd0;
+            end else begin
+                if (read_accept) begin
+                    read_index_q <= read_index_q + 3'd1;
+                    if (read_index_q == 3'd5) begin
+                        reading_q <= 1'b0;
+                    end
+                end
+                if (data_take) begin
+                    data_index_q <= data_index_q + 3'd1;
+                    if (data_index_q == 3'd5) begin
+                        busy_q <= 1'b0;
+                        computing_q <= 1'b1;
+                        compute_row_q <= 2'd0;
+                    end
+                end
+                if (computing_q) begin
+                    compute_row_q <= compute_row_q + 2'd1;
+                    if (compute_row_q == 2'd3) begin
+                        computing_q <= 1'b0;
+                        done_q <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign row_rd_valid = reading_q;
+    assign row_rd_by0 = row_even[read_pair][5:0];
+    assign row_rd_by1 = row_odd[read_pair][5:0];
+    assign row_rd_word = read_index_q[0] ? word_last : word_first;
+
+    // neighbourhood grid, one row of six entries a register
+    reg  [71:0] first_words_q;
+    reg  [53:0] grid_q [0:5];
+    wire [71:0] even_words = {row_data0, first_words_q[35:0]};
+    wire [71:0] odd_words = {row_data1, first_words_q[71:36]};
+    reg  [53:0] even_cells;
+    reg  [53:0] odd_cells;
+    integer     v;
+
+    always @(*) begin
+        for (u = 0; u < 6; u = u + 1) begin
+            even_cells[9*u +: 9] = even_words[9*column_select[u] +: 9];
+            odd_cells[9*u +: 9] = odd_words[9*column_select[u] +: 9];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (data_take & ~data_index_q[0]) begin
+            first_words_q <= {row_data1, row_data0};
+        end
+        if (data_take & data_index_q[0]) begin
+            grid_q[{data_index_q[2:1], 1'b0}] <= even_cells;
+            grid_q[{data_index_q[2:1], 1'b1}] <= odd_cells;
+        end
+        if (computing_q) begin
+            for (v = 0; v < 5; v = v + 1) begin
+                grid_q[v] <= grid_q[v + 1];
+            end
+        end
+    end
+
+    // one row of four medians a cycle, from grid rows 0 to 2
+    reg  [8:0]  median [0:3];
+    reg  [35:0] median_row;
+    integer     i;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            median[i] = vector_median(grid_q[1][9*(i+1) +: 9], grid_q[1][9*i +: 9], grid_q[1][9*(i+2) +: 9],
+                                      grid_q[0][9*(i+1) +: 9], grid_q[2][9*(i+1) +: 9]);
+        end
+        median_row = {right_outside ? median[2] : median[3], median[2], median[1],
+                      left_outside ? median[1] : median[0]};
+    end
+
+    reg  [35:0] vectors_q [0:3];
+    integer     j;
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            if (computing_q && compute_row_q == source_row[j]) begin
+                vectors_q[j] <= median_row;
+            end
+        end
+    end
+
+    assign vectors = {vectors_q[3], vectors_q[2], vectors_q[1], vectors_q[0]};
+    assign done = done_q;
+
+endmodule

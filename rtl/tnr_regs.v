@@ -1,0 +1,380 @@
+module tnr_regs (
+    input  wire        cfg_clk,
+    input  wire        cfg_rst_n,
+    input  wire        reg_req,
+    input  wire        reg_write,
+    input  wire [7:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        copy_allow,
+    input  wire        core_busy,
+    output wire        set_valid,
+    output wire        copy_pending,
+    output wire [5:0]  width_units,
+    output wire [5:0]  height_units,
+    output wire [47:0] penalties,
+    output wire [3:0]  floor_shift,
+    output wire [71:0] upd_table,
+    output wire [95:0] ktab
+);
+
+    localparam [31:0] IDENTITY = 32'h544E5201;
+
+    localparam [7:0] ADDR_ID = 8'h00;
+    localparam [7:0] ADDR_SIZE = 8'h01;
+    localparam [7:0] ADDR_PEN_ST = 8'h02;
+    localparam [7:0] ADDR_PEN_UZ = 8'h03;
+    localparam [7:0] ADDR_FLOOR = 8'h04;
+    localparam [7:0] ADDR_COMMIT = 8'h20;
+    localparam [7:0] ADDR_STATUS = 8'h21;
+
+    localparam [5:0] WIDTH_MIN = 6'd2;
+    localparam [5:0] WIDTH_MAX = 6'd40;
+    localparam [5:0] HEIGHT_MIN = 6'd1;
+    localparam [5:0] HEIGHT_MAX = 6'd45;
+
+    localparam [5:0] RESET_WIDTH = 6'd40;
+    localparam [5:0] RESET_HEIGHT = 6'd45;
+    localparam [47:0] RESET_PENALTIES = {12'd32, 12'd64, 12'd16, 12'd0};
+    localparam [3:0] RESET_FLOOR = 4'd8;
+    localparam [71:0] RESET_UPD = {9'h1C0, 9'h01D, 9'h1E0, 9'h01F, 9'h040, 9'h003, 9'h020, 9'h001};
+    localparam [95:0] RESET_KTAB = {6'd63, 6'd56, 6'd52, 6'd48, 6'd44, 6'd40, 6'd36, 6'd32,
+                                    6'd28, 6'd24, 6'd20, 6'd16, 6'd12, 6'd8, 6'd6, 6'd4};
+
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_ARM = 2'd1;
+    localparam [1:0] STATE_REQUEST = 2'd2;
+    localparam [1:0] STATE_RELEASE = 2'd3;
+
+    // register port
+    reg         ack_q;
+    reg  [31:0] rdata_q;
+    reg  [5:0]  width_q;
+    reg  [5:0]  height_q;
+    reg  [47:0] penalties_q;
+    reg  [3:0]  floor_q;
+    reg  [71:0] upd_q;
+    reg  [95:0] ktab_q;
+
+    wire        access = reg_req & ~ack_q;
+    wire        write_access = access & reg_write;
+    wire        commit_write = write_access & (reg_addr == ADDR_COMMIT) & reg_wdata[0];
+
+    wire [5:0]  write_width = reg_wdata[10:5];
+    wire [5:0]  write_height = reg_wdata[25:20];
+    reg  [5:0]  clamped_width;
+    reg  [5:0]  clamped_height;
+
+    always @(*) begin
+        clamped_width = write_width;
+        if (write_width < WIDTH_MIN) begin
+            clamped_width = WIDTH_MIN;
+        end
+        if (write_width > WIDTH_MAX) begin
+            clamped_width = WIDTH_MAX;
+        end
+        clamped_height = write_height;
+        if (write_height < HEIGHT_MIN) begin
+            clamped_height = HEIGHT_MIN;
+        end
+        if (write_height > HEIGHT_MAX) begin
+            clamped_height = HEIGHT_MAX;
+        end
+    end
+
+    // commit state, cfg side
+    reg  [1:0]  state_q;
+    reg         written_q;
+    reg         recorded_q;
+    reg         offer_valid_q;
+    reg         request_q;
+    wire        ack_seen;
+    wire        reoffer_seen;
+    wire [1:0]  status_seen;
+
+    // read data
+    reg  [31:0] read_value;
+    wire        upd_select = (reg_addr[7:3] == 5'b00001);
+    wire        ktab_select = (reg_addr[7:2] == 6'b000100);
+
+    always @(*) begin
+        read_value = 32'd0;
+        case (reg_addr)
+            ADDR_ID: begin
+                read_value = IDENTITY;
+            end
+            ADDR_SIZE: begin
+                read_value[10:5] = width_q;
+                read_value[25:20] = height_q;
+            end
+            ADDR_PEN_ST: begin
+                read_value[11:0] = penalties_q[11:0];
+                read_value[27:16] = penalties_q[23:12];
+            end
+            ADDR_PEN_UZ: begin
+                read_value[11:0] = penalties_q[35:24];
+                read_value[27:16] = penalties_q[47:36];
+            end
+            ADDR_FLOOR: begin
+                read_value[3:0] = floor_q;
+            end
+            ADDR_COMMIT: begin
+                read_value[0] = written_q;
+                read_value[1] = recorded_q;
+            end
+            ADDR_STATUS: begin
+                read_value[1:0] = status_seen;
+            end
+            default: begin
+                if (upd_select) begin
+                    read_value[4:0] = upd_q[9 * reg_addr[2:0] +: 5];
+                    read_value[11:8] = upd_q[9 * reg_addr[2:0] + 5 +: 4];
+                end
+                if (ktab_select) begin
+                    read_value[5:0] = ktab_q[24 * reg_addr[1:0] +: 6];
+                    read_value[13:8] = ktab_q[24 * reg_addr[1:0] + 6 +: 6];
+                    read_value[21:16] = ktab_q[24 * reg_addr[1:0] + 12 +: 6];
+                    read_value[29:24] = ktab_q[24 * reg_addr[1:0] + 18 +: 6];
+                end
+            end
+        endcase
+    end
+
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            ack_q <= 1'b0;
+            rdata_q <= 32'd0;
+        end else begin
+            if (access) begin
+                ack_q <= 1'b1;
+                rdata_q <= reg_write ? 32'd0 : read_value;
+            end else if (!reg_req) begin
+                ack_q <= 1'b0;
+            end
+        end
+    end
+
+    assign reg_ack = ack_q;
+    assign reg_rdata = rdata_q;
+
+    // registers
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            width_q <= RESET_WIDTH;
+            height_q <= RESET_HEIGHT;
+            penalties_q <= RESET_PENALTIES;
+            floor_q <= RESET_FLOOR;
+            upd_q <= RESET_UPD;
+            ktab_q <= RESET_KTAB;
+        end else if (write_access) begin
+            case (reg_addr)
+                ADDR_SIZE: begin
+                    width_q <= clamped_width;
+                    height_q <= clamped_height;
+                end
+                ADDR_PEN_ST: begin
+                    penalties_q[11:0] <= reg_wdata[11:0];
+                    penalties_q[23:12] <= reg_wdata[27:16];
+                end
+                ADDR_PEN_UZ: begin
+                    penalties_q[35:24] <= reg_wdata[11:0];
+                    penalties_q[47:36] <= reg_wdata[27:16];
+                end
+                ADDR_FLOOR: begin
+                    floor_q <= reg_wdata[3:0];
+                end
+                default: begin
+                    if (upd_select) begin
+                        upd_q[9 * reg_addr[2:0] +: 5] <= reg_wdata[4:0];
+                        upd_q[9 * reg_addr[2:0] + 5 +: 4] <= reg_wdata[11:8];
+                    end
+                    if (ktab_select) begin
+                        ktab_q[24 * reg_addr[1:0] +: 6] <= reg_wdata[5:0];
+                        ktab_q[24 * reg_addr[1:0] + 6 +: 6] <= reg_wdata[13:8];
+                        ktab_q[24 * reg_addr[1:0] + 12 +: 6] <= reg_wdata[21:16];
+                        ktab_q[24 * reg_addr[1:0] + 18 +: 6] <= reg_wdata[29:24];
+                    end
+                end
+            endcase
+        end
+    end
+
+    // commit handshake, cfg side
+    wire handshake_end = (state_q == STATE_RELEASE) & ~ack_seen;
+    wire reload = handshake_end & (recorded_q | commit_write);
+    wire load_set = (commit_write & (state_q == STATE_IDLE)) | reload;
+
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            state_q <= STATE_IDLE;
+            request_q <= 1'b0;
+            written_q <= 1'b0;
+            recorded_q <= 1'b0;
+            offer_valid_q <= 1'b0;
+        end else begin
+            if (commit_write) begin
+                offer_valid_q <= 1'b1;
+            end
+            case (state_q)
+                STATE_IDLE: begin
+                    if (commit_write) begin
+                        written_q <= 1'b1;
+                        state_q <= STATE_ARM;
+                    end else if (reoffer_seen & offer_valid_q) begin
+                        state_q <= STATE_ARM;
+                    end
+                end
+                STATE_ARM: begin
+                    if (commit_write) begin
+                        written_q <= 1'b1;
+                        recorded_q <= 1'b1;
+                    end
+                    if (!ack_seen) begin
+                        request_q <= 1'b1;
+                        state_q <= STATE_REQUEST;
+                    end
+                end
+                STATE_REQUEST: begin
+                    if (commit_write) begin
+                        written_q <= 1'b1;
+                        recorded_q <= 1'b1;
+                    end
+                    if (ack_seen) begin
+                        request_q <= 1'b0;
+                        state_q <= STATE_RELEASE;
+                    end
+                end
+                default: begin
+                    if (commit_write) begin
+                        written_q <= 1'b1;
+                        recorded_q <= 1'b1;
+                    end
+                    if (reload) begin
+                        recorded_q <= 1'b0;
+                        state_q <= STATE_ARM;
+                    end else if (handshake_end) begin
+                        written_q <= 1'b0;
+                        state_q <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // commit set, stable between commits so that the core can copy it
+    reg [5:0]  set_width_q;
+    reg [5:0]  set_height_q;
+    reg [47:0] set_penalties_q;
+    reg [3:0]  set_floor_q;
+    reg [71:0] set_upd_q;
+    reg [95:0] set_ktab_q;
+
+    always @(posedge cfg_clk) begin
+        if (load_set) begin
+            set_width_q <= width_q;
+            set_height_q <= height_q;
+            set_penalties_q <= penalties_q;
+            set_floor_q <= floor_q;
+            set_upd_q <= upd_q;
+            set_ktab_q <= ktab_q;
+        end
+    end
+
+    // crossings into cfg_clk
+    reg        core_ack_q;
+    reg        reoffer_q;
+    reg  [1:0] status_q;
+
+    tnr_sync u_ack_sync (
+        .clk(cfg_clk),
+        .rst_n(cfg_rst_n),
+        .d(core_ack_q),
+        .q(ack_seen)
+    );
+
+    tnr_sync u_reoffer_sync (
+        .clk(cfg_clk),
+        .rst_n(cfg_rst_n),
+        .d(reoffer_q),
+        .q(reoffer_seen)
+    );
+
+    tnr_sync #(
+        .WIDTH(2)
+    ) u_status_sync (
+        .clk(cfg_clk),
+        .rst_n(cfg_rst_n),
+        .d(status_q),
+        .q(status_seen)
+    );
+
+    // commit handshake, core side
+    wire request_seen;
+    wire copy = request_seen & ~core_ack_q & copy_allow;
+    reg  set_valid_q;
+
+    tnr_sync u_request_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(request_q),
+        .q(request_seen)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_ack_q <= 1'b0;
+            reoffer_q <= 1'b1;
+            set_valid_q <= 1'b0;
+            status_q <= 2'b00;
+        end else begin
+            if (copy) begin
+                core_ack_q <= 1'b1;
+                reoffer_q <= 1'b0;
+                set_valid_q <= 1'b1;
+            end else if (!request_seen) begin
+                core_ack_q <= 1'b0;
+            end
+            status_q <= {core_busy, set_valid_q};
+        end
+    end
+
+    assign set_valid = set_valid_q;
+    assign copy_pending = request_seen & ~core_ack_q;
+
+    // shadow
+    reg [5:0]  shadow_width_q;
+    reg [5:0]  shadow_height_q;
+    reg [47:0] shadow_penalties_q;
+    reg [3:0]  shadow_floor_q;
+    reg [71:0] shadow_upd_q;
+    reg [95:0] shadow_ktab_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_width_q <= RESET_WIDTH;
+            shadow_height_q <= RESET_HEIGHT;
+            shadow_penalties_q <= RESET_PENALTIES;
+            shadow_floor_q <= RESET_FLOOR;
+            shadow_upd_q <= RESET_UPD;
+            shadow_ktab_q <= RESET_KTAB;
+        end else if (copy) begin
+            shadow_width_q <= set_width_q;
+            shadow_height_q <= set_height_q;
+            shadow_penalties_q <= set_penalties_q;
+            shadow_floor_q <= set_floor_q;
+            shadow_upd_q <= set_upd_q;
+            shadow_ktab_q <= set_ktab_q;
+        end
+    end
+
+    assign width_units = shadow_width_q;
+    assign height_units = shadow_height_q;
+    assign penalties = shadow_penalties_q;
+    assign floor_shift = shadow_floor_q;
+    assign upd_table = shadow_upd_q;
+    assign ktab = shadow_ktab_q;
+
+endmodule

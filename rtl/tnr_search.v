@@ -1,0 +1,770 @@
+module tnr_search #(
+    parameter LANES = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         start,
+    input  wire [5:0]   tile_x,
+    input  wire [4:0]   tile_y,
+    input  wire [6:0]   blocks_w,
+    input  wire [5:0]   blocks_h,
+    input  wire [6:0]   slot_base,
+    input  wire [2:0]   upd_index,
+    input  wire [47:0]  penalties,
+    input  wire [71:0]  upd_table,
+    input  wire         win_row0_ok,
+    input  wire         win_row1_ok,
+    output wire         done,
+    output wire [71:0]  win_sad,
+
+    output wire         win_rd_valid,
+    input  wire         win_rd_ready,
+    output wire [5:0]   win_rd_line,
+    output wire [6:0]   win_rd_slot,
+    output wire [1:0]   win_rd_reads,
+    output wire [9:0]   win_rd_tag,
+    input  wire         win_run_valid,
+    input  wire [159:0] win_run_data,
+    input  wire [9:0]   win_run_tag,
+
+    output wire         cur_rd_valid,
+    input  wire         cur_rd_ready,
+    output wire [4:0]   cur_rd_row,
+    output wire         cur_rd_half,
+    input  wire         cur_rd_data_valid,
+    input  wire [159:0] cur_rd_data,
+
+    output wire         entry_rd_valid,
+    input  wire         entry_rd_ready,
+    output wire [6:0]   entry_rd_bx,
+    output wire [5:0]   entry_rd_by,
+    input  wire         entry_data_valid,
+    input  wire [8:0]   entry_data,
+    output wire         entry_wr_valid,
+    output wire [6:0]   entry_wr_bx,
+    output wire [5:0]   entry_wr_by,
+    output wire [8:0]   entry_wr_vector
+);
+
+    localparam HALVES = 16 / LANES;
+
+    // an elaboration error in every tool (USERERROR in Verilator)
+    generate
+        if (LANES != 8 && LANES != 16) begin : gen_lanes_check
+            $error("tnr_search: LANES must be 8 or 16");
+        end
+    endgenerate
+
+    // candidates of a row in issue order: those that wait for the block
+    // before come last (left and update 1 of blocks 1 and 3, above-right and
+    // update 2 of block 2)
+    function [2:0] issue_rank;
+        input [1:0] block;
+        input [2:0] position;
+        begin
+            if (block == 2'd2) begin
+                case (position)
+                    3'd0: issue_rank = 3'd0;
+                    3'd1: issue_rank = 3'd2;
+                    3'd2: issue_rank = 3'd3;
+                    3'd3: issue_rank = 3'd4;
+                    3'd4: issue_rank = 3'd6;
+                    3'd5: issue_rank = 3'd1;
+                    default: issue_rank = 3'd5;
+                endcase
+            end else begin
+                case (position)
+                    3'd0: issue_rank = 3'd1;
+                    3'd1: issue_rank = 3'd2;
+                    3'd2: issue_rank = 3'd3;
+                    3'd3: issue_rank = 3'd5;
+                    3'd4: issue_rank = 3'd6;
+                    3'd5: issue_rank = 3'd0;
+                    default: issue_rank = 3'd4;
+                endcase
+            end
+        end
+    endfunction
+
+    function [11:0] rank_penalty;
+        input [2:0]  rank;
+        input [47:0] set;
+        begin
+            case (rank)
+                3'd0, 3'd1: rank_penalty = set[11:0];
+                3'd2, 3'd3: rank_penalty = set[23:12];
+                3'd4, 3'd5: rank_penalty = set[35:24];
+                default: rank_penalty = set[47:36];
+            endcase
+        end
+    endfunction
+
+    // vector plus update step, clamped to the search range
+    function [8:0] add_clamp;
+        input [8:0] vector;
+        input [8:0] step;
+        reg   [5:0] x;
+        reg   [4:0] y;
+        begin
+            x = {vector[4], vector[4:0]} + {step[4], step[4:0]};
+            y = {vector[8], vector[8:5]} + {step[8], step[8:5]};
+            if (x[5] != x[4]) begin
+                x[4:0] = x[5] ? 5'b10000 : 5'b01111;
+            end
+            if (y[4] != y[3]) begin
+                y[3:0] = y[4] ? 4'b1000 : 4'b0111;
+            end
+            add_clamp = {y[3:0], x[4:0]};
+        end
+    endfunction
+
+    // clamp a signed block coordinate into 0..limit-1
+    function [6:0] clamp_block;
+        input [7:0] value;
+        input [6:0] limit;
+        begin
+            if (value[7]) begin
+                clamp_block = 7'd0;
+            end else if (value[6:0] >= limit) begin
+                clamp_block = limit - 7'd1;
+            end else begin
+                clamp_block = value[6:0];
+            end
+        end
+    endfunction
+
+    function [5:0] clamp_row;
+        input [7:0] value;
+        input [5:0] limit;
+        begin
+            if (value[7]) begin
+                clamp_row = 6'd0;
+            end else if (value[6:0] >= {1'b0, limit}) begin
+                clamp_row = limit - 6'd1;
+            end else begin
+                clamp_row = value[5:0];
+            end
+        end
+    endfunction
+
+    function [8:0] update_step;
+        input [71:0] set;
+        input [2:0]  index;
+        begin
+            update_step = set[9*index +: 9];
+        end
+    endfunction
+
+    // tile
+    reg        running_q;
+    reg  [5:0] tile_x_q;
+    reg  [4:0] tile_y_q;
+    reg  [6:0] blocks_w_q;
+    reg  [5:0] blocks_h_q;
+    reg  [6:0] slot_base_q;
+    reg  [2:0] upd_index_q;
+    reg        four_blocks_q;
+
+    wire [1:0] last_block = four_blocks_q ? 2'd3 : 2'd1;
+
+    always @(posedge clk) begin
+        if (start) begin
+            tile_x_q <= tile_x;
+            tile_y_q <= tile_y;
+            blocks_w_q <= blocks_w;
+            blocks_h_q <= blocks_h;
+            slot_base_q <= slot_base;
+            upd_index_q <= upd_index;
+            four_blocks_q <= {tile_y, 1'b1} < blocks_h;
+        end
+    end
+
+    // candidate vectors, two tables by block parity, rank 6 is zero
+    reg  [8:0] vector_q [0:15];
+    reg  [1:0] table_ready_q;
+    reg  [1:0] plain_ready_q;
+    reg  [1:0] update_ready_q;
+
+    // field prefetch: block k+2 once block k is written, blocks 0 and 1 at start
+    reg  [3:0] fetch_pending_q;
+    reg        fetch_busy_q;
+    reg  [1:0] fetch_block_q;
+    reg  [2:0] fetch_sent_q;
+    reg  [1:0] fetch_got_q;
+
+    wire [6:0] fetch_bx = {tile_x_q, fetch_block_q[0]};
+    wire [5:0] fetch_by = {tile_y_q, fetch_block_q[1]};
+    wire       fetch_linked_left = fetch_block_q[0];
+    wire       fetch_linked_above = fetch_block_q == 2'd2;
+    wire [2:0] fetch_count = upd_index_q + {1'b0, fetch_block_q};
+    reg  [7:0] fetch_x;
+    reg  [7:0] fetch_y;
+
+    always @(*) begin
+        case (fetch_sent_q[1:0])
+            2'd0: begin
+                fetch_x = {1'b0, fetch_bx} - 8'd1;
+                fetch_y = {2'b00, fetch_by};
+            end
+            2'd1: begin
+                fetch_x = {1'b0, fetch_bx} + 8'd1;
+                fetch_y = {2'b00, fetch_by} - 8'd1;
+            end
+            2'd2: begin
+                fetch_x = {1'b0, fetch_bx};
+                fetch_y = {2'b00, fetch_by} + 8'd1;
+            end
+            default: begin
+                fetch_x = {1'b0, fetch_bx} + 8'd1;
+                fetch_y = {2'b00, fetch_by} + 8'd1;
+            end
+        endcase
+    end
+
+    wire [6:0] fetch_column = clamp_block(fetch_x, blocks_w_q);
+    wire [5:0] fetch_row = clamp_row(fetch_y, blocks_h_q);
+    wire       fetch_request = fetch_busy_q & ~fetch_sent_q[2];
+    wire       fetch_accept = fetch_request & entry_rd_ready;
+    wire       fetch_take = fetch_busy_q & entry_data_valid;
+    wire       fetch_last = fetch_take & (fetch_got_q == 2'd3);
+    wire       fetch_skip = (fetch_got_q == 2'd0) ? fetch_linked_left :
+                            (fetch_got_q == 2'd1) ? fetch_linked_above : 1'b0;
+    wire [1:0] fetch_next = fetch_pending_q[0] ? 2'd0 :
+                            fetch_pending_q[1] ? 2'd1 :
+                            fetch_pending_q[2] ? 2'd2 : 2'd3;
+
+    assign entry_rd_valid = fetch_request;
+    assign entry_rd_bx = fetch_column;
+    assign entry_rd_by = fetch_row;
+
+    // issue of window reads
+    reg        issue_active_q;
+    reg  [1:0] issue_block_q;
+    reg  [3:0] issue_row_q;
+    reg  [2:0] issue_position_q;
+    reg        request_valid_q;
+    reg  [5:0] request_line_q;
+    reg  [6:0] request_slot_q;
+    reg  [9:0] request_tag_q;
+    reg  [6:0] cur_arrived_q;
+
+    wire [2:0] issue_rank_now = issue_rank(issue_block_q, issue_position_q);
+    wire       issue_table = issue_block_q[0];
+    wire       issue_plain = (issue_block_q != 2'd0) & (issue_position_q == 3'd5);
+    wire       issue_update = (issue_block_q != 2'd0) & (issue_position_q == 3'd6);
+    wire       vectors_ok = table_ready_q[issue_table] & (~issue_plain | plain_ready_q[issue_table])
+                            & (~issue_update | update_ready_q[issue_table]);
+    wire       current_ok = {1'b0, issue_block_q, issue_row_q} < cur_arrived_q;
+    wire       window_ok = issue_block_q[1] ? win_row1_ok : win_row0_ok;
+    wire       issue_go = issue_active_q & vectors_ok & current_ok & window_ok;
+    wire       request_free = ~request_valid_q | win_rd_ready;
+    wire       issue_load = request_free & issue_go;
+    wire       request_accept = request_valid_q & win_rd_ready;
+
+    // window column and line of the candidate row
+    wire [8:0] issue_vector = (issue_rank_now == 3'd6) ? 9'd0 : vector_q[{issue_table, issue_rank_now}];
+    wire [6:0] issue_sum = slot_base_q + {2'b00, issue_table, 4'b0000} + 7'd16
+                           + {{2{issue_vector[4]}}, issue_vector[4:0]};
+    wire [6:0] issue_slot = (issue_sum >= 7'd96) ? issue_sum - 7'd96 : issue_sum;
+    wire [5:0] issue_line = 6'd8 + {1'b0, issue_block_q[1], 4'b0000} + {2'b00, issue_row_q}
+                            + {{2{issue_vector[8]}}, issue_vector[8:5]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid_q <= 1'b0;
+        end else if (request_free) begin
+            request_valid_q <= issue_go;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue_load) begin
+            request_line_q <= issue_line;
+            request_slot_q <= issue_slot;
+            request_tag_q <= {1'b0, issue_block_q, issue_rank_now, issue_row_q};
+        end
+    end
+
+    assign win_rd_valid = request_valid_q;
+    assign win_rd_line = request_line_q;
+    assign win_rd_slot = request_slot_q;
+    assign win_rd_reads = 2'd2;
+    assign win_rd_tag = request_tag_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_active_q <= 1'b0;
+            issue_block_q <= 2'd0;
+            issue_row_q <= 4'd0;
+            issue_position_q <= 3'd0;
+        end else if (start) begin
+            issue_active_q <= 1'b1;
+            issue_block_q <= 2'd0;
+            issue_row_q <= 4'd0;
+            issue_position_q <= 3'd0;
+        end else if (issue_load) begin
+            if (issue_position_q == 3'd6) begin
+                issue_position_q <= 3'd0;
+                issue_row_q <= issue_row_q + 4'd1;
+                if (issue_row_q == 4'd15) begin
+                    issue_block_q <= issue_block_q + 2'd1;
+                    if (issue_block_q == last_block) begin
+                        issue_active_q <= 1'b0;
+                    end
+                end
+            end else begin
+                issue_position_q <= issue_position_q + 3'd1;
+            end
+        end
+    end
+
+    // current block rows, three held ahead of the lanes
+    reg  [6:0]   cur_sent_q;
+    reg  [6:0]   cur_accepted_q;
+    reg  [6:0]   cur_popped_q;
+    reg          cur_request_valid_q;
+    reg  [4:0]   cur_request_row_q;
+    reg          cur_request_half_q;
+    reg  [159:0] current_q [0:2];
+
+    wire [6:0] cur_rows = four_blocks_q ? 7'd64 : 7'd32;
+    wire [6:0] cur_held = cur_sent_q - cur_popped_q;
+    wire       cur_go = running_q & (cur_sent_q != cur_rows) & (cur_held < 7'd3);
+    wire       cur_free = ~cur_request_valid_q | cur_rd_ready;
+    wire       cur_load = cur_free & cur_go;
+    wire       cur_accept = cur_request_valid_q & cur_rd_ready;
+    wire       row_push = cur_rd_data_valid & (cur_accepted_q != cur_arrived_q);
+    wire       row_pop;
+    wire [1:0] queue_count = cur_arrived_q[1:0] - cur_popped_q[1:0];
+    wire [1:0] push_slot = queue_count - {1'b0, row_pop};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_request_valid_q <= 1'b0;
+        end else if (cur_free) begin
+            cur_request_valid_q <= cur_go;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cur_load) begin
+            cur_request_row_q <= {cur_sent_q[5], cur_sent_q[3:0]};
+            cur_request_half_q <= cur_sent_q[4];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_sent_q <= 7'd0;
+            cur_accepted_q <= 7'd0;
+            cur_arrived_q <= 7'd0;
+            cur_popped_q <= 7'd0;
+        end else if (start) begin
+            cur_sent_q <= 7'd0;
+            cur_accepted_q <= 7'd0;
+            cur_arrived_q <= 7'd0;
+            cur_popped_q <= 7'd0;
+        end else begin
+            if (cur_load) begin
+                cur_sent_q <= cur_sent_q + 7'd1;
+            end
+            if (cur_accept) begin
+                cur_accepted_q <= cur_accepted_q + 7'd1;
+            end
+            if (row_push) begin
+                cur_arrived_q <= cur_arrived_q + 7'd1;
+            end
+            if (row_pop) begin
+                cur_popped_q <= cur_popped_q + 7'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (row_pop) begin
+            current_q[0] <= current_q[1];
+            current_q[1] <= current_q[2];
+        end
+        if (row_push) begin
+            current_q[push_slot] <= cur_rd_data;
+        end
+    end
+
+    assign cur_rd_valid = cur_request_valid_q;
+    assign cur_rd_row = cur_request_row_q;
+    assign cur_rd_half = cur_request_half_q;
+
+    // lanes: samples 0 to 7 when the run arrives and 8 to 15 in the next
+    // cycle, which the extractor holds run_data for
+    wire       run_take = win_run_valid & ~win_run_tag[9];
+    reg        second_half_q;
+    reg        difference_valid_q;
+    reg        difference_half_q;
+    reg  [8:0] difference_tag_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_half_q <= 1'b0;
+            difference_valid_q <= 1'b0;
+        end else begin
+            second_half_q <= (HALVES == 2) & run_take;
+            difference_valid_q <= run_take | second_half_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        difference_half_q <= second_half_q;
+        if (run_take) begin
+            difference_tag_q <= win_run_tag[8:0];
+        end
+    end
+
+    wire        lane_enable = run_take | second_half_q;
+    wire [4:0]  lane_tag = run_take ? win_run_tag[8:4] : difference_tag_q[8:4];
+    wire        lane_last = (HALVES == 1) ? run_take : second_half_q;
+    wire [2:0]  lane_row_end = (lane_tag[4:3] == 2'd2) ? 3'd5 : 3'd4;
+    wire [10*LANES-1:0] lane_difference;
+
+    assign row_pop = lane_last & (lane_tag[2:0] == lane_row_end);
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
+            wire [9:0] current_sample;
+            wire [9:0] reference_sample;
+
+            if (HALVES == 2) begin : gen_split
+                assign current_sample = second_half_q ? current_q[0][10*(lane+8) +: 10]
+                                                      : current_q[0][10*lane +: 10];
+                assign reference_sample = second_half_q ? win_run_data[10*(lane+8) +: 10]
+                                                        : win_run_data[10*lane +: 10];
+            end else begin : gen_whole
+                assign current_sample = current_q[0][10*lane +: 10];
+                assign reference_sample = win_run_data[10*lane +: 10];
+            end
+
+            tnr_sad_lane u_lane (
+                .clk(clk),
+                .scan_en(scan_en),
+                .enable(lane_enable),
+                .current_sample(current_sample),
+                .reference_sample(reference_sample),
+                .difference(lane_difference[10*lane +: 10])
+            );
+        end
+    endgenerate
+
+    // adder tree
+    wire [11*LANES/2-1:0] level1;
+    wire [12*LANES/4-1:0] level2;
+    wire [13*LANES/8-1:0] level3;
+    wire [13:0]           tree_total;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < LANES / 2; pair = pair + 1) begin : gen_level1
+            assign level1[11*pair +: 11] = {1'b0, lane_difference[20*pair +: 10]}
+                                           + {1'b0, lane_difference[20*pair+10 +: 10]};
+        end
+        for (pair = 0; pair < LANES / 4; pair = pair + 1) begin : gen_level2
+            assign level2[12*pair +: 12] = {1'b0, level1[22*pair +: 11]} + {1'b0, level1[22*pair+11 +: 11]};
+        end
+        for (pair = 0; pair < LANES / 8; pair = pair + 1) begin : gen_level3
+            assign level3[13*pair +: 13] = {1'b0, level2[24*pair +: 12]} + {1'b0, level2[24*pair+12 +: 12]};
+        end
+        if (LANES == 16) begin : gen_level4
+            assign tree_total = {1'b0, level3[12:0]} + {1'b0, level3[25:13]};
+        end else begin : gen_level3_total
+            assign tree_total = {1'b0, level3[12:0]};
+        end
+    endgenerate
+
+    reg        tree_valid_q;
+    reg        tree_half_q;
+    reg  [8:0] tree_tag_q;
+    reg [13:0] tree_sum_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tree_valid_q <= 1'b0;
+        end else begin
+            tree_valid_q <= difference_valid_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        tree_half_q <= difference_half_q;
+        tree_tag_q <= difference_tag_q;
+        tree_sum_q <= tree_total;
+    end
+
+    // accumulators, preloaded with the penalty by the first partial sum
+    reg  [18:0] accumulator_q [0:6];
+    wire [1:0]  sum_block = tree_tag_q[8:7];
+    wire [2:0]  sum_rank = tree_tag_q[6:4];
+    wire [3:0]  sum_row = tree_tag_q[3:0];
+    wire        sum_first = (sum_row == 4'd0) & ~tree_half_q;
+    wire        sum_final = (sum_row == 4'd15) & ((HALVES == 1) | tree_half_q);
+    wire [18:0] sum_base = sum_first ? {7'd0, rank_penalty(sum_rank, penalties)} : accumulator_q[sum_rank];
+    wire [18:0] sum_total = sum_base + {5'd0, tree_sum_q};
+
+    always @(posedge clk) begin
+        if (tree_valid_q & ~sum_final) begin
+            accumulator_q[sum_rank] <= sum_total;
+        end
+    end
+
+    // score register
+    reg         score_valid_q;
+    reg  [18:0] score_q;
+    reg  [2:0]  score_rank_q;
+    reg  [1:0]  score_block_q;
+    reg  [8:0]  score_vector_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            score_valid_q <= 1'b0;
+        end else begin
+            score_valid_q <= tree_valid_q & sum_final;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tree_valid_q & sum_final) begin
+            score_q <= sum_total;
+            score_rank_q <= sum_rank;
+            score_block_q <= sum_block;
+            score_vector_q <= (sum_rank == 3'd6) ? 9'd0 : vector_q[{sum_block[0], sum_rank}];
+        end
+    end
+
+    // compare {score, rank} and update the best in one cycle
+    reg  [18:0] best_score_q;
+    reg  [2:0]  best_rank_q;
+    reg  [8:0]  best_vector_q;
+    reg         finish_q;
+    reg  [1:0]  finish_block_q;
+
+    wire        score_first = score_rank_q == issue_rank(score_block_q, 3'd0);
+    wire        score_last = score_rank_q == issue_rank(score_block_q, 3'd6);
+    wire        better = score_first | ({score_q, score_rank_q} < {best_score_q, best_rank_q});
+    wire [8:0]  winner_vector = better ? score_vector_q : best_vector_q;
+    wire        link_plain = score_valid_q & score_last & (score_block_q != last_block);
+    wire [1:0]  link_block = score_block_q + 2'd1;
+
+    always @(posedge clk) begin
+        if (score_valid_q & better) begin
+            best_score_q <= score_q;
+            best_rank_q <= score_rank_q;
+            best_vector_q <= score_vector_q;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finish_q <= 1'b0;
+        end else begin
+            finish_q <= score_valid_q & score_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        finish_block_q <= score_block_q;
+    end
+
+    // block end: winner to the field, its SAD, the next block's linked update
+    wire        finish_more = finish_block_q != last_block;
+    wire [1:0]  finish_next = finish_block_q + 2'd1;
+    wire [2:0]  finish_count = upd_index_q + {1'b0, finish_next} + ((finish_next == 2'd2) ? 3'd4 : 3'd0);
+    wire [8:0]  finish_update = add_clamp(best_vector_q, update_step(upd_table, finish_count));
+    wire [17:0] finish_sad = best_score_q[17:0] - {6'd0, rank_penalty(best_rank_q, penalties)};
+
+    reg         write_valid_q;
+    reg  [6:0]  write_bx_q;
+    reg  [5:0]  write_by_q;
+    reg  [8:0]  write_vector_q;
+    reg  [17:0] win_sad_q [0:3];
+    reg         done_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid_q <= 1'b0;
+            done_q <= 1'b0;
+        end else begin
+            write_valid_q <= finish_q;
+            done_q <= finish_q & (finish_block_q == last_block);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (finish_q) begin
+            write_bx_q <= {tile_x_q, finish_block_q[0]};
+            write_by_q <= {tile_y_q, finish_block_q[1]};
+            write_vector_q <= best_vector_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            win_sad_q[0] <= 18'd0;
+            win_sad_q[1] <= 18'd0;
+            win_sad_q[2] <= 18'd0;
+            win_sad_q[3] <= 18'd0;
+        end else if (finish_q) begin
+            win_sad_q[finish_block_q] <= finish_sad;
+        end
+    end
+
+    assign entry_wr_valid = write_valid_q;
+    assign entry_wr_bx = write_bx_q;
+    assign entry_wr_by = write_by_q;
+    assign entry_wr_vector = write_vector_q;
+    assign win_sad = {win_sad_q[3], win_sad_q[2], win_sad_q[1], win_sad_q[0]};
+    assign done = done_q;
+
+    // tile state and the prefetch
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_q <= 1'b0;
+            table_ready_q <= 2'b00;
+            plain_ready_q <= 2'b00;
+            update_ready_q <= 2'b00;
+            fetch_pending_q <= 4'b0000;
+            fetch_busy_q <= 1'b0;
+            fetch_block_q <= 2'd0;
+            fetch_sent_q <= 3'd0;
+            fetch_got_q <= 2'd0;
+        end else if (start) begin
+            running_q <= 1'b1;
+            table_ready_q <= 2'b00;
+            plain_ready_q <= 2'b00;
+            update_ready_q <= 2'b00;
+            fetch_pending_q <= 4'b0010;
+            fetch_busy_q <= 1'b1;
+            fetch_block_q <= 2'd0;
+            fetch_sent_q <= 3'd0;
+            fetch_got_q <= 2'd0;
+        end else begin
+            if (done_q) begin
+                running_q <= 1'b0;
+            end
+
+            if (!fetch_busy_q && fetch_pending_q != 4'b0000) begin
+                fetch_busy_q <= 1'b1;
+                fetch_block_q <= fetch_next;
+                fetch_sent_q <= 3'd0;
+                fetch_got_q <= 2'd0;
+                fetch_pending_q[fetch_next] <= 1'b0;
+            end
+            if (fetch_accept) begin
+                fetch_sent_q <= fetch_sent_q + 3'd1;
+            end
+            if (fetch_take) begin
+                fetch_got_q <= fetch_got_q + 2'd1;
+            end
+            if (fetch_last) begin
+                fetch_busy_q <= 1'b0;
+                table_ready_q[fetch_block_q[0]] <= 1'b1;
+            end
+
+            if (link_plain) begin
+                plain_ready_q[link_block[0]] <= 1'b1;
+            end
+            if (finish_q) begin
+                table_ready_q[finish_block_q[0]] <= 1'b0;
+                plain_ready_q[finish_block_q[0]] <= 1'b0;
+                update_ready_q[finish_block_q[0]] <= 1'b0;
+                if (finish_more) begin
+                    update_ready_q[finish_next[0]] <= 1'b1;
+                end
+                if (four_blocks_q && !finish_block_q[1]) begin
+                    fetch_pending_q[{1'b1, finish_block_q[0]}] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // table writes: field entries and their updates, then the linked
+    // candidates of the next block, which never share an entry
+    always @(posedge clk) begin
+        if (fetch_take && !fetch_skip) begin
+            vector_q[{fetch_block_q[0], 1'b0, fetch_got_q}] <= entry_data;
+        end
+        if (fetch_last && !fetch_linked_left) begin
+            vector_q[{fetch_block_q[0], 3'd4}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd0}],
+                                                            update_step(upd_table, fetch_count));
+        end
+        if (fetch_last && !fetch_linked_above) begin
+            vector_q[{fetch_block_q[0], 3'd5}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd1}],
+                                                            update_step(upd_table, fetch_count + 3'd4));
+        end
+        if (link_plain) begin
+            vector_q[{link_block[0], 2'b00, link_block == 2'd2}] <= winner_vector;
+        end
+        if (finish_q && finish_more) begin
+            vector_q[{finish_next[0], 2'b10, finish_next == 2'd2}] <= finish_update;
+        end
+    end
+
+    // eleven-cycle bound from the last window read of a block to the first
+    // read of a candidate linked to its winner, less the cycles that writes
+    // or the gates took; the last read is four cycles before its run returns
+    reg        accepted_q;
+    reg  [5:0] lost_total_q;
+    reg  [23:0] lost_history_q;
+    reg        bound_armed_q;
+    reg  [5:0] bound_cycles_q;
+    reg  [5:0] bound_lost_q;
+
+    wire       window_lost = (request_valid_q & ~win_rd_ready & ~accepted_q)
+                             | (request_free & issue_active_q & vectors_ok & ~(current_ok & window_ok));
+    wire       block_end_returns = run_take & (win_run_tag[3:0] == 4'd15)
+                                   & (win_run_tag[6:4] == issue_rank(win_run_tag[8:7], 3'd6))
+                                   & (win_run_tag[8:7] != last_block);
+    wire       linked_read = request_accept & (request_tag_q[3:0] == 4'd0) & (request_tag_q[8:7] != 2'd0)
+                             & (request_tag_q[6:4] == issue_rank(request_tag_q[8:7], 3'd5));
+    wire [5:0] bound_lost_now = lost_total_q - bound_lost_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accepted_q <= 1'b0;
+            lost_total_q <= 6'd0;
+            lost_history_q <= 24'd0;
+            bound_armed_q <= 1'b0;
+            bound_cycles_q <= 6'd0;
+            bound_lost_q <= 6'd0;
+        end else begin
+            accepted_q <= request_accept;
+            lost_total_q <= lost_total_q + {5'd0, window_lost};
+            lost_history_q <= {lost_history_q[17:0], lost_total_q};
+            if (block_end_returns) begin
+                bound_armed_q <= 1'b1;
+                bound_cycles_q <= 6'd5;
+                bound_lost_q <= lost_history_q[23:18];
+            end else if (linked_read) begin
+                bound_armed_q <= 1'b0;
+            end else if (bound_armed_q && bound_cycles_q != 6'd63) begin
+                bound_cycles_q <= bound_cycles_q + 6'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (linked_read && bound_armed_q) begin
+            assert (bound_cycles_q - bound_lost_now <= 6'd11)
+            else $error("tnr_search: linked candidate read %0d cycles after the last read of its block",
+                        bound_cycles_q - bound_lost_now);
+        end
+        if (run_take) begin
+            assert (!second_half_q)
+            else $error("tnr_search: run arrived during the second half of the previous one");
+        end
+        if (start) begin
+            assert (!running_q)
+            else $error("tnr_search: start during a search");
+        end
+    end
+
+endmodule

@@ -1,0 +1,421 @@
+`timescale 1ns/1ps
+
+module regs_tb;
+
+    localparam [7:0] ADDR_ID = 8'h00;
+    localparam [7:0] ADDR_SIZE = 8'h01;
+    localparam [7:0] ADDR_PEN_ST = 8'h02;
+    localparam [7:0] ADDR_PEN_UZ = 8'h03;
+    localparam [7:0] ADDR_FLOOR = 8'h04;
+    localparam [7:0] ADDR_COMMIT = 8'h20;
+    localparam [7:0] ADDR_STATUS = 8'h21;
+
+    reg         cfg_clk = 1'b0;
+    reg         clk = 1'b0;
+    reg         cfg_rst_n = 1'b0;
+    reg         rst_n = 1'b0;
+    reg         reg_req = 1'b0;
+    reg         reg_write = 1'b0;
+    reg  [7:0]  reg_addr = 8'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+    reg         copy_allow = 1'b1;
+    reg         core_busy = 1'b0;
+    wire        set_valid;
+    wire        copy_pending;
+    wire [5:0]  width_units;
+    wire [5:0]  height_units;
+    wire [47:0] penalties;
+    wire [3:0]  floor_shift;
+    wire [71:0] upd_table;
+    wire [95:0] ktab;
+
+    integer errors = 0;
+    integer copies = 0;
+
+    always #10 cfg_clk = ~cfg_clk;
+    always #4.255 clk = ~clk;
+
+    tnr_regs dut (
+        .cfg_clk(cfg_clk),
+        .cfg_rst_n(cfg_rst_n),
+        .reg_req(reg_req),
+        .reg_write(reg_write),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack),
+        .reg_rdata(reg_rdata),
+        .clk(clk),
+        .rst_n(rst_n),
+        .copy_allow(copy_allow),
+        .core_busy(core_busy),
+        .set_valid(set_valid),
+        .copy_pending(copy_pending),
+        .width_units(width_units),
+        .height_units(height_units),
+        .penalties(penalties),
+        .floor_shift(floor_shift),
+        .upd_table(upd_table),
+        .ktab(ktab)
+    );
+
+    // core side model: a copy shows as a change of the shadow, which must be a whole set
+    wire [231:0] shadow = {width_units, height_units, penalties, floor_shift, upd_table, ktab};
+    reg  [231:0] shadow_before;
+    reg  [231:0] copied [0:15];
+
+    always @(posedge clk) begin
+        shadow_before <= shadow;
+        if (rst_n && shadow_before !== shadow) begin
+            copied[copies % 16] = shadow;
+            copies = copies + 1;
+        end
+    end
+
+    // the acknowledge never waits more than three cycles
+    integer wait_cycles = 0;
+
+    always @(posedge cfg_clk) begin
+        if (reg_req && !reg_ack) begin
+            wait_cycles = wait_cycles + 1;
+            if (wait_cycles > 3) begin
+                $error("reg_ack late for address %h", reg_addr);
+                errors = errors + 1;
+            end
+        end else begin
+            wait_cycles = 0;
+        end
+        if (!cfg_rst_n && reg_ack) begin
+            $error("reg_ack high during register reset");
+            errors = errors + 1;
+        end
+    end
+
+    task automatic access(input reg write, input reg [7:0] address, input reg [31:0] data, output reg [31:0] value);
+        begin
+            @(posedge cfg_clk);
+            #1;
+            reg_write = write;
+            reg_addr = address;
+            reg_wdata = data;
+            reg_req = 1'b1;
+            while (!reg_ack) begin
+                @(posedge cfg_clk);
+                #1;
+            end
+            value = reg_rdata;
+            reg_req = 1'b0;
+            while (reg_ack) begin
+                @(posedge cfg_clk);
+                #1;
+            end
+        end
+    endtask
+
+    task automatic write_register(input reg [7:0] address, input reg [31:0] data);
+        reg [31:0] unused;
+        begin
+            access(1'b1, address, data, unused);
+        end
+    endtask
+
+    task automatic expect_register(input reg [7:0] address, input reg [31:0] expected, input string what);
+        reg [31:0] value;
+        begin
+            access(1'b0, address, 32'd0, value);
+            if (value !== expected) begin
+                $error("%s: address %h reads %h, expected %h", what, address, value, expected);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task automatic wait_cfg(input integer cycles);
+        begin
+            repeat (cycles) @(posedge cfg_clk);
+        end
+    endtask
+
+    task automatic wait_commit_done;
+        reg [31:0] value;
+        integer    tries;
+        begin
+            tries = 0;
+            value = 32'd1;
+            while (value[0] && tries < 200) begin
+                access(1'b0, ADDR_COMMIT, 32'd0, value);
+                tries = tries + 1;
+            end
+            if (value[0]) begin
+                $error("commit still pending");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    function automatic [231:0] make_set(input [5:0] width, input [5:0] height, input [47:0] pen, input [3:0] fs, input [71:0] upd, input [95:0] k);
+        make_set = {width, height, pen, fs, upd, k};
+    endfunction
+
+    localparam [71:0] RESET_UPD = {9'h1C0, 9'h01D, 9'h1E0, 9'h01F, 9'h040, 9'h003, 9'h020, 9'h001};
+    localparam [95:0] RESET_KTAB = {6'd63, 6'd56, 6'd52, 6'd48, 6'd44, 6'd40, 6'd36, 6'd32,
+                                    6'd28, 6'd24, 6'd20, 6'd16, 6'd12, 6'd8, 6'd6, 6'd4};
+    localparam [231:0] RESET_SET = {6'd40, 6'd45, 12'd32, 12'd64, 12'd16, 12'd0, 4'd8, RESET_UPD, RESET_KTAB};
+
+    // set A: 128x64, set B: 256x48
+    localparam [231:0] SET_A = {6'd4, 6'd4, 12'd32, 12'd64, 12'd16, 12'd0, 4'd8, RESET_UPD, RESET_KTAB};
+    localparam [231:0] SET_B = {6'd8, 6'd3, 12'd32, 12'd64, 12'd16, 12'd5, 4'd3, RESET_UPD, RESET_KTAB};
+
+    reg [31:0] value;
+    integer    index;
+    integer    copies_before;
+
+    initial begin
+        #55;
+        cfg_rst_n = 1'b1;
+        rst_n = 1'b1;
+        wait_cfg(4);
+
+        // reset values
+        expect_register(ADDR_ID, 32'h544E5201, "reset ID");
+        expect_register(ADDR_SIZE, 32'h02D00500, "reset SIZE");
+        expect_register(ADDR_PEN_ST, 32'h00100000, "reset PEN_ST");
+        expect_register(ADDR_PEN_UZ, 32'h00200040, "reset PEN_UZ");
+        expect_register(ADDR_FLOOR, 32'h00000008, "reset FLOOR");
+        expect_register(8'h08, 32'h001, "reset UPD0");
+        expect_register(8'h09, 32'h100, "reset UPD1");
+        expect_register(8'h0A, 32'h003, "reset UPD2");
+        expect_register(8'h0B, 32'h200, "reset UPD3");
+        expect_register(8'h0C, 32'h01F, "reset UPD4");
+        expect_register(8'h0D, 32'hF00, "reset UPD5");
+        expect_register(8'h0E, 32'h01D, "reset UPD6");
+        expect_register(8'h0F, 32'hE00, "reset UPD7");
+        expect_register(8'h10, 32'h0C080604, "reset KTAB0");
+        expect_register(8'h11, 32'h1C181410, "reset KTAB1");
+        expect_register(8'h12, 32'h2C282420, "reset KTAB2");
+        expect_register(8'h13, 32'h3F383430, "reset KTAB3");
+        expect_register(ADDR_COMMIT, 32'd0, "reset COMMIT");
+        expect_register(ADDR_STATUS, 32'd0, "reset STATUS");
+        expect_register(8'h05, 32'd0, "unlisted 05");
+        expect_register(8'hFF, 32'd0, "unlisted FF");
+        if (set_valid !== 1'b0) begin
+            $error("core holds a set before the first commit");
+            errors = errors + 1;
+        end
+
+        // fields and unlisted bits
+        write_register(ADDR_PEN_ST, 32'hFFFF_FFFF);
+        expect_register(ADDR_PEN_ST, 32'h0FFF0FFF, "PEN_ST fields");
+        write_register(8'h0B, 32'hFFFF_FFFF);
+        expect_register(8'h0B, 32'h00000F1F, "UPD3 fields");
+        write_register(8'h12, 32'hFFFF_FFFF);
+        expect_register(8'h12, 32'h3F3F3F3F, "KTAB2 fields");
+        write_register(8'h05, 32'hFFFF_FFFF);
+        expect_register(8'h05, 32'd0, "unlisted write");
+        write_register(ADDR_ID, 32'd0);
+        expect_register(ADDR_ID, 32'h544E5201, "ID read only");
+
+        // SIZE clamp
+        write_register(ADDR_SIZE, (32'd1 << 5) | (32'd0 << 20));
+        expect_register(ADDR_SIZE, (32'd2 << 5) | (32'd1 << 20), "SIZE clamp low");
+        write_register(ADDR_SIZE, (32'd63 << 5) | (32'd63 << 20));
+        expect_register(ADDR_SIZE, (32'd40 << 5) | (32'd45 << 20), "SIZE clamp high");
+        write_register(ADDR_SIZE, 32'hFFFF_FFFF);
+        expect_register(ADDR_SIZE, (32'd40 << 5) | (32'd45 << 20), "SIZE all ones");
+        write_register(ADDR_SIZE, 32'd64 | (32'd48 << 16));
+        expect_register(ADDR_SIZE, 32'd64 | (32'd48 << 16), "SIZE 64x48");
+
+        // plain commit, core between frames
+        write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100000);
+        write_register(8'h0B, 32'h200);
+        write_register(8'h12, 32'h2C282420);
+        copies_before = copies;
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd1, "COMMIT pending");
+        wait_commit_done();
+        if (shadow !== SET_A || copies != copies_before + 1) begin
+            $error("commit A: shadow %h, %0d copies", shadow, copies - copies_before);
+            errors = errors + 1;
+        end
+        wait_cfg(6);
+        expect_register(ADDR_STATUS, 32'd1, "STATUS holds a set");
+
+        // a commit that finds the core busy in a frame waits for copy_allow
+        @(posedge clk);
+        copy_allow = 1'b0;
+        core_busy = 1'b1;
+        write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100005);
+        write_register(ADDR_FLOOR, 32'd3);
+        copies_before = copies;
+        write_register(ADDR_COMMIT, 32'd1);
+        wait_cfg(20);
+        expect_register(ADDR_STATUS, 32'd3, "STATUS busy");
+        if (copy_pending !== 1'b1 || shadow !== SET_A) begin
+            $error("commit B copied while copy_allow is low");
+            errors = errors + 1;
+        end
+
+        // a second commit while pending is recorded and served with the registers as they are then
+        write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd3, "COMMIT recorded");
+        write_register(ADDR_PEN_ST, 32'h00100000);
+        write_register(ADDR_FLOOR, 32'd8);
+        @(posedge clk);
+        copy_allow = 1'b1;
+        core_busy = 1'b0;
+        wait_commit_done();
+        if (copies != copies_before + 2 || copied[copies_before % 16] !== SET_B || shadow !== SET_A) begin
+            $error("recorded commit: %0d copies, first %h, last %h", copies - copies_before, copied[copies_before % 16], shadow);
+            errors = errors + 1;
+        end
+        expect_register(ADDR_COMMIT, 32'd0, "COMMIT done");
+
+        // register reset while a commit is pending: the core keeps its set
+        @(posedge clk);
+        copy_allow = 1'b0;
+        write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
+        write_register(ADDR_COMMIT, 32'd1);
+        write_register(ADDR_COMMIT, 32'd1);
+        wait_cfg(3);
+        copies_before = copies;
+        #3;
+        cfg_rst_n = 1'b0;
+        #1;
+        if (reg_ack !== 1'b0) begin
+            $error("reg_ack not low in register reset");
+            errors = errors + 1;
+        end
+        #40;
+        @(posedge clk);
+        copy_allow = 1'b1;
+        wait_cfg(10);
+        if (copies != copies_before || shadow !== SET_A) begin
+            $error("register reset during a commit: shadow %h", shadow);
+            errors = errors + 1;
+        end
+
+        // first access right after the register reset ends
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = ADDR_SIZE;
+        reg_req = 1'b1;
+        @(posedge cfg_clk);
+        #1;
+        index = 0;
+        while (!reg_ack && index < 6) begin
+            @(posedge cfg_clk);
+            #1;
+            index = index + 1;
+        end
+        if (!reg_ack || reg_rdata !== 32'h02D00500) begin
+            $error("first access after register reset: ack %b data %h", reg_ack, reg_rdata);
+            errors = errors + 1;
+        end
+        reg_req = 1'b0;
+        wait_cfg(2);
+        expect_register(ADDR_COMMIT, 32'd0, "COMMIT after register reset");
+
+        // a register reset in the cycle the core copies: whole old or whole new set
+        copies_before = copies;
+        write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100005);
+        write_register(ADDR_FLOOR, 32'd3);
+        write_register(ADDR_COMMIT, 32'd1);
+        @(posedge copy_pending);
+        #1;
+        cfg_rst_n = 1'b0;
+        #80;
+        cfg_rst_n = 1'b1;
+        wait_cfg(10);
+        if (shadow !== SET_A && shadow !== SET_B) begin
+            $error("register reset at the copy gave a mixed set %h", shadow);
+            errors = errors + 1;
+        end
+
+        // after a register reset, a core reset leaves the core without a set
+        rst_n = 1'b0;
+        #30;
+        rst_n = 1'b1;
+        wait_cfg(20);
+        if (set_valid !== 1'b0 || shadow !== RESET_SET) begin
+            $error("core reset after register reset: set_valid %b", set_valid);
+            errors = errors + 1;
+        end
+
+        // accesses while the core is held in reset
+        rst_n = 1'b0;
+        write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100000);
+        write_register(ADDR_FLOOR, 32'd8);
+        expect_register(ADDR_SIZE, 32'd128 | (32'd64 << 16), "SIZE in core reset");
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd1, "COMMIT pending in core reset");
+        expect_register(ADDR_STATUS, 32'd0, "STATUS in core reset");
+        write_register(8'h10, 32'h0C080604);
+        wait_cfg(10);
+        if (set_valid !== 1'b0) begin
+            $error("set taken in core reset");
+            errors = errors + 1;
+        end
+        rst_n = 1'b1;
+        wait_commit_done();
+        if (set_valid !== 1'b1 || shadow !== SET_A) begin
+            $error("commit made in core reset: shadow %h", shadow);
+            errors = errors + 1;
+        end
+
+        // core reset alone: the set is offered again
+        wait_cfg(4);
+        copies_before = copies;
+        #2;
+        rst_n = 1'b0;
+        #50;
+        rst_n = 1'b1;
+        wait_cfg(30);
+        if (set_valid !== 1'b1 || shadow !== SET_A) begin
+            $error("re-offer after core reset: set_valid %b shadow %h", set_valid, shadow);
+            errors = errors + 1;
+        end
+        expect_register(ADDR_COMMIT, 32'd0, "COMMIT after re-offer");
+
+        // core reset during a pending commit: completes after the reset
+        @(posedge clk);
+        copy_allow = 1'b0;
+        write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100005);
+        write_register(ADDR_FLOOR, 32'd3);
+        write_register(ADDR_COMMIT, 32'd1);
+        wait_cfg(5);
+        rst_n = 1'b0;
+        #50;
+        rst_n = 1'b1;
+        @(posedge clk);
+        copy_allow = 1'b1;
+        wait_commit_done();
+        if (set_valid !== 1'b1 || shadow !== SET_B) begin
+            $error("core reset during a commit: shadow %h", shadow);
+            errors = errors + 1;
+        end
+
+        wait_cfg(10);
+        if (errors == 0) begin
+            $display("regs_tb: 1 passed, 0 failed");
+        end else begin
+            $display("regs_tb: 0 passed, 1 failed (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        #2000000;
+        $error("regs_tb timed out");
+        $display("regs_tb: 0 passed, 1 failed (timeout)");
+        $finish;
+    end
+
+endmodule
