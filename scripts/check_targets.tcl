@@ -1,0 +1,182 @@
+# usage: FLOORPLAN_DEF=floorplan.def TREE_DEF=cts.def [TREE_SPEF=final.spef] REPORT=targets.txt openroad -exit scripts/check_targets.tcl
+
+set report_file $::env(REPORT)
+set report [open $report_file w]
+set faults 0
+set sections {}
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+proc fault {text} {
+    say "FAIL $text"
+    incr ::faults
+}
+
+proc um2 {value} {
+    return [expr {double($value) / $::dbu / $::dbu}]
+}
+
+# utilization at the floorplan, each flop at its scan twin's size as the outline was derived
+set utilization_target 0.53
+set utilization_tolerance 0.005
+set floorplan_def $::env(FLOORPLAN_DEF)
+if {![file exists $floorplan_def]} {
+    fault "utilization: no floorplan at $floorplan_def"
+} else {
+    # a database of its own, apart from the clock tree's below
+    set db [odb::dbDatabase_create]
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        odb::read_lef $db $lef
+    }
+    set block [[odb::read_def [$db getTech] $floorplan_def] getBlock]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        if {[regexp {^sg13g2_(dfrbpq?_[12])$} [$master getName] -> kind]} {
+            set master [$db findMaster sg13g2_s$kind]
+        }
+        set area [um2 [expr {[$master getWidth] * [$master getHeight]}]]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [um2 [expr {[$core dx] * [$core dy]}]]
+    set utilization [expr {($cell_area + $macro_area) / $core_area}]
+    say "== utilization at the floorplan ([file tail $floorplan_def])"
+    say [format "cells with scan   %12.1f um2" $cell_area]
+    say [format "macros            %12.1f um2" $macro_area]
+    say [format "core              %12.1f um2 (%.2f x %.2f um)" $core_area [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+    say [format "utilization       %12.2f %% (target %.0f %%, within %.1f points)" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+        fault [format "utilization: %.2f %% at the floorplan, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+    }
+    lappend sections utilization
+}
+
+# clock tree: insertion delay and skew at the slow corner, from the clock-tree or routed layout
+set tree_def [expr {[info exists ::env(TREE_DEF)] ? $::env(TREE_DEF) : ""}]
+if {$tree_def eq "" || ![file exists $tree_def]} {
+    fault "clock tree: the clock-tree stage is missing (no clock-tree or routed DEF[expr {$tree_def eq "" ? "" : " at $tree_def"}])"
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+    read_def $tree_def
+    set block [ord::get_db_block]
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # the tree's own figures, without on-chip variation
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+        read_spef $::env(TREE_SPEF)
+        set parasitics "extracted, [file tail $::env(TREE_SPEF)]"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+    }
+
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+
+    say "== clock tree ([file tail $tree_def], slow corner, parasitics $parasitics, no derate)"
+    set figures {}
+    foreach clock {clk cfg_clk} {
+        # a port that still drives its sinks directly has no tree
+        set port_net [[$block findBTerm $clock] getNet]
+        set direct [llength [$port_net getITerms]]
+        if {$direct > 64} {
+            fault "clock tree: $clock drives $direct pins straight from its port, so [file tail $tree_def] holds no tree"
+            continue
+        }
+
+        set registers {}
+        set srams {}
+        foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            if {[get_full_name [$pin instance]] in $macros} {
+                lappend srams $pin
+            } else {
+                lappend registers $pin
+            }
+        }
+        foreach {kind pins} [list registers $registers "SRAM clock pins" $srams all [concat $registers $srams]] {
+            if {![llength $pins]} {
+                if {$kind ne "SRAM clock pins" || $clock eq "clk"} {
+                    fault "clock tree: no $kind on $clock"
+                }
+                continue
+            }
+            set latencies {}
+            foreach pin $pins {
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival eq "" || $arrival > 1e20} {
+                    fault "clock tree: no arrival of $clock at [get_full_name $pin]"
+                    continue
+                }
+                lappend latencies $arrival
+            }
+            if {![llength $latencies]} continue
+            set latencies [lsort -real $latencies]
+            set shortest [lindex $latencies 0]
+            set longest [lindex $latencies end]
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            dict set figures $clock $kind [list [llength $latencies] $shortest $mean $longest [expr {$longest - $shortest}]]
+        }
+    }
+
+    say "-- insertion delay (ns)"
+    say [format "%-8s %-16s %7s %8s %8s %8s" clock sinks count min mean max]
+    dict for {clock kinds} $figures {
+        dict for {kind row} $kinds {
+            lassign $row count shortest mean longest
+            say [format "%-8s %-16s %7d %8.3f %8.3f %8.3f" $clock $kind $count $shortest $mean $longest]
+        }
+    }
+    say "-- clock skew (ns, latest minus earliest arrival)"
+    say [format "%-8s %-16s %8s" clock sinks skew]
+    dict for {clock kinds} $figures {
+        dict for {kind row} $kinds {
+            say [format "%-8s %-16s %8.3f" $clock $kind [lindex $row 4]]
+        }
+    }
+    foreach clock {clk cfg_clk} {
+        if {![dict exists $figures $clock all]} {
+            fault "clock tree: no figures for $clock"
+        }
+    }
+    if {[dict exists $figures clk all] && [dict exists $figures cfg_clk all]} {
+        lappend sections "insertion delay" "clock skew"
+    }
+}
+
+# every section present, or the check fails
+foreach section {utilization "insertion delay" "clock skew"} {
+    if {$section ni $sections} {
+        fault "report: section '$section' is missing"
+    }
+}
+say "targets check: $faults faults"
+close $report
+if {$faults} {
+    exit 1
+}
