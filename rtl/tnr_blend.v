@@ -184,7 +184,7 @@ module tnr_blend #(
     end
 
     always @(posedge clk) begin
-        if (run_in) begin
+        if (rst_n && run_in) begin
             assert (~short_wait_q & ((long_left_q == 2'd0) | (~run_long & (long_left_q == 2'd1))))
             else $error("run arrived before the previous one was issued");
         end
@@ -303,13 +303,13 @@ module tnr_blend #(
     end
 
     always @(posedge clk) begin
-        if (cur_in) begin
+        if (rst_n && cur_in) begin
             assert (~cur_full_q[cur_data_half] & ~x1_valid_q) else $error("current samples overwritten before the mix read them");
         end
-        if (row_load_q) begin
+        if (rst_n && row_load_q) begin
             assert (~pred_full_q & mix_idle) else $error("row finished while the previous row still waits for its mix");
         end
-        if (start) begin
+        if (rst_n && start) begin
             assert (~active_q) else $error("blend started while busy");
         end
     end
@@ -383,7 +383,7 @@ module tnr_blend #(
             end
 
             always @(posedge clk) begin
-                if (fetch_next) begin
+                if (rst_n && fetch_next) begin
                     assert (fetch_left_q == 3'd0) else $error("current-sample fetch still busy at the next row");
                 end
             end

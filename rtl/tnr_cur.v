@@ -145,10 +145,10 @@ module tnr_cur (
     end
 
     always @(posedge clk) begin
-        if (take_beat) begin
+        if (rst_n && take_beat) begin
             assert (head_last == tile_done) else $error("isp tlast does not mark beat 511 of the tile");
         end
-        if (tile_take) begin
+        if (rst_n && tile_take) begin
             assert (full_q) else $error("tile taken before it is complete");
         end
     end
@@ -284,7 +284,7 @@ module tnr_cur (
     wire        bank1_read = read_now & ~fill_bank_q;
 
     always @(posedge clk) begin
-        if (bank0_write | bank1_write) begin
+        if (rst_n && (bank0_write | bank1_write)) begin
             assert (~(bank0_write & bank0_read) & ~(bank1_write & bank1_read)) else $error("cur bank written and read in one cycle");
         end
     end

@@ -166,23 +166,28 @@ module tnr_extract #(
     wire [2:0]      capture_offset = track_offset_q[2];
     wire [TAGW-1:0] capture_tag = track_tag_q[2];
 
-    // earlier reads of a run are kept until its last read is captured
-    reg  [119:0] hold0_q;
-    reg  [119:0] hold1_q;
+    // earlier reads of a run are kept until its last read is captured, one
+    // register a bank so that bit i stands by pin i
+    reg  [59:0]  first_bank0_q;
+    reg  [59:0]  first_bank1_q;
+    reg  [59:0]  second_bank0_q;
+    reg  [59:0]  second_bank1_q;
     wire [119:0] capture_pair = {bank1_rdata[59:0], bank0_rdata[59:0]};
 
     always @(posedge clk) begin
         if (capture_valid & ~capture_last & (capture_index == 2'd0)) begin
-            hold0_q <= capture_pair;
+            first_bank0_q <= bank0_rdata[59:0];
+            first_bank1_q <= bank1_rdata[59:0];
         end
         if (capture_valid & ~capture_last & (capture_index == 2'd1)) begin
-            hold1_q <= capture_pair;
+            second_bank0_q <= bank0_rdata[59:0];
+            second_bank1_q <= bank1_rdata[59:0];
         end
     end
 
     // word select
-    wire [119:0] pair0 = hold0_q;
-    wire [119:0] pair1 = (capture_count == 2'd2) ? capture_pair : hold1_q;
+    wire [119:0] pair0 = {first_bank1_q, first_bank0_q};
+    wire [119:0] pair1 = (capture_count == 2'd2) ? capture_pair : {second_bank1_q, second_bank0_q};
     wire [119:0] pair2 = capture_pair;
     wire [119:0] words0 = capture_odd ? {pair0[59:0], pair0[119:60]} : pair0;
     wire [119:0] words1 = capture_odd ? {pair1[59:0], pair1[119:60]} : pair1;
@@ -220,7 +225,7 @@ module tnr_extract #(
 
     // request checks
     always @(posedge clk) begin
-        if (accept) begin
+        if (rst_n && accept) begin
             assert (rd_slot < 7'd96 && rd_line < 6'd48 && rd_reads >= 2'd2)
             else $error("tnr_extract: read request out of range");
         end

@@ -28,7 +28,7 @@ module tnr_field (
 );
 
     // word address of a block row and a group of four columns
-    function [8:0] word_address;
+    function automatic [8:0] word_address;
         input [4:0] row_pair;
         input [4:0] word;
         begin
@@ -217,21 +217,21 @@ module tnr_field (
 
     // every entry touched lies below 3600
     always @(posedge clk) begin
-        if (entry_wr_valid) begin
+        if (rst_n && entry_wr_valid) begin
             assert (!clearing_q)
             else $error("tnr_field: winner written during the clear");
             assert (entry_wr_by < 6'd45 && entry_wr_bx < 7'd80)
             else $error("tnr_field: written entry out of the field");
         end
-        if (entry_read) begin
+        if (rst_n && entry_read) begin
             assert (entry_rd_by < 6'd45 && entry_rd_bx < 7'd80)
             else $error("tnr_field: read entry out of the field");
         end
-        if (row_read) begin
+        if (rst_n && row_read) begin
             assert (row_rd_by0 < 6'd45 && row_rd_by1 < 6'd45 && row_rd_word < 5'd20)
             else $error("tnr_field: row read out of the field");
         end
-        if (row_read && !row_same) begin
+        if (rst_n && (row_read && !row_same)) begin
             assert (row_rd_by0[0] != row_rd_by1[0])
             else $error("tnr_field: two rows of one bank in a row read");
         end

@@ -260,7 +260,7 @@ module tnr_fill (
     end
 
     always @(posedge clk) begin
-        if (take_beat) begin
+        if (rst_n && take_beat) begin
             assert (head_last == (line_end & (line_q == 6'd47))) else $error("reference tlast does not mark beat 767 of the strip");
         end
     end

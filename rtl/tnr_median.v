@@ -20,8 +20,9 @@ module tnr_median (
     input  wire [35:0]  row_data1
 );
 
-    // median of five, on offset-binary values
-    function [4:0] median_x;
+    // median of five in two steps, on offset-binary values: the second and
+    // fourth of a, b, c, d bound the median, which then clamps e
+    function automatic [14:0] bounds_x;
         input [4:0] a;
         input [4:0] b;
         input [4:0] c;
@@ -31,24 +32,16 @@ module tnr_median (
         reg   [4:0] high_ab;
         reg   [4:0] low_cd;
         reg   [4:0] high_cd;
-        reg   [4:0] second;
-        reg   [4:0] fourth;
-        reg   [4:0] lower;
-        reg   [4:0] upper;
         begin
             low_ab = (a < b) ? a : b;
             high_ab = (a < b) ? b : a;
             low_cd = (c < d) ? c : d;
             high_cd = (c < d) ? d : c;
-            second = (low_ab < low_cd) ? low_cd : low_ab;
-            fourth = (high_ab < high_cd) ? high_ab : high_cd;
-            lower = (second < fourth) ? second : fourth;
-            upper = (second < fourth) ? fourth : second;
-            median_x = (e < lower) ? lower : (upper < e) ? upper : e;
+            bounds_x = {(low_ab < low_cd) ? low_cd : low_ab, (high_ab < high_cd) ? high_ab : high_cd, e};
         end
     endfunction
 
-    function [3:0] median_y;
+    function automatic [11:0] bounds_y;
         input [3:0] a;
         input [3:0] b;
         input [3:0] c;
@@ -58,43 +51,65 @@ module tnr_median (
         reg   [3:0] high_ab;
         reg   [3:0] low_cd;
         reg   [3:0] high_cd;
-        reg   [3:0] second;
-        reg   [3:0] fourth;
-        reg   [3:0] lower;
-        reg   [3:0] upper;
         begin
             low_ab = (a < b) ? a : b;
             high_ab = (a < b) ? b : a;
             low_cd = (c < d) ? c : d;
             high_cd = (c < d) ? d : c;
-            second = (low_ab < low_cd) ? low_cd : low_ab;
-            fourth = (high_ab < high_cd) ? high_ab : high_cd;
-            lower = (second < fourth) ? second : fourth;
-            upper = (second < fourth) ? fourth : second;
-            median_y = (e < lower) ? lower : (upper < e) ? upper : e;
+            bounds_y = {(low_ab < low_cd) ? low_cd : low_ab, (high_ab < high_cd) ? high_ab : high_cd, e};
         end
     endfunction
 
-    // component-wise median of five field entries
-    function [8:0] vector_median;
+    function automatic [4:0] clamp_x;
+        input [14:0] bounds;
+        reg   [4:0]  lower;
+        reg   [4:0]  upper;
+        begin
+            lower = (bounds[14:10] < bounds[9:5]) ? bounds[14:10] : bounds[9:5];
+            upper = (bounds[14:10] < bounds[9:5]) ? bounds[9:5] : bounds[14:10];
+            clamp_x = (bounds[4:0] < lower) ? lower : (upper < bounds[4:0]) ? upper : bounds[4:0];
+        end
+    endfunction
+
+    function automatic [3:0] clamp_y;
+        input [11:0] bounds;
+        reg   [3:0]  lower;
+        reg   [3:0]  upper;
+        begin
+            lower = (bounds[11:8] < bounds[7:4]) ? bounds[11:8] : bounds[7:4];
+            upper = (bounds[11:8] < bounds[7:4]) ? bounds[7:4] : bounds[11:8];
+            clamp_y = (bounds[3:0] < lower) ? lower : (upper < bounds[3:0]) ? upper : bounds[3:0];
+        end
+    endfunction
+
+    // bounds of the component-wise median of five field entries
+    function automatic [26:0] vector_bounds;
         input [8:0] centre;
         input [8:0] left;
         input [8:0] right;
         input [8:0] up;
         input [8:0] down;
-        reg   [4:0] x;
-        reg   [3:0] y;
         begin
-            x = median_x({~centre[4], centre[3:0]}, {~left[4], left[3:0]}, {~right[4], right[3:0]},
-                         {~up[4], up[3:0]}, {~down[4], down[3:0]});
-            y = median_y({~centre[8], centre[7:5]}, {~left[8], left[7:5]}, {~right[8], right[7:5]},
-                         {~up[8], up[7:5]}, {~down[8], down[7:5]});
+            vector_bounds = {bounds_y({~left[8], left[7:5]}, {~right[8], right[7:5]}, {~up[8], up[7:5]},
+                                      {~down[8], down[7:5]}, {~centre[8], centre[7:5]}),
+                             bounds_x({~left[4], left[3:0]}, {~right[4], right[3:0]}, {~up[4], up[3:0]},
+                                      {~down[4], down[3:0]}, {~centre[4], centre[3:0]})};
+        end
+    endfunction
+
+    function automatic [8:0] vector_median;
+        input [26:0] bounds;
+        reg   [4:0]  x;
+        reg   [3:0]  y;
+        begin
+            x = clamp_x(bounds[14:0]);
+            y = clamp_y(bounds[26:15]);
             vector_median = {~y[3], y[2:0], ~x[4], x[3:0]};
         end
     endfunction
 
     // clamp a signed block coordinate into 0..limit-1
-    function [6:0] clamp_block;
+    function automatic [6:0] clamp_block;
         input [7:0] value;
         input [6:0] limit;
         begin
@@ -108,48 +123,26 @@ module tnr_median (
         end
     endfunction
 
-    // tile
-    reg  [5:0] tile_x_q;
-    reg  [4:0] tile_y_q;
-    reg  [6:0] blocks_w_q;
-    reg  [5:0] blocks_h_q;
-
-    always @(posedge clk) begin
-        if (start) begin
-            tile_x_q <= tile_x;
-            tile_y_q <= tile_y;
-            blocks_w_q <= blocks_w;
-            blocks_h_q <= blocks_h;
-        end
-    end
-
-    wire [7:0] first_column = {1'b0, tile_x_q, 1'b0} - 8'd2;
-    wire [7:0] first_row = {2'b00, tile_y_q, 1'b0} - 8'd2;
-    wire [6:0] rows_limit = {1'b0, blocks_h_q};
+    // tile geometry, decoded from the inputs at start
+    wire [7:0] first_column = {1'b0, tile_x, 1'b0} - 8'd2;
+    wire [7:0] first_row = {2'b00, tile_y, 1'b0} - 8'd2;
+    wire [6:0] rows_limit = {1'b0, blocks_h};
 
     // columns of the 6x6 neighbourhood, clamped, as {second word, entry}
     reg  [6:0] column [0:5];
     reg  [2:0] column_select [0:5];
+    reg  [6:0] row_even [0:2];
+    reg  [6:0] row_odd [0:2];
     integer    u;
+    integer    p;
 
     always @(*) begin
         for (u = 0; u < 6; u = u + 1) begin
-            column[u] = clamp_block(first_column + u[7:0], blocks_w_q);
+            column[u] = clamp_block(first_column + u[7:0], blocks_w);
         end
         for (u = 0; u < 6; u = u + 1) begin
             column_select[u] = {column[u][6:2] != column[0][6:2], column[u][1:0]};
         end
-    end
-
-    wire [4:0] word_first = column[0][6:2];
-    wire [4:0] word_last = column[5][6:2];
-
-    // rows in pairs, clamped: a pair is one row or an even and an odd row
-    reg  [6:0] row_even [0:2];
-    reg  [6:0] row_odd [0:2];
-    integer    p;
-
-    always @(*) begin
         for (p = 0; p < 3; p = p + 1) begin
             row_even[p] = clamp_block(first_row + {p[6:0], 1'b0}, rows_limit);
             row_odd[p] = clamp_block(first_row + {p[6:0], 1'b1}, rows_limit);
@@ -157,17 +150,34 @@ module tnr_median (
     end
 
     // medians of blocks outside the frame repeat the nearest block inside it
-    wire       left_outside = tile_x_q == 6'd0;
-    wire       right_outside = {tile_x_q, 1'b0} + 7'd2 >= blocks_w_q;
-    wire       top_outside = tile_y_q == 5'd0;
-    wire       lower_padded = {1'b0, tile_y_q, 1'b0} + 7'd1 >= rows_limit;
-    wire       bottom_outside = {1'b0, tile_y_q, 1'b0} + 7'd2 >= rows_limit;
-    wire [1:0] source_row [0:3];
+    wire       top_outside = tile_y == 5'd0;
+    wire       lower_padded = {1'b0, tile_y, 1'b0} + 7'd1 >= rows_limit;
+    wire       bottom_outside = {1'b0, tile_y, 1'b0} + 7'd2 >= rows_limit;
 
-    assign source_row[0] = top_outside ? 2'd1 : 2'd0;
-    assign source_row[1] = 2'd1;
-    assign source_row[2] = lower_padded ? 2'd1 : 2'd2;
-    assign source_row[3] = lower_padded ? 2'd1 : bottom_outside ? 2'd2 : 2'd3;
+    reg  [17:0] column_select_q;
+    reg  [4:0]  word_first_q;
+    reg  [4:0]  word_last_q;
+    reg  [17:0] row_pairs_q [0:1];
+    reg         left_outside_q;
+    reg         right_outside_q;
+    reg  [7:0]  source_row_q;
+
+    always @(posedge clk) begin
+        if (start) begin
+            column_select_q <= {column_select[5], column_select[4], column_select[3],
+                                column_select[2], column_select[1], column_select[0]};
+            word_first_q <= column[0][6:2];
+            word_last_q <= column[5][6:2];
+            row_pairs_q[0] <= {row_even[2][5:0], row_even[1][5:0], row_even[0][5:0]};
+            row_pairs_q[1] <= {row_odd[2][5:0], row_odd[1][5:0], row_odd[0][5:0]};
+            left_outside_q <= tile_x == 6'd0;
+            right_outside_q <= {tile_x, 1'b0} + 7'd2 >= blocks_w;
+            source_row_q <= {lower_padded ? 2'd1 : bottom_outside ? 2'd2 : 2'd3,
+                             lower_padded ? 2'd1 : 2'd2,
+                             2'd1,
+                             top_outside ? 2'd1 : 2'd0};
+        end
+    end
 
     // field reads: word pairs (first, last) of row pairs 0, 1, 2
     reg        busy_q;
@@ -176,6 +186,8 @@ module tnr_median (
     reg  [2:0] data_index_q;
     reg        computing_q;
     reg  [1:0] compute_row_q;
+    reg        finishing_q;
+    reg  [1:0] finish_row_q;
     reg        done_q;
 
     wire       read_accept = reading_q & row_rd_ready;
@@ -190,9 +202,13 @@ module tnr_median (
             data_index_q <= 3'd0;
             computing_q <= 1'b0;
             compute_row_q <= 2'd0;
+            finishing_q <= 1'b0;
+            finish_row_q <= 2'd0;
             done_q <= 1'b0;
         end else begin
-            done_q <= 1'b0;
+            finishing_q <= computing_q;
+            finish_row_q <= compute_row_q;
+            done_q <= finishing_q & (finish_row_q == 2'd3);
             if (start) begin
                 busy_q <= 1'b1;
                 reading_q <= 1'b1;
@@ -217,7 +233,6 @@ module tnr_median (
                     compute_row_q <= compute_row_q + 2'd1;
                     if (compute_row_q == 2'd3) begin
                         computing_q <= 1'b0;
-                        done_q <= 1'b1;
                     end
                 end
             end
@@ -225,9 +240,9 @@ module tnr_median (
     end
 
     assign row_rd_valid = reading_q;
-    assign row_rd_by0 = row_even[read_pair][5:0];
-    assign row_rd_by1 = row_odd[read_pair][5:0];
-    assign row_rd_word = read_index_q[0] ? word_last : word_first;
+    assign row_rd_by0 = row_pairs_q[0][6*read_pair +: 6];
+    assign row_rd_by1 = row_pairs_q[1][6*read_pair +: 6];
+    assign row_rd_word = read_index_q[0] ? word_last_q : word_first_q;
 
     // neighbourhood grid, one row of six entries a register
     reg  [71:0] first_words_q;
@@ -240,8 +255,8 @@ module tnr_median (
 
     always @(*) begin
         for (u = 0; u < 6; u = u + 1) begin
-            even_cells[9*u +: 9] = even_words[9*column_select[u] +: 9];
-            odd_cells[9*u +: 9] = odd_words[9*column_select[u] +: 9];
+            even_cells[9*u +: 9] = even_words[9*column_select_q[3*u +: 3] +: 9];
+            odd_cells[9*u +: 9] = odd_words[9*column_select_q[3*u +: 3] +: 9];
         end
     end
 
@@ -260,18 +275,25 @@ module tnr_median (
         end
     end
 
-    // one row of four medians a cycle, from grid rows 0 to 2
-    reg  [8:0]  median [0:3];
-    reg  [35:0] median_row;
-    integer     i;
+    // one row of four medians a cycle, from grid rows 0 to 2, in two stages
+    reg  [107:0] bounds_q;
+    reg  [8:0]   median [0:3];
+    reg  [35:0]  median_row;
+    integer      i;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            bounds_q[27*i +: 27] <= vector_bounds(grid_q[1][9*(i+1) +: 9], grid_q[1][9*i +: 9], grid_q[1][9*(i+2) +: 9],
+                                                  grid_q[0][9*(i+1) +: 9], grid_q[2][9*(i+1) +: 9]);
+        end
+    end
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            median[i] = vector_median(grid_q[1][9*(i+1) +: 9], grid_q[1][9*i +: 9], grid_q[1][9*(i+2) +: 9],
-                                      grid_q[0][9*(i+1) +: 9], grid_q[2][9*(i+1) +: 9]);
+            median[i] = vector_median(bounds_q[27*i +: 27]);
         end
-        median_row = {right_outside ? median[2] : median[3], median[2], median[1],
-                      left_outside ? median[1] : median[0]};
+        median_row = {right_outside_q ? median[2] : median[3], median[2], median[1],
+                      left_outside_q ? median[1] : median[0]};
     end
 
     reg  [35:0] vectors_q [0:3];
@@ -279,7 +301,7 @@ module tnr_median (
 
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1) begin
-            if (computing_q && compute_row_q == source_row[j]) begin
+            if (finishing_q && finish_row_q == source_row_q[2*j +: 2]) begin
                 vectors_q[j] <= median_row;
             end
         end

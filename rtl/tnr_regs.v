@@ -161,6 +161,8 @@ module tnr_regs (
     assign reg_rdata = rdata_q;
 
     // registers
+    integer entry;
+
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             width_q <= RESET_WIDTH;
@@ -187,15 +189,21 @@ module tnr_regs (
                     floor_q <= reg_wdata[3:0];
                 end
                 default: begin
-                    if (upd_select) begin
-                        upd_q[9 * reg_addr[2:0] +: 5] <= reg_wdata[4:0];
-                        upd_q[9 * reg_addr[2:0] + 5 +: 4] <= reg_wdata[11:8];
+                    // one entry at a time with constant selects, which every
+                    // reader takes the same way
+                    for (entry = 0; entry < 8; entry = entry + 1) begin
+                        if (upd_select && reg_addr[2:0] == entry) begin
+                            upd_q[9 * entry +: 5] <= reg_wdata[4:0];
+                            upd_q[9 * entry + 5 +: 4] <= reg_wdata[11:8];
+                        end
                     end
-                    if (ktab_select) begin
-                        ktab_q[24 * reg_addr[1:0] +: 6] <= reg_wdata[5:0];
-                        ktab_q[24 * reg_addr[1:0] + 6 +: 6] <= reg_wdata[13:8];
-                        ktab_q[24 * reg_addr[1:0] + 12 +: 6] <= reg_wdata[21:16];
-                        ktab_q[24 * reg_addr[1:0] + 18 +: 6] <= reg_wdata[29:24];
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        if (ktab_select && reg_addr[1:0] == entry) begin
+                            ktab_q[24 * entry +: 6] <= reg_wdata[5:0];
+                            ktab_q[24 * entry + 6 +: 6] <= reg_wdata[13:8];
+                            ktab_q[24 * entry + 12 +: 6] <= reg_wdata[21:16];
+                            ktab_q[24 * entry + 18 +: 6] <= reg_wdata[29:24];
+                        end
                     end
                 end
             endcase

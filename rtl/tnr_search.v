@@ -60,7 +60,7 @@ module tnr_search #(
     // candidates of a row in issue order: those that wait for the block
     // before come last (left and update 1 of blocks 1 and 3, above-right and
     // update 2 of block 2)
-    function [2:0] issue_rank;
+    function automatic [2:0] issue_rank;
         input [1:0] block;
         input [2:0] position;
         begin
@@ -88,7 +88,7 @@ module tnr_search #(
         end
     endfunction
 
-    function [11:0] rank_penalty;
+    function automatic [11:0] rank_penalty;
         input [2:0]  rank;
         input [47:0] set;
         begin
@@ -102,7 +102,7 @@ module tnr_search #(
     endfunction
 
     // vector plus update step, clamped to the search range
-    function [8:0] add_clamp;
+    function automatic [8:0] add_clamp;
         input [8:0] vector;
         input [8:0] step;
         reg   [5:0] x;
@@ -121,7 +121,7 @@ module tnr_search #(
     endfunction
 
     // clamp a signed block coordinate into 0..limit-1
-    function [6:0] clamp_block;
+    function automatic [6:0] clamp_block;
         input [7:0] value;
         input [6:0] limit;
         begin
@@ -135,7 +135,7 @@ module tnr_search #(
         end
     endfunction
 
-    function [5:0] clamp_row;
+    function automatic [5:0] clamp_row;
         input [7:0] value;
         input [5:0] limit;
         begin
@@ -149,13 +149,6 @@ module tnr_search #(
         end
     endfunction
 
-    function [8:0] update_step;
-        input [71:0] set;
-        input [2:0]  index;
-        begin
-            update_step = set[9*index +: 9];
-        end
-    endfunction
 
     // tile
     reg        running_q;
@@ -199,6 +192,9 @@ module tnr_search #(
     wire       fetch_linked_left = fetch_block_q[0];
     wire       fetch_linked_above = fetch_block_q == 2'd2;
     wire [2:0] fetch_count = upd_index_q + {1'b0, fetch_block_q};
+    wire [2:0] fetch_count_far = fetch_count + 3'd4;
+    wire [8:0] step_near = upd_table[9*fetch_count +: 9];
+    wire [8:0] step_far = upd_table[9*fetch_count_far +: 9];
     reg  [7:0] fetch_x;
     reg  [7:0] fetch_y;
 
@@ -225,8 +221,11 @@ module tnr_search #(
 
     wire [6:0] fetch_column = clamp_block(fetch_x, blocks_w_q);
     wire [5:0] fetch_row = clamp_row(fetch_y, blocks_h_q);
-    wire       fetch_request = fetch_busy_q & ~fetch_sent_q[2];
-    wire       fetch_accept = fetch_request & entry_rd_ready;
+    reg        fetch_request_q;
+    reg  [6:0] fetch_column_q;
+    reg  [5:0] fetch_row_q;
+    wire       fetch_free = ~fetch_request_q | entry_rd_ready;
+    wire       fetch_load = fetch_free & fetch_busy_q & ~fetch_sent_q[2];
     wire       fetch_take = fetch_busy_q & entry_data_valid;
     wire       fetch_last = fetch_take & (fetch_got_q == 2'd3);
     wire       fetch_skip = (fetch_got_q == 2'd0) ? fetch_linked_left :
@@ -235,9 +234,24 @@ module tnr_search #(
                             fetch_pending_q[1] ? 2'd1 :
                             fetch_pending_q[2] ? 2'd2 : 2'd3;
 
-    assign entry_rd_valid = fetch_request;
-    assign entry_rd_bx = fetch_column;
-    assign entry_rd_by = fetch_row;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_request_q <= 1'b0;
+        end else if (fetch_free) begin
+            fetch_request_q <= fetch_busy_q & ~fetch_sent_q[2];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_load) begin
+            fetch_column_q <= fetch_column;
+            fetch_row_q <= fetch_row;
+        end
+    end
+
+    assign entry_rd_valid = fetch_request_q;
+    assign entry_rd_bx = fetch_column_q;
+    assign entry_rd_by = fetch_row_q;
 
     // issue of window reads
     reg        issue_active_q;
@@ -397,7 +411,7 @@ module tnr_search #(
     assign cur_rd_half = cur_request_half_q;
 
     // lanes: samples 0 to 7 when the run arrives and 8 to 15 in the next
-    // cycle, which the extractor holds run_data for
+    // cycle, for which the extractor holds run_data
     wire       run_take = win_run_valid & ~win_run_tag[9];
     reg        second_half_q;
     reg        difference_valid_q;
@@ -432,25 +446,27 @@ module tnr_search #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
-            wire [9:0] current_sample;
-            wire [9:0] reference_sample;
+            wire [10*HALVES-1:0] current_samples;
+            wire [10*HALVES-1:0] reference_samples;
 
             if (HALVES == 2) begin : gen_split
-                assign current_sample = second_half_q ? current_q[0][10*(lane+8) +: 10]
-                                                      : current_q[0][10*lane +: 10];
-                assign reference_sample = second_half_q ? win_run_data[10*(lane+8) +: 10]
-                                                        : win_run_data[10*lane +: 10];
+                assign current_samples = {current_q[0][10*(lane+8) +: 10], current_q[0][10*lane +: 10]};
+                assign reference_samples = {win_run_data[10*(lane+8) +: 10], win_run_data[10*lane +: 10]};
             end else begin : gen_whole
-                assign current_sample = current_q[0][10*lane +: 10];
-                assign reference_sample = win_run_data[10*lane +: 10];
+                assign current_samples = current_q[0][10*lane +: 10];
+                assign reference_samples = win_run_data[10*lane +: 10];
             end
 
-            tnr_sad_lane u_lane (
+            tnr_sad_lane #(
+                .SAMPLES(HALVES)
+            ) u_lane (
                 .clk(clk),
+                .rst_n(rst_n),
                 .scan_en(scan_en),
                 .enable(lane_enable),
-                .current_sample(current_sample),
-                .reference_sample(reference_sample),
+                .run_start(run_take),
+                .current_samples(current_samples),
+                .reference_samples(reference_samples),
                 .difference(lane_difference[10*lane +: 10])
             );
         end
@@ -481,37 +497,46 @@ module tnr_search #(
         end
     endgenerate
 
-    reg        tree_valid_q;
-    reg        tree_half_q;
-    reg  [8:0] tree_tag_q;
-    reg [13:0] tree_sum_q;
+    // run sums: with two halves the first waits in half_sum_q, which holds
+    // until the next run's first half, and each run reaches its accumulator once
+    reg  [12:0] half_sum_q;
+    reg         run_sum_valid_q;
+    reg  [8:0]  run_sum_tag_q;
+    reg  [13:0] run_sum_q;
+    reg  [18:0] operand_q;
+    wire        run_sum_load = difference_valid_q & ((HALVES == 1) | difference_half_q);
+    wire [12:0] first_half = (HALVES == 1) ? 13'd0 : half_sum_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tree_valid_q <= 1'b0;
+            run_sum_valid_q <= 1'b0;
         end else begin
-            tree_valid_q <= difference_valid_q;
+            run_sum_valid_q <= run_sum_load;
         end
     end
 
+    // accumulators, preloaded with the penalty by the first row of a block
+    reg  [18:0] accumulator_q [0:6];
+
     always @(posedge clk) begin
-        tree_half_q <= difference_half_q;
-        tree_tag_q <= difference_tag_q;
-        tree_sum_q <= tree_total;
+        if (difference_valid_q & ~difference_half_q) begin
+            half_sum_q <= tree_total[12:0];
+        end
+        if (run_sum_load) begin
+            run_sum_q <= tree_total;
+            run_sum_tag_q <= difference_tag_q;
+            operand_q <= (difference_tag_q[3:0] == 4'd0) ? {7'd0, rank_penalty(difference_tag_q[6:4], penalties)}
+                                                         : accumulator_q[difference_tag_q[6:4]];
+        end
     end
 
-    // accumulators, preloaded with the penalty by the first partial sum
-    reg  [18:0] accumulator_q [0:6];
-    wire [1:0]  sum_block = tree_tag_q[8:7];
-    wire [2:0]  sum_rank = tree_tag_q[6:4];
-    wire [3:0]  sum_row = tree_tag_q[3:0];
-    wire        sum_first = (sum_row == 4'd0) & ~tree_half_q;
-    wire        sum_final = (sum_row == 4'd15) & ((HALVES == 1) | tree_half_q);
-    wire [18:0] sum_base = sum_first ? {7'd0, rank_penalty(sum_rank, penalties)} : accumulator_q[sum_rank];
-    wire [18:0] sum_total = sum_base + {5'd0, tree_sum_q};
+    wire [1:0]  sum_block = run_sum_tag_q[8:7];
+    wire [2:0]  sum_rank = run_sum_tag_q[6:4];
+    wire        sum_final = run_sum_tag_q[3:0] == 4'd15;
+    wire [18:0] sum_total = operand_q + {5'd0, run_sum_q} + {6'd0, first_half};
 
     always @(posedge clk) begin
-        if (tree_valid_q & ~sum_final) begin
+        if (run_sum_valid_q & ~sum_final) begin
             accumulator_q[sum_rank] <= sum_total;
         end
     end
@@ -522,35 +547,40 @@ module tnr_search #(
     reg  [2:0]  score_rank_q;
     reg  [1:0]  score_block_q;
     reg  [8:0]  score_vector_q;
+    reg         score_first_q;
+    reg         score_last_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             score_valid_q <= 1'b0;
         end else begin
-            score_valid_q <= tree_valid_q & sum_final;
+            score_valid_q <= run_sum_valid_q & sum_final;
         end
     end
 
     always @(posedge clk) begin
-        if (tree_valid_q & sum_final) begin
+        if (run_sum_valid_q & sum_final) begin
             score_q <= sum_total;
             score_rank_q <= sum_rank;
             score_block_q <= sum_block;
             score_vector_q <= (sum_rank == 3'd6) ? 9'd0 : vector_q[{sum_block[0], sum_rank}];
+            score_first_q <= sum_rank == issue_rank(sum_block, 3'd0);
+            score_last_q <= sum_rank == issue_rank(sum_block, 3'd6);
         end
     end
 
     // compare {score, rank} and update the best in one cycle
     reg  [18:0] best_score_q;
     reg  [2:0]  best_rank_q;
-    reg  [8:0]  best_vector_q;
     reg         finish_q;
     reg  [1:0]  finish_block_q;
 
-    wire        score_first = score_rank_q == issue_rank(score_block_q, 3'd0);
-    wire        score_last = score_rank_q == issue_rank(score_block_q, 3'd6);
-    wire        better = score_first | ({score_q, score_rank_q} < {best_score_q, best_rank_q});
-    wire [8:0]  winner_vector = better ? score_vector_q : best_vector_q;
+    // the best vector and penalty follow from the rank, since the block's
+    // candidates stay in their table until the block ends
+    wire [8:0]  best_vector = (best_rank_q == 3'd6) ? 9'd0 : vector_q[{score_block_q[0], best_rank_q}];
+    wire        score_last = score_last_q;
+    wire        better = score_first_q | ({score_q, score_rank_q} < {best_score_q, best_rank_q});
+    wire [8:0]  winner_vector = better ? score_vector_q : best_vector;
     wire        link_plain = score_valid_q & score_last & (score_block_q != last_block);
     wire [1:0]  link_block = score_block_q + 2'd1;
 
@@ -558,7 +588,6 @@ module tnr_search #(
         if (score_valid_q & better) begin
             best_score_q <= score_q;
             best_rank_q <= score_rank_q;
-            best_vector_q <= score_vector_q;
         end
     end
 
@@ -578,7 +607,9 @@ module tnr_search #(
     wire        finish_more = finish_block_q != last_block;
     wire [1:0]  finish_next = finish_block_q + 2'd1;
     wire [2:0]  finish_count = upd_index_q + {1'b0, finish_next} + ((finish_next == 2'd2) ? 3'd4 : 3'd0);
-    wire [8:0]  finish_update = add_clamp(best_vector_q, update_step(upd_table, finish_count));
+    wire [8:0]  finish_vector = (best_rank_q == 3'd6) ? 9'd0 : vector_q[{finish_block_q[0], best_rank_q}];
+    wire [8:0]  finish_step = upd_table[9*finish_count +: 9];
+    wire [8:0]  finish_update = add_clamp(finish_vector, finish_step);
     wire [17:0] finish_sad = best_score_q[17:0] - {6'd0, rank_penalty(best_rank_q, penalties)};
 
     reg         write_valid_q;
@@ -602,7 +633,7 @@ module tnr_search #(
         if (finish_q) begin
             write_bx_q <= {tile_x_q, finish_block_q[0]};
             write_by_q <= {tile_y_q, finish_block_q[1]};
-            write_vector_q <= best_vector_q;
+            write_vector_q <= finish_vector;
         end
     end
 
@@ -658,7 +689,7 @@ module tnr_search #(
                 fetch_got_q <= 2'd0;
                 fetch_pending_q[fetch_next] <= 1'b0;
             end
-            if (fetch_accept) begin
+            if (fetch_load) begin
                 fetch_sent_q <= fetch_sent_q + 3'd1;
             end
             if (fetch_take) begin
@@ -694,11 +725,11 @@ module tnr_search #(
         end
         if (fetch_last && !fetch_linked_left) begin
             vector_q[{fetch_block_q[0], 3'd4}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd0}],
-                                                            update_step(upd_table, fetch_count));
+                                                            step_near);
         end
         if (fetch_last && !fetch_linked_above) begin
             vector_q[{fetch_block_q[0], 3'd5}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd1}],
-                                                            update_step(upd_table, fetch_count + 3'd4));
+                                                            step_far);
         end
         if (link_plain) begin
             vector_q[{link_block[0], 2'b00, link_block == 2'd2}] <= winner_vector;
@@ -712,11 +743,11 @@ module tnr_search #(
     // read of a candidate linked to its winner, less the cycles that writes
     // or the gates took; the last read is four cycles before its run returns
     reg        accepted_q;
-    reg  [5:0] lost_total_q;
-    reg  [23:0] lost_history_q;
+    reg  [9:0] lost_total_q;
+    reg  [39:0] lost_history_q;
     reg        bound_armed_q;
-    reg  [5:0] bound_cycles_q;
-    reg  [5:0] bound_lost_q;
+    reg  [9:0] bound_cycles_q;
+    reg  [9:0] bound_lost_q;
 
     wire       window_lost = (request_valid_q & ~win_rd_ready & ~accepted_q)
                              | (request_free & issue_active_q & vectors_ok & ~(current_ok & window_ok));
@@ -725,43 +756,43 @@ module tnr_search #(
                                    & (win_run_tag[8:7] != last_block);
     wire       linked_read = request_accept & (request_tag_q[3:0] == 4'd0) & (request_tag_q[8:7] != 2'd0)
                              & (request_tag_q[6:4] == issue_rank(request_tag_q[8:7], 3'd5));
-    wire [5:0] bound_lost_now = lost_total_q - bound_lost_q;
+    wire [9:0] bound_lost_now = lost_total_q - bound_lost_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accepted_q <= 1'b0;
-            lost_total_q <= 6'd0;
-            lost_history_q <= 24'd0;
+            lost_total_q <= 10'd0;
+            lost_history_q <= 40'd0;
             bound_armed_q <= 1'b0;
-            bound_cycles_q <= 6'd0;
-            bound_lost_q <= 6'd0;
+            bound_cycles_q <= 10'd0;
+            bound_lost_q <= 10'd0;
         end else begin
             accepted_q <= request_accept;
-            lost_total_q <= lost_total_q + {5'd0, window_lost};
-            lost_history_q <= {lost_history_q[17:0], lost_total_q};
+            lost_total_q <= lost_total_q + {9'd0, window_lost};
+            lost_history_q <= {lost_history_q[29:0], lost_total_q};
             if (block_end_returns) begin
                 bound_armed_q <= 1'b1;
-                bound_cycles_q <= 6'd5;
-                bound_lost_q <= lost_history_q[23:18];
+                bound_cycles_q <= 10'd5;
+                bound_lost_q <= lost_history_q[39:30];
             end else if (linked_read) begin
                 bound_armed_q <= 1'b0;
-            end else if (bound_armed_q && bound_cycles_q != 6'd63) begin
-                bound_cycles_q <= bound_cycles_q + 6'd1;
+            end else if (bound_armed_q && bound_cycles_q != 10'd1023) begin
+                bound_cycles_q <= bound_cycles_q + 10'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (linked_read && bound_armed_q) begin
-            assert (bound_cycles_q - bound_lost_now <= 6'd11)
+        if (rst_n && (linked_read && bound_armed_q && bound_cycles_q != 10'd1023)) begin
+            assert (bound_cycles_q - bound_lost_now <= 10'd11)
             else $error("tnr_search: linked candidate read %0d cycles after the last read of its block",
                         bound_cycles_q - bound_lost_now);
         end
-        if (run_take) begin
+        if (rst_n && run_take) begin
             assert (!second_half_q)
             else $error("tnr_search: run arrived during the second half of the previous one");
         end
-        if (start) begin
+        if (rst_n && start) begin
             assert (!running_q)
             else $error("tnr_search: start during a search");
         end
