@@ -9,3 +9,6 @@ define simulate
 	    || { tail -20 $(5); exit 1; }
 	@grep -h " passed, " $(5)
 endef
+
+# unit benches: the simulator command that tests/unit/run_*.sh call with --top, -D and the sources
+UNIT_SIMULATOR = $(PIN) poppy sim --threads 2 --seed $(SIMULATION_SEED) -nospecify
