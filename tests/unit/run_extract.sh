@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds and runs the sample extractor testbench with Verilator.
+# Runs the sample extractor testbench. SIMULATOR, when set, compiles and runs a
+# testbench given --top NAME, -D and the source files; otherwise Verilator builds it.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,8 +11,9 @@ if [ -z "${PDK_ROOT:-}" ]; then
     exit 2
 fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-            "$root/rtl/tnr_extract.v" "$root/rtl/tnr_sram.v"; do
+sources="$here/extract_tb.sv $root/rtl/tnr_extract.v $root/rtl/tnr_sram.v
+         $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+for file in $sources; do
     if [ ! -f "$file" ]; then
         echo "run_extract.sh: $file is missing" >&2
         exit 2
@@ -22,20 +24,22 @@ build=${BUILD_DIR:-$root/build/unit}/extract
 mkdir -p "$build"
 log=$build/extract_tb.log
 
-verilator --binary --timing --assert -DFUNCTIONAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-    --build-jobs "${JOBS:-3}" --Mdir "$build/obj" --top-module extract_tb -o extract_tb \
-    "$here/extract_tb.sv" "$root/rtl/tnr_extract.v" "$root/rtl/tnr_sram.v" \
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    >"$build/build.log" 2>&1
-status=$?
-if [ $status -ne 0 ]; then
-    cat "$build/build.log"
-    echo "run_extract.sh: build failed" >&2
-    exit 1
+if [ -n "${SIMULATOR:-}" ]; then
+    (cd "$build" && $SIMULATOR --top extract_tb -DFUNCTIONAL $sources) >"$log" 2>&1
+    status=$?
+else
+    verilator --binary --timing --assert -DFUNCTIONAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+        --build-jobs "${JOBS:-3}" --Mdir "$build/obj" --top-module extract_tb -o extract_tb \
+        $sources >"$build/build.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ]; then
+        cat "$build/build.log"
+        echo "run_extract.sh: build failed" >&2
+        exit 1
+    fi
+    "$build/obj/extract_tb" +verilator+seed+"${SEED:-1}" >"$log" 2>&1
+    status=$?
 fi
-
-"$build/obj/extract_tb" +verilator+seed+${SEED:-1} >"$log" 2>&1
-status=$?
 cat "$log"
 
 if [ $status -ne 0 ]; then
