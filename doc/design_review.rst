@@ -41,7 +41,7 @@ them.
      - high
      - Strip ``k`` takes slots from ``32 k mod 96``, with one counter that
        restarts only at a core reset.
-     - Bench runs ``test=workload`` and ``test=size_1280``; the assertion that
+     - Bench runs ``test=workload`` and ``test=size_1280x32``; the assertion that
        no window write touches a slot in use.
    * - R4
      - A core reset between the reference and ISP frame starts leaves the
@@ -64,7 +64,7 @@ them.
        tile's blend, and the search starts once its first block row's lines
        have landed. The smallest legal width follows from the model's count.
      - Bench runs ``test=workload`` (``FIGURE tile_cycles``), ``test=paced``
-       and ``test=size_min``.
+       and ``test=size_wmin``.
    * - R7
      - A commit that waits for a core in reset hangs the register port, and a
        register reset during a pending commit can give a frame mixed settings.

@@ -119,7 +119,12 @@ shadow in one cycle when it is between frames, that is before the search of a
 frame's first tile, or at once while idle, and then returns an acknowledge. The
 request falls when the acknowledge is seen, and the acknowledge falls when the
 request has. ``COMMIT`` bit 0 reads 1 from the write until the acknowledge has
-fallen.
+fallen. It shows written commits only: the offer of the commit set after a core
+reset (see `Core reset alone`_) runs through the same handshake without setting
+it. ``STATUS`` bit 1 is 1 while the core clears the field or works on a tile
+(search, median or blend), and bit 0 once the core has copied a set since its
+reset. Both reach ``cfg_clk`` through two-stage synchronizers and lag the core
+by up to three ``cfg_clk`` cycles.
 
 A commit written while another is pending is recorded (``COMMIT`` bit 1). When
 the first handshake ends, the commit set is loaded from the registers as they

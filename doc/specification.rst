@@ -105,8 +105,11 @@ score) is kept as the block's winning SAD ``S(bx, by)`` for the tile's blend.
 
 The left neighbour of blocks 1 and 3 and the above-right neighbour of block 2
 are the block just searched, so their winners feed the next block directly.
-No other candidate of a block reads the entry of the block searched just before
-it, with or without the clamp.
+Two cases reach the entry of the block searched just before through the frame
+edges: in a padded bottom tile row, where only blocks 0 and 1 are searched, the
+left neighbour of block 0 is block 1 of the tile before, and in a frame one tile
+wide the above-right neighbour of block 0 is block 3 of the tile above. Both lie
+a median and a blend away, so the field holds the winner by then.
 
 Vector median
 -------------
@@ -295,6 +298,24 @@ The budget for one tile at ``LANES = 8``, with every stream ready, is:
 The reference model counts the cycles of each tile under the rules above, and
 the block takes no more. The goal is a mean of at most 2,000 cycles a tile
 (58,750 tiles/s, against the 55,200 of 720p60).
+
+The first tile of a row costs more. Its first strip lands during the last tile
+of the row before, and its second strip trails that tile's blend line by line,
+so the search waits only for line 31 of the second strip, and the window writes
+that could not find an idle bank add to it. With every stream ready, the model
+counts these means over frames 2 to 4 of 64-line frames:
+
+=======  ============================  ========================
+ Width   Cycles a tile, first of row   Mean, frames 2 to 4
+=======  ============================  ========================
+ 32      1,907                         1,868
+ 64      1,907                         1,808
+ 128     1,907                         1,778
+=======  ============================  ========================
+
+Every width keeps the rate in the model. ``WMIN`` is 64, the smallest width
+whose tile row holds more than one tile, which is the case that the testbench
+runs (``test=size_wmin``). A frame one tile wide was not run on the RTL.
 
 Units
 -----
