@@ -68,6 +68,16 @@ Legalization added 12,317 tie cells (one per tied pin: 11,100 reset pins of
 flops without a reset and the 1,216 SRAM test pins) and 6,000 buffers,
 which took the utilization from 53.0% to 55.8%.
 
+Lane count
+----------
+
+``LANES`` stays at 8. Each 16-sample candidate row takes two window reads
+whatever the lane count, so 16 lanes would finish a row's differences in one
+cycle and then wait for the second read: the search stays at 896 read cycles a
+tile and the blend at 640, and no throughput is gained. The cell count is
+already above the plan's 31,000 at 8 lanes, so a wider setting would only move
+it further away.
+
 Scan and slices
 ---------------
 
