@@ -186,20 +186,36 @@ def register_reset():
     return case
 
 
-def sized(name, width, height, frames, seed, regs):
+def sized(name, width, height, frames, seed, regs, steps=None, patch=None, first=None,
+          records=None):
     scene = scene_textured(seed)
-    steps = [(3, 1), (-2, -1), (4, 2), (-1, 1)][:frames]
-    patch = [(-5, 1), (-4, 2), (-6, -1), (-3, 0)][:frames]
-    currents, first = render_sequence(scene, width, height, cumulative(steps),
-                                      cumulative(patch), 12, seed)
-    outputs, references, _ = denoise(currents, first, regs)
+    steps = steps or [(3, 1), (-2, -1), (4, 2), (-1, 1)][:frames]
+    patch = patch or [(-5, 1), (-4, 2), (-6, -1), (-3, 0)][:frames]
+    currents, rendered = render_sequence(scene, width, height, cumulative(steps),
+                                         cumulative(patch), 12, seed)
+    outputs, references, _ = denoise(currents, first or rendered, regs, records=records)
     return Case(name, regs, currents, references, list(zip(outputs, range(frames))))
 
 
 def padded():
+    """The scene pans right by 16 and then 12 columns and down by 8 lines a frame, so
+    most vectors have vy = -8 and vx of -16 or -12. The first pixel row of a tile then
+    reads window line 0 in the first columns of strip s(t), the slots that strip
+    s(t) + 3 may take only once that row is blended."""
     regs = Registers(128, 48, penalties=(4, 20, 40, 24), floor_shift=6,
-                     updates=[(1, 1), (-1, 0), (2, -1), (0, 3), (-2, 1), (3, 0), (0, -3), (-3, -1)])
-    return sized("padded", 128, 48, 2, 61, regs)
+                     updates=[(-16, -8), (4, 0), (-16, -8), (0, 1), (-16, -8), (-4, 0), (-16, -8), (0, -1)])
+    steps = [(16, 8), (12, 8)]
+    records = []
+    case = sized("padded", 128, 48, 2, 61, regs, steps=steps, patch=steps, records=records)
+    counts = []
+    for index, (dx, dy) in enumerate(steps):
+        searched = [record for record in records if record.frame_index == index]
+        won = sum(1 for record in searched if record.vectors[record.winner] == (-dx, -dy))
+        assert 2 * won > len(searched), "padded: (%d, %d) won %d of %d blocks" % (-dx, -dy, won, len(searched))
+        counts.append("(%d, %d) wins %d of the %d blocks of frame %d" % (-dx, -dy, won, len(searched), index))
+    case.notes.append("In the padded case the scene pans by (16, 8) and then (12, 8) a frame, and %s."
+                      % " and ".join(counts))
+    return case
 
 
 def narrow():
@@ -207,8 +223,16 @@ def narrow():
 
 
 def wide():
-    regs = Registers(1280, 32, penalties=(0, 12, 50, 30), floor_shift=9)
-    return sized("wide", 1280, 32, 2, 81, regs)
+    """The first reference is flat, so every candidate of frame 0 has the same SAD and
+    the penalties alone choose. Each type has its own penalty, the zero type the
+    least and the temporal type about two floor steps more, so a penalty applied to
+    the wrong rank changes the winning SAD and with it the floor."""
+    regs = Registers(1280, 32, penalties=(60, 1000, 100, 20), floor_shift=9)
+    case = sized("wide", 1280, 32, 2, 81, regs, first=Frame(1280, 32, 512))
+    case.notes.append("In the wide case the first reference is flat at 512, so the penalties alone "
+                      "choose the winners of frame 0: spatial %d, temporal %d, update %d and zero %d."
+                      % tuple(regs.penalties))
+    return case
 
 
 # ties: flat and periodic content with equal penalties
@@ -360,9 +384,9 @@ def main():
         (register_reset, "set A, then set A or B from frame 2"),
         (ties, "flat and periodic columns, equal penalties"),
         (vx_sweep, "texture bands moving by -16 to +15 columns"),
-        (padded, "padded bottom tile row"),
+        (padded, "padded bottom tile row, pan at the vector range corner"),
         (narrow, "smallest legal width"),
-        (wide, "one full-width tile row"),
+        (wide, "one full-width tile row, flat first reference"),
     ]
     rows = []
     notes = []
