@@ -51,6 +51,8 @@ in 39:30. Y0 is the even column, and Cb and Cr are co-sited with it.
 
 A tile is 512 beats, 32 lines of 16 beats, line by line and left to right.
 Tiles follow in raster order, and ``tlast`` marks the last beat of each. The
+block counts the beats of tiles and strips and does not read ``tlast``, so a
+stream whose ``tlast`` disagrees with the count is taken by the count. The
 ISP sends every line of the bottom tile row, padded lines included, and the
 block returns them all.
 
