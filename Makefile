@@ -15,15 +15,20 @@ export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef
 # 0.064 pF that its tables reach, and the constraints hold those pins to the same figure
 SRAM_SLOW_LIB := $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib
 export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(SRAM_SLOW_LIB))
+SRAM_FAST_LIB := $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(abspath $(SRAM_FAST_LIB))
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SDC_FILE := constraints/tnr_func.sdc
 export REPORTS_DIR := $(BUILD)/reports
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan slices pdn place dplace equiv early check-floorplan picture signoff-front clean FORCE
+.PHONY: all ci unit synth floorplan scan slices pdn place dplace cts groute route eco gds views equiv early check-floorplan \
+    picture routed-picture signoff signoff-front clean FORCE
 
-all: dplace
+all: gds views
 
 # stages in order, each from the checkpoint of the one before
 synth: $(BUILD)/synth/$(DESIGN_NAME).v
@@ -33,6 +38,11 @@ slices: $(BUILD)/slices.def
 pdn: $(BUILD)/pdn.def
 place: $(BUILD)/stitch.def
 dplace: $(BUILD)/dplace.def
+cts: $(BUILD)/cts.def
+groute: $(BUILD)/groute.def
+route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
+gds: $(BUILD)/final.gds
 
 # a stage reruns when the content of its inputs changes: each stamp holds their sums and is
 # rewritten only when these differ
@@ -44,6 +54,10 @@ INPUTS_pdn = $(BUILD)/slices.def flow/pdn.tcl
 INPUTS_place = $(BUILD)/pdn.def flow/place.tcl
 INPUTS_stitch = $(BUILD)/place.def flow/stitch.tcl
 INPUTS_dplace = $(BUILD)/stitch.def flow/dplace.tcl
+INPUTS_cts = $(BUILD)/dplace.def flow/cts.tcl $(FAST_LIB_FILES)
+INPUTS_groute = $(BUILD)/cts.def flow/groute.tcl $(FAST_LIB_FILES)
+INPUTS_route = $(BUILD)/groute.def flow/route.tcl $(FAST_LIB_FILES)
+INPUTS_eco = $(BUILD)/route.def flow/eco.tcl $(FAST_LIB_FILES)
 COMMON_INPUTS = flow/load.tcl $(SDC_FILE) tools/stage_checks.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 $(BUILD)/%.stamp: FORCE
@@ -60,6 +74,10 @@ $(BUILD)/pdn.stamp: $(BUILD)/slices.def
 $(BUILD)/place.stamp: $(BUILD)/pdn.def
 $(BUILD)/stitch.stamp: $(BUILD)/place.def
 $(BUILD)/dplace.stamp: $(BUILD)/stitch.def
+$(BUILD)/cts.stamp: $(BUILD)/dplace.def $(SRAM_FAST_LIB)
+$(BUILD)/groute.stamp: $(BUILD)/cts.def
+$(BUILD)/route.stamp: $(BUILD)/groute.def
+$(BUILD)/eco.stamp: $(BUILD)/route.def
 
 $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
@@ -72,9 +90,9 @@ $(BUILD)/synth/$(DESIGN_NAME).v: $(BUILD)/synth.stamp
 	    || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/synth.log
 
-# FLOW_INPUT is the checkpoint before, FLOW_OUTPUT this stage's
+# FLOW_INPUT is the checkpoint before, FLOW_OUTPUT this stage's; the third argument adds to the environment
 define stage
-	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(3) $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 	@tail -1 $(BUILD)/logs/$(1).log
 endef
@@ -100,6 +118,75 @@ $(BUILD)/stitch.def: $(BUILD)/stitch.stamp
 $(BUILD)/dplace.def: $(BUILD)/dplace.stamp
 	$(call stage,dplace,$(BUILD)/stitch.def)
 
+# from the clock tree on, both corners are loaded, and behind it the port budgets follow the tree
+BOTH_CORNERS = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+BEHIND_TREE = $(BOTH_CORNERS) CLOCK_TREE_BUILT=1
+
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	$(call stage,cts,$(BUILD)/dplace.def,$(BOTH_CORNERS))
+
+$(BUILD)/groute.def: $(BUILD)/groute.stamp
+	$(call stage,groute,$(BUILD)/cts.def,$(BEHIND_TREE))
+
+$(BUILD)/route.def: $(BUILD)/route.stamp
+	$(call stage,route,$(BUILD)/groute.def,$(BEHIND_TREE))
+
+$(BUILD)/eco.def: $(BUILD)/eco.stamp
+	$(call stage,eco,$(BUILD)/route.def,$(BEHIND_TREE))
+
+# the routed block with the cells' and the SRAMs' layouts
+$(BUILD)/final.def: $(BUILD)/eco.def
+	cp $< $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -r flow/merge_gds.py -rd design=$(abspath $<) -rd output=$(abspath $@) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+# hand-off views: each corner's Liberty and parasitics in a session of its own, from constraints without the
+# driving cells, which a timing model would count into every arc
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
+    $(VIEWS)/$(DESIGN_NAME)_scan.tsv $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+    $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef \
+    $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN_NAME)_views.sdc: constraints/tnr_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: \
+        $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/views.tcl
+	FLOW_STAGE=views VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) FLOW_INPUT=$< SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_views.sdc CLOCK_TREE_BUILT=1 \
+	    $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_slow.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEWS)/$(DESIGN_NAME)_fast.spef &: \
+        $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/views.tcl $(SRAM_FAST_LIB)
+	FLOW_STAGE=views VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) FLOW_INPUT=$< SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_views.sdc CLOCK_TREE_BUILT=1 \
+	    LIB_FILES="$(FAST_LIB_FILES)" $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_fast.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the chains as stitched; later stages add buffers on the scan nets but never reorder them
+$(VIEWS)/$(DESIGN_NAME)_scan.tsv: $(BUILD)/stitch.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/stitch.tsv $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/tnr_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# sign-off of the whole block, rebuilt to GDS from the checkout
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+	    tail -60 $(BUILD)/logs/signoff.log; exit $$status
+
 # checks of the placed block
 equiv: $(BUILD)/dplace.def
 	$(call equivalence,$(BUILD)/equiv,$(BUILD)/dplace.v,$(BUILD)/synth/stages)
@@ -117,13 +204,79 @@ picture: $(BUILD)/dplace.def
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
+routed-picture: $(BUILD)/final.def
+	FLOW_INPUT=$(BUILD)/final.def PICTURE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/routed_picture.log; exit 1; }
+
 signoff-front:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# unit benches of the sample extractor, the current-tile buffer and the register port
+unit:
+	SIMULATOR="$(UNIT_SIMULATOR)" BUILD_DIR=$(BUILD)/unit sh tests/unit/run_extract.sh
+	SIMULATOR="$(UNIT_SIMULATOR)" sh tests/unit/run_cur.sh
+	SIMULATOR="$(UNIT_SIMULATOR)" sh tests/unit/run_regs.sh
 
 # the landing checks
-ci: signoff-front dplace equiv early check-floorplan
+ci: unit signoff-front dplace equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the project's own sign-off scripts: scan shift, four-state run, bit slices, and the targets that signoff does not measure
+include tools/simulate.mk
+
+.PHONY: signoff-scripts scan-shift xcheck xcheck-rtl xcheck-netlist check-slices check-targets
+
+# they judge the routed block after its ECOs, or an earlier checkpoint given as CHECKED_STAGE (dplace, cts, route)
+CHECKED_STAGE ?= eco
+CHECKED_DEF = $(BUILD)/$(CHECKED_STAGE).def
+CHECKED_NETLIST = $(BUILD)/$(CHECKED_STAGE).v
+# the clock tree is measured on the newest of these layouts, with the router's parasitics where it wrote them
+TREE_STAGES ?= eco route cts
+
+PDK_ROOT ?= /opt/pdk
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM).v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+signoff-scripts: scan-shift xcheck check-slices check-targets
+
+# every chain flushed in shift mode, flop by flop in the order of the chain table
+scan-shift: $(CHECKED_DEF) $(BUILD)/stitch.def
+	@mkdir -p $(BUILD)/scan_shift $(BUILD)/logs
+	tclsh scripts/scan_shift.tcl $(BUILD)/stitch.tsv $(BUILD)/scan_shift/scan_chains.svh
+	$(call simulate,scan_shift_tb,scripts/scan_shift.sv $(CHECKED_NETLIST) $(SRAM_MODELS),$(CELL_MODELS),$(BUILD)/scan_shift,$(BUILD)/logs/scan_shift.log)
+
+# no control output unknown after reset, on the RTL and on the netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(BUILD)/logs
+	$(call simulate,xcheck_tb,scripts/xcheck.sv $(RTL) $(SRAM_MODELS),$(CELL_MODELS),,$(BUILD)/logs/xcheck_rtl.log)
+
+xcheck-netlist: $(CHECKED_DEF)
+	@mkdir -p $(BUILD)/logs
+	$(call simulate,xcheck_tb,scripts/xcheck.sv $(CHECKED_NETLIST) $(SRAM_MODELS),$(CELL_MODELS),,$(BUILD)/logs/xcheck_netlist.log)
+
+# every scripted register within a row and 5 um of its slot
+check-slices: $(CHECKED_DEF) $(BUILD)/slices.def
+	@mkdir -p $(BUILD)/logs
+	CHECK_DEF=$(CHECKED_DEF) SLOTS=$(BUILD)/slices.tsv $(PIN) openroad -no_splash -exit scripts/check_slices.tcl \
+	    > $(BUILD)/logs/check_slices.log 2>&1 || { grep -v '^\[INFO' $(BUILD)/logs/check_slices.log | tail -50; exit 1; }
+	@grep "^slice" $(BUILD)/logs/check_slices.log
+
+# utilization at the floorplan, then insertion delay and skew of the clock tree, which fail while no tree exists
+check-targets: $(BUILD)/floorplan.def $(SRAM_SLOW_LIB)
+	@mkdir -p $(BUILD)/logs $(REPORTS_DIR)
+	tree=$$(ls -t $(TREE_STAGES:%=$(BUILD)/%.def) 2>/dev/null | head -1); \
+	spef=$${tree%.def}.spef; \
+	if [ -z "$$tree" ] || [ ! -f "$$spef" ] || [ "$$spef" -ot "$$tree" ]; then spef=; fi; \
+	FLOORPLAN_DEF=$(BUILD)/floorplan.def TREE_DEF=$$tree TREE_SPEF=$$spef REPORT=$(REPORTS_DIR)/targets.txt \
+	    $(PIN) openroad -no_splash -exit scripts/check_targets.tcl > $(BUILD)/logs/check_targets.log 2>&1 \
+	    || { grep -v '^\[INFO' $(BUILD)/logs/check_targets.log | tail -40; exit 1; }
+	@cat $(REPORTS_DIR)/targets.txt

@@ -130,7 +130,9 @@ foreach span $kept_out {
     create_blockage -region [list $left $core_bottom $right $south_top]
     create_blockage -region [list $left $north_y $right $core_top]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+# rows stop 5 um short of the SRAMs' sides in the stream gap: cells flush with them break the wells' spacing to
+# the macros' n-well and buried n-layer (NW.b1, NBL.b to NBL.d)
+cut_rows -halo_width_x 5 -halo_width_y 0
 
 # the rows left beside the macros, under the blockages, carry no cells and would only take rails
 foreach row [$block getRows] {
@@ -143,6 +145,42 @@ foreach row [$block getRows] {
             break
         }
     }
+}
+
+# the channel rows next to the macro rows stop short of each SRAM's west corner, where a cell's n-well came
+# within 1.8 um of the macro's own (NW.b1)
+set corner_gap 4.8
+foreach inst $macros {
+    set outline [$inst getBBox]
+    set corner [$outline xMin]
+    set north [expr {[$inst getOrient] eq "R0"}]
+    set beside ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $corner || [$box xMax] <= $corner} continue
+        if {$north && [$box yMax] <= [$outline yMin] && ($beside eq "" || [$box yMax] > [[$beside getBBox] yMax])} {
+            set beside $row
+        }
+        if {!$north && [$box yMin] >= [$outline yMax] && ($beside eq "" || [$box yMin] < [[$beside getBBox] yMin])} {
+            set beside $row
+        }
+    }
+    if {$beside eq ""} {
+        error "floorplan: no channel row beside [$inst getName]"
+    }
+    set box [$beside getBBox]
+    set site [$beside getSite]
+    set pitch [$site getWidth]
+    set west_sites [expr {([dbu [expr {[microns $corner] - $corner_gap}]] - [$box xMin]) / $pitch}]
+    set east_start [expr {[$box xMin] + (($corner - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
+    set name [$beside getName]
+    set orient [$beside getOrient]
+    set x [$box xMin]
+    set y [$box yMin]
+    odb::dbRow_destroy $beside
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $pitch
 }
 
 # pins: streams at the gap's mouths, register port and scan on the west at the channel's height

@@ -9,8 +9,20 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+
+# the slow corner alone, or slow and fast from the clock tree on
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # the previous stage's checkpoint, or the netlist for the first
@@ -21,8 +33,22 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
     read_def $::env(FLOW_INPUT)
 }
 
-read_sdc $::env(SDC_FILE)
+# supply pins; the SRAM array and periphery both run from VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# behind a built tree the port budgets count from the registers' mean clock arrival, which needs the wires
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,8 +61,21 @@ proc dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# the stage's checkpoint: DEF for the next stage, Verilog for the checks
+# the stage's checkpoint: DEF for the next stage, Verilog for the checks, the database for a restart
 proc save_stage {} {
     write_def $::env(FLOW_OUTPUT)
     write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+    write_db [file rootname $::env(FLOW_OUTPUT)].odb
+}
+
+# slack at both corners, the worst paths and the limits, into the stage's report
+proc report_stage_timing {file} {
+    report_worst_slack -max -digits 3 > $file
+    report_worst_slack -min -digits 3 >> $file
+    report_tns -digits 3 >> $file
+    report_checks -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -path_delay min -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }

@@ -1,16 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# supply nets; the SRAM array and periphery both run from VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: rails on Metal1 fed straight from north-south TopMetal1 straps, which are the block's supply pins
-# the channel gets no Metal5 straps: the rails' via stacks to TopMetal1 cannot pass a Metal5 strap of the same grid, and the channel's buses want those tracks
+# core: rails on Metal1 fed from north-south TopMetal1 straps, which are the block's supply pins
 # each TopMetal1 pair stands 12 um apart so that one pair feeds the rails in the stream gap
 set top_pitch 75.6
 set top_width 3.0
@@ -22,16 +14,29 @@ set top_offset [expr {fmod($gap_middle - $top_width - $top_spacing / 2, $top_pit
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset -spacing $top_spacing
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# the rails' stacks stay two cuts wide: full-width stacks on the first row beside an SRAM pin edge closed the
+# router's way into the pins behind them (two knots at A_ADDR[3] to [5] of the vector field)
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
-# SRAMs: east-west Metal5 straps across their Metal4 pins, up to TopMetal1
-# at a pitch of 37.8 um a VDD strap falls within the 38.8 um of VDD! along the pin edge in either orientation
+# east-west Metal5 straps over the whole core, in a grid of their own so that the rails' stacks to TopMetal1 stay
+# each strap is centred on a rail of its own net, so no stack of the other net meets it; the straps join TopMetal1
+# alone, because vias down to the rail beneath would run the strap's whole length on Metal2 to Metal4 and close
+# every vertical track across it
+set rail_pitch 3.78
+set strap_width 2.0
 set strap_pitch 37.8
+set strap_offset [expr {2 * $rail_pitch - $strap_width / 2}]
+set strap_spacing [expr {5 * $rail_pitch - $strap_width}]
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing $strap_spacing
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# SRAMs: the core's Metal5 straps cross their Metal4 pins
+# at a pitch of 37.8 um a VDD strap falls within the 38.8 um of VDD! along the pin edge in either orientation
 set srams [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
 }]
 define_pdn_grid -name sram -macro -instances $srams -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch $strap_pitch -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -183,9 +183,11 @@ foreach name {VDD VSS} {
     if {[lsort -unique $pin_layers] ne "TopMetal1"} {
         fault "supply $name has pins on [lsort -unique $pin_layers], planned TopMetal1"
     }
+    # the stacks' min-area pads (DRCFILL) on the layers between are part of their vias
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
+            if {[$box getWireShapeType] eq "DRCFILL"} continue
             if {$layer ne "NULL" && [$layer getName] ni $supply_layers} {
                 fault "supply $name has a wire on [$layer getName]"
                 break
@@ -246,14 +248,14 @@ proc clock_source {net} {
     return "none"
 }
 
-# the scan data pin fed by a net, through buffers and pairs of inverters
+# the scan data pin fed by a net, through buffers, hold delay cells and pairs of inverters
 proc repeater_output {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {![$iterm isInputSignal]} {
         return ""
     }
-    if {[string match sg13g2_buf* $master]} {
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
         return [list [[$inst findITerm X] getNet] 0]
     }
     if {[string match sg13g2_inv* $master]} {

@@ -1,10 +1,14 @@
 include = "signoff/tnr.limits.toml"
 design = "design.json"
 
+# the flow's build; -D flow=FOLDER judges a copy of it
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/tnr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/tnr.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -28,6 +32,13 @@ output_ns = [0.0, 3.0]
 [[timing.macro_pin]]
 name = ["u_field.u_bank0.u_macro/A_DOUT*", "u_field.u_bank1.u_macro/A_DOUT*", "u_luma_extract.u_bank0.u_macro/A_DOUT*", "u_luma_extract.u_bank1.u_macro/A_DOUT*", "u_cur.u_bank0.u_macro/A_DOUT*", "u_cur.u_bank1.u_macro/A_DOUT*", "u_chroma_extract.u_bank0.u_macro/A_DOUT*", "u_chroma_extract.u_bank1.u_macro/A_DOUT*"]
 reason = "the SRAM's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is the picofarad"
+
+# inputs that the block reads nowhere: it counts the beats of tiles and strips without tlast, and no register
+# has a field in bits 14, 15, 30 or 31 of a write (Maipure-TNR interface, sections Beats and Registers)
+[[allow]]
+what = "unread_input"
+names = ["isp_tlast", "dma_ref_tlast", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "tlast is not read, since the block counts beats, and bits 14, 15, 30 and 31 of reg_wdata belong to no register field"
 
 # resets
 [[crossing]]
@@ -64,3 +75,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement"
+
+# the extra rules run on one core over the whole 4.7 mm2 core and would take over an hour; a release leaves them out
+[decks]
+extra_rules = false
+
+# inputs that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["isp_tlast", "dma_ref_tlast"]
+reason = "a tile is 512 beats and a strip 768, which the block counts; tlast is compared with the count only by the RTL's assertions in simulation"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in these bits"

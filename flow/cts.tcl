@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+# a location one row inside the core from a port's pin
+proc inside_core {bterm} {
+    set pin [$bterm getBBox]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [microns [$core xMin]] + 2.0), [microns [$core xMax]] - 8.0)}]
+    set y [expr {min(max($y, [microns [$core yMin]] + 2.0), [microns [$core yMax]] - 6.0)}]
+    return [list $x $y]
+}
+
+# ports: a buffer behind every input and ahead of every output that switches
+buffer_ports -buffer_cell sg13g2_buf_4
+
+# the test controls are held by case analysis in func, so they get their port buffers by hand
+foreach name {scan_en scan_mode} {
+    set bterm [$block findBTerm $name]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [plain_name [$bterm getNet]] \
+        -location [inside_core $bterm] -buffer_name ${name}_port -net_name ${name}_port
+}
+
+# SRAM clock pins leave the register tree and get a branch of their own after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm A_CLK]
+    lappend macro_clocks $clock_pin
+    $clock_pin disconnect
+}
+
+# register trees of clk and cfg_clk; the IHP cells drive at most eight loads, and the lane gates keep their slots
+clock_tree_synthesis -sink_clustering_size 8 -no_gate_clones
+
+# macro branch: a root beside the clk pin drives its own balanced tree to the eight SRAM clock pins
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set macro_net [odb::dbNet_create $block clk_macro]
+$macro_net setSigType CLOCK
+foreach clock_pin $macro_clocks {
+    $clock_pin connect $macro_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_macro_root]
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $macro_net
+lassign [inside_core $clock_port] root_x root_y
+$root setLocation [dbu $root_x] [dbu [expr {$root_y + 4.0}]]
+$root setPlacementStatus PLACED
+global_connect
+clock_tree_synthesis -clk_nets clk_macro -sink_clustering_size 8 -max_skew 0.05
+
+# the trees start on inverters, so each clock port gets a buffer of its own ahead of both roots
+foreach name {clk cfg_clk} {
+    set bterm [$block findBTerm $name]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [plain_name [$bterm getNet]] \
+        -location [inside_core $bterm] -buffer_name ${name}_port -net_name ${name}_port
+}
+detailed_placement
+
+# port budgets again, now from the mean clock arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# slots and macros keep their cells from here on
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# setup at the slow corner, then hold at the fast one with room for the SRAM inputs' hold
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+set report $::env(REPORTS_DIR)/cts_timing.txt
+report_stage_timing $report
+report_clock_skew -digits 3 >> $report
+report_clock_skew -hold -digits 3 >> $report
+
+save_stage
