@@ -79,14 +79,3 @@ reason = "flops become scan flops after the floorplan and are stitched into eigh
 # the extra rules run on one core over the whole 4.7 mm2 core and would take over an hour; a release leaves them out
 [decks]
 extra_rules = false
-
-# inputs that no logic reads
-[[allow]]
-what = "unread_input"
-names = ["isp_tlast", "dma_ref_tlast"]
-reason = "a tile is 512 beats and a strip 768, which the block counts; tlast is compared with the count only by the RTL's assertions in simulation"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register has a field in these bits"
