@@ -1,14 +1,21 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is the worst in ``func``
-at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty;
-hold is the worst before repair unless the record says otherwise. Each run has
-a record of the same name.
+One row for each run that decided something. Setup slack is the worst in
+``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
+uncertainty, hold the worst over the modes at the fast corner. Each run has a
+record of the same name. runs/signoff.csv holds the figures of the last whole
+sign-off run, written by its ``--record``.
 
-==================  ===========================  ========  ========  ==========  ============================  =====  ==============
- Run                 Stage reached                WNS (ns)  TNS (ns)  Hold (ns)   Overflow                      DRC    Cell area (um2)
-==================  ===========================  ========  ========  ==========  ============================  =====  ==============
- synthesis_first     legal placement, global      +0.060    0.000     -0.705      none over raw capacity; 743   —      1,405,313
-                     route estimate                                   (ideal)     tracks over adjusted capacity
-==================  ===========================  ========  ========  ==========  ============================  =====  ==============
+=====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
+ Run                    Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
+=====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
+ synthesis_first        legal placement                     +0.060    0.000     -0.705      none over raw capacity         not run                   1,405,313
+                                                                                 (ideal)
+ cts_first              clock tree                          -0.071    -0.660    +0.100      not routed                     not run                   about 1,020,000
+ cts_repair             clock tree, logic kept              -0.563    -25.0     +0.100      not routed                     not run
+ pdn_channel_straps     global route                        +0.107    0.000     +0.041      45,568 edges over free tracks  not run
+ route_knots            detailed route                      +0.501    0.000     +0.081      none                           6 router markers
+ signoff_first          GDS, whole sign-off                 +0.316    0.000     +0.057      none                           105 well markers          1,461,771
+ signoff_gap_halo       GDS, whole sign-off                 +0.272    0.000     +0.052      none                           8 well markers            1,460,590
+=====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
