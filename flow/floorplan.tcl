@@ -70,6 +70,19 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_right + $core_left}] [expr {$core_top + $core_bottom}]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 
+# every row turned over, so that the rows beside both macro rows face the SRAMs with their p-well: an n-well
+# side came within 0.83 um of the macros' own n-well, which reaches 0.225 um past their edge (NW.b1 wants 1.8)
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set flipped [dict get {R0 MX MX R0} [$row getOrient]]
+    set name [$row getName]
+    set site [$row getSite]
+    set sites [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $flipped HORIZONTAL $sites $spacing
+}
+
 # the core as the rows and sites made it
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -145,42 +158,6 @@ foreach row [$block getRows] {
             break
         }
     }
-}
-
-# the channel rows next to the macro rows stop short of each SRAM's west corner, where a cell's n-well came
-# within 1.8 um of the macro's own (NW.b1)
-set corner_gap 4.8
-foreach inst $macros {
-    set outline [$inst getBBox]
-    set corner [$outline xMin]
-    set north [expr {[$inst getOrient] eq "R0"}]
-    set beside ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] >= $corner || [$box xMax] <= $corner} continue
-        if {$north && [$box yMax] <= [$outline yMin] && ($beside eq "" || [$box yMax] > [[$beside getBBox] yMax])} {
-            set beside $row
-        }
-        if {!$north && [$box yMin] >= [$outline yMax] && ($beside eq "" || [$box yMin] < [[$beside getBBox] yMin])} {
-            set beside $row
-        }
-    }
-    if {$beside eq ""} {
-        error "floorplan: no channel row beside [$inst getName]"
-    }
-    set box [$beside getBBox]
-    set site [$beside getSite]
-    set pitch [$site getWidth]
-    set west_sites [expr {([dbu [expr {[microns $corner] - $corner_gap}]] - [$box xMin]) / $pitch}]
-    set east_start [expr {[$box xMin] + (($corner - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
-    set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
-    set name [$beside getName]
-    set orient [$beside getOrient]
-    set x [$box xMin]
-    set y [$box yMin]
-    odb::dbRow_destroy $beside
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
-    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $pitch
 }
 
 # pins: streams at the gap's mouths, register port and scan on the west at the channel's height

@@ -28,7 +28,8 @@ set strap_pitch 37.8
 set strap_offset [expr {2 * $rail_pitch - $strap_width / 2}]
 set strap_spacing [expr {5 * $rail_pitch - $strap_width}]
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing $strap_spacing
+add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing $strap_spacing \
+    -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAMs: the core's Metal5 straps cross their Metal4 pins
