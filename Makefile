@@ -183,9 +183,11 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/tnr_%.sdc
 	cp $< $@
 
 # sign-off of the whole block, rebuilt to GDS from the checkout
-signoff: gds
+# the whole sign-off, then the project's own checks of the routed block; either failing fails the target
+signoff: gds views
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
-	    tail -60 $(BUILD)/logs/signoff.log; exit $$status
+	    tail -60 $(BUILD)/logs/signoff.log; \
+	    $(MAKE) signoff-scripts || status=1; exit $$status
 
 # checks of the placed block
 equiv: $(BUILD)/dplace.def
