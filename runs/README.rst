@@ -18,4 +18,6 @@ sign-off run, written by its ``--record``.
  route_knots            detailed route                      +0.501    0.000     +0.081      none                           6 router markers
  signoff_first          GDS, whole sign-off                 +0.316    0.000     +0.057      none                           105 well markers          1,461,771
  signoff_gap_halo       GDS, whole sign-off                 +0.272    0.000     +0.052      none                           8 well markers            1,460,590
+ signoff_corner_rows    GDS, whole sign-off                 +0.352    0.000     +0.060      none                           8 well markers            1,466,100
+ signoff_rows_turned    GDS, whole sign-off: PASS           +0.162    0.000     +0.068      none                           0                         1,450,874
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
