@@ -8,52 +8,83 @@ predicts every pixel from the four nearest block vectors and mixes prediction
 and input with a strength set by their difference. Eight 512x64 SRAMs hold the
 reference windows, the current tile and the vector field.
 
-![Placement of tnr](doc/images/placed.png)
+![Routed tnr](doc/images/routed.png)
 
-The picture is the legal placement of run `synthesis_first` (runs/): vector
-field, luma window, current tile and chroma window from west to east, bank 0 of
-each pair in the north row and bank 1 in the south row, the datapath channel
-between them.
+The routed block of run `signoff_rows_turned`: vector field, luma window, current
+tile and chroma window from west to east, bank 0 of each pair in the north row
+and bank 1 in the south row, the datapath channel between them and the stream
+gap between the second and third columns.
 
 ## Targets and results
 
-| Target | Goal | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns | +0.060 ns setup slack after placement (ideal clock) | `synthesis_first`, RTL before c11c50b |
-| Mean cycles a tile, 128x64 workload | at most 2,000 | 1,754 | bench `test=workload`, 8f3fd4a |
-| Mean cycles a tile, 64-wide frames | at most 2,000 | 1,781 | bench `test=size_wmin`, 8f3fd4a |
-| Standard cells | about 31,000 (limit 93,000 after synthesis) | 70,004 (65,102 without buffers and ties) | `synthesis_first` |
-| Cell area with scan | 0.69 mm2 planned | 1.278 mm2 | `synthesis_first` |
-| Core outline at 53%, 3:1 | derived | 3,745 x 1,247 um | `synthesis_first` |
-| Bench, bit-exact, 12 runs | pass | pass | sign-off `bench`, 8f3fd4a |
-| RTL coverage, lines and branches | 90% | pass | sign-off `coverage`, 8f3fd4a |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off `mutants`, 8f3fd4a |
+Figures from the whole sign-off run `signoff_rows_turned` (runs/), on the RTL
+of commit 8f3fd4a and the flow of commit d5cbf18, rebuilt from an empty build
+folder.
+
+| Target | Goal | Measured |
+|---|---|---|
+| Setup slack, `func`, slow corner, 5% OCV, 0.25 ns uncertainty | at least 0 at 8.51 ns | +0.162 ns |
+| Hold slack, every mode and corner | at least 0 | +0.068 ns (fast corner) |
+| Mean cycles a tile, 128x64 workload (bench `test=workload`) | at most 2,000 | 1,754 |
+| Mean cycles a tile, 64-wide frames (bench `test=size_wmin`) | at most 2,000 | 1,781 |
+| Static IR drop, each rail | at most 3% | 0.155% (1.86 mV), supplies ideal at the TopMetal1 pins |
+| Power, workload at 117.5 MHz | reported | 86.8 mW (typical corner) |
+| Standard cells after synthesis | about 31,000 (limit 93,000) | 70,888 (65,901 logic) |
+| Cell area, utilization | 53% at the floorplan | 52.96% at the floorplan, 56.2% routed; 1.451 mm2 of cells |
+| Core | 3:1 from the cell area | 3,761.76 x 1,254.96 um |
+| Clock skew, registers on `clk` / insertion delay | reported | 0.159 ns / 1.63 to 1.79 ns; SRAM clock pins 0.77 ns |
+| Port skew on `clk` | at most 0.5 ns (3% of the period or 500 ps) | 0.096 ns |
+| DRC (KLayout, kit deck) | no marker | 0 (extra rules and density not run) |
+| LVS, antennas, router markers | clean | clean, 0, 0 |
+| Bench bit-exact on RTL and netlists (12 runs, random starts) | pass | pass |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 99.0% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 |
+| Scan shift through all eight chains, four-state run, bit slices | pass | pass (project scripts) |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of every unit, the
-testbench and unit benches, constraints for both modes, and the flow through
-legal placement with chain stitching, equivalence of the placed netlist and the
-early sign-off run.
+The sign-off command gives `SIGNOFF PASS tnr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults` on run `signoff_rows_turned`, and the
+project's own scan shift, four-state, bit-slice and target checks pass on the
+same routed block (runs/signoff_rows_turned.rst). signoff/pending is empty.
 
-Open: the clock tree, routing, GDS and the full sign-off run; better tests for
-the seven mutants that survive; the design is nearly twice the planned size.
-The block is not signed off.
+RTL freeze: the RTL is frozen at commit 8f3fd4a. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+Open:
+
+- The block holds 70,888 cells after synthesis, 2.3 times the plan's estimate
+  of 31,000 and within the limit of 93,000, mostly in the two blend units'
+  lanes and wide selections. Its core is 3.76 x 1.25 mm against the plan's
+  3.27 x 1.09 mm.
+- The kit's extra DRC rules and its density rules were not run, and the IR drop
+  does not include the chip's TopMetal2 feed.
+- Five mutants survive that no port-level test can catch
+  (doc/verification.rst lists them with the reason).
+- The scan shift simulation checks shift only; no capture patterns were made.
+- The worst setup path, the chroma blend's strength lookup, has 0.16 ns of
+  slack.
 
 ## Using it
 
-The tools that the flow needs are the sign-off command `signoff` and the
-synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT`.
+The flow needs the sign-off command `signoff`, the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` is the test command: unit benches, the sign-off command's lock,
   design, bench, coverage and mutant checks, the flow through legal placement,
   equivalence of the placed netlist with the RTL, the early sign-off run on the
-  placed layout, and the floorplan check.
-- `make gds` builds the block to GDS, `make views` the hand-off views, and
-  `make signoff` rebuilds everything and runs the whole sign-off.
+  placed layout, and the floorplan check (about 12 minutes on 8 cores).
+- `make gds` builds the block to GDS, `make views` the hand-off views (GDS,
+  LEF, Liberty for the slow and fast corners, netlist with the scan order,
+  SPEF, SDC), and `make signoff` rebuilds everything from the RTL and runs the
+  whole sign-off (about 40 minutes, most of it DRC).
+- `make signoff-scripts` runs the project's own checks on the routed block:
+  the scan shift simulation, the four-state run, the bit-slice check and the
+  clock and utilization targets.
 - `python3 model/generate.py` writes the bench's cases in tests/cases from the
   reference model.
 
 The documents are in doc/: the specification with its floorplan and clocking,
-the interface, and the design review. Run records are in runs/.
+the interface, the design review and the verification record. Run records are
+in runs/.
