@@ -46,7 +46,8 @@ folder.
 The sign-off command gives `SIGNOFF PASS tnr: 30 passed; not applicable:
 frozen, rebuilt, levels, faults` on run `signoff_rows_turned`, and the
 project's own scan shift, four-state, bit-slice and target checks pass on the
-same routed block (runs/signoff_rows_turned.rst). signoff/pending is empty.
+same routed block (runs/signoff_rows_turned.rst). No item is pending, so there
+is no signoff/pending file.
 
 RTL freeze: the RTL is frozen at commit 8f3fd4a. Later RTL changes need a
 reason from a report, a review or a failing test.
