@@ -222,8 +222,10 @@ foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $nets_section] {
 }
 
 # scan: eight chains from scan_in to scan_out, every flop once, one clock a chain, none ending on a synchronizer's first stage
+# repair before the clock tree strings slew buffers along scan_en, which the
+# tree stage replaces, so the walk back to a port may be long
 proc clock_source {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [plain_name $bterm]
         }
