@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
-record of the same name. runs/signoff.csv holds the figures of the last whole
-sign-off run, written by its ``--record``.
+record of the same name. runs/signoff.csv holds the figures of run ``signoff_rows_turned``,
+written by a second whole run on the same build with ``--record``.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                    Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)

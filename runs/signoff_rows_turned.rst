@@ -50,3 +50,8 @@ The project's own checks (``make signoff-scripts``) on the same routed block:
 
 The clock figures are at the slow corner with extracted parasitics and no
 derate.
+
+A second whole run on the same build, with ``--record``, wrote runs/signoff.csv
+from this layout and gave ``SIGNOFF PASS tnr: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` (a recording run does not judge the
+record).
