@@ -78,7 +78,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # register and core domains
 # the commit handshake and the status bits cross through two-stage synchronizers, and the commit set is held stable while the core copies it: each crossing path is bounded to one clk period
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# the same bound for the acknowledge and status going back to the register side
+# the same bound for the acknowledge, the frame number and the status going back to the register side
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -70,7 +70,8 @@ them.
        register reset during a pending commit can give a frame mixed settings.
      - medium
      - A commit set without reset, copied by the core under a handshake;
-       ``reg_ack`` never waits for the core; a second commit is recorded.
+       ``reg_ack`` never waits for the core. A second commit during the
+       handshake was recorded, which R11 replaced.
      - Bench runs ``test=registers`` and ``test=cfg_reset``; unit bench
        ``tests/unit/regs_tb.sv``.
    * - R8
@@ -96,3 +97,73 @@ them.
        and stops if the rows do not fit, with smaller spaces and then a moved
        field pair as fallbacks.
      - First synthesis run record; CI floorplan check (fit and utilization).
+
+A second pass over the plan and the interface, made later in the same way,
+gave four more cases. Each was turned into a directed test and run on the
+design as it then stood. R11, R13 and R14 failed and were fixed. R12 held for
+the copy itself, and the frame that a commit reaches is now reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Software commits setup B and, since ``reg_ack`` never waits, commits C
+       while B is pending. Loading the commit set at once can fall on the edge
+       where the core copies it. Loading it when the first handshake ends, as
+       the design did, also takes registers written meanwhile for a setup D
+       that was never committed.
+     - high
+     - A commit written during a handshake is ignored and sets ``COMMIT`` bit
+       1. Software reads bit 0 before it commits and bit 1 after.
+     - Bench run ``test=registers`` (an ignored commit followed by an
+       uncommitted ``FLOOR`` write, frames after it strictly on the committed
+       set); unit bench ``tests/unit/regs_tb.sv``.
+   * - R12
+     - A copy at the ISP's first beat of frame n+1 changes the shadow under
+       the last tile of frame n. A copy at the first search of frame n+1
+       applies a commit written after that frame's first beat, which a user
+       watching the ports would expect in frame n+2.
+     - medium
+     - The copy already fell between the last blend row of one frame and the
+       first search of the next. The acknowledge now waits for that search,
+       and ``STATUS`` bits 3:2 give the number of the first frame processed
+       with the set.
+     - Bench run ``test=registers`` (commit during the last tile of frame 1,
+       after the ISP's first beat of frame 2: frame 1 wholly on the old set,
+       frames 2 and 3 wholly on the new one, ``STATUS`` bits 3:2 read 2).
+   * - R13
+     - A core reset at tile 460 leaves the rest of the frame unwritten. A DMA
+       that waits for output tiles before it reads them stops partway through
+       the next reference, and block and DMA wait for each other. At a width
+       of 64 the next frame's second strip carries pixels of the tile still
+       being blended, so such a DMA would be needed even without a reset.
+     - high
+     - The DMA must never hold back the reference stream for output and reads
+       the frame buffer as it stands. ``WMIN`` rises from 64 to 128, so the
+       output leads a DMA that reads up to 256 beats ahead.
+     - Every bench run whose reference is the previous output, through a
+       frame-buffer DMA that reads 256 beats ahead and checks each pixel it
+       reads, including ``test=size_wmin`` at 128x16. Runs
+       ``test=core_reset_gap`` and ``test=core_reset_sof`` cut frame 3 after
+       four tiles, and frames 4 and 5 match the model with the mixed
+       reference.
+   * - R14
+     - ``rst_n`` alone is asserted 0.1 ns before a ``clk`` edge. The
+       asynchronous reset drops ``dma_out_tvalid``, ``isp_tready`` and
+       ``dma_ref_tready`` inside the setup window of running neighbours, so a
+       neighbour can see a beat as both taken and not taken. ``reg_ack`` has
+       the same fault at ``cfg_rst_n``.
+     - high
+     - Both edges of each reset pass the domain's two-stage synchronizer, so
+       a domain enters reset just after a rising edge of its clock, which must
+       run during the reset.
+     - A bench monitor that the handshake outputs change only at a rising
+       edge of their clock, with each reset asserted 0.1 ns before an edge in
+       ``test=core_reset_gap``, ``test=core_reset_sof`` and
+       ``test=cfg_reset``.

@@ -60,10 +60,22 @@ insertion delay. The port budgets count from the mean clock arrival at the
 registers, so the top's timing of the stream ports should use the timing
 models, which include it.
 
-``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
-synchronizers inside the block. In scan shift, ``scan_mode`` bypasses those
-synchronizers and ``scan_en`` opens every clock gate; both are 0 in functional
-mode.
+``rst_n`` and ``cfg_rst_n`` may come from any source, since both edges of
+each pass a two-stage synchronizer in its own domain. Each clock must
+therefore run while its reset is asserted, for at least three cycles, and a
+domain enters and leaves reset on the second rising edge of its clock after
+the reset port changes. In scan shift, ``scan_mode`` bypasses those
+synchronizers and ``scan_en`` opens every clock gate. Both are 0 in
+functional mode.
+
+Frame-buffer DMA
+----------------
+
+The DMA must serve the reference stream from the frame buffer as it stands
+and never hold it back to wait for output tiles, or the block and the DMA can
+wait for each other after a core reset. Reading at most 256 beats ahead of the
+beat that the block takes keeps every read behind the output of the previous
+frame at every legal frame size. The interface description gives the rule.
 
 Scan
 ----

@@ -62,6 +62,24 @@ describes them, with the edge pixels of the frame replicated beyond it: a beat
 wholly outside the frame repeats the nearest edge pixel in Y0 and Y1 and that
 pixel's Cb and Cr.
 
+Frame buffer
+~~~~~~~~~~~~
+
+The DMA writes every output tile to the frame buffer and reads the strips of
+the next frame from it. It must not hold the reference stream back to wait for
+output beats, and it reads the buffer as it stands. After a core reset has cut
+a frame short, the part of that frame that was never sent still holds older
+pixels, and the next frame is denoised against them.
+
+In normal operation, at every legal frame size, each output beat of frame
+``n`` leaves the block before the DMA reads its pixels for frame ``n + 1``, as
+long as the DMA reads no more than 256 beats (16 strip lines) ahead of the beat
+that the block takes. This sets ``WMIN`` to 128 (see the specification's cycle
+budget).
+
+Frame numbers
+~~~~~~~~~~~~~
+
 On each stream ``tuser[0]`` is 1 on the first beat of a frame and 0 elsewhere,
 and ``tuser[2:1]`` carries the frame number on every beat of the frame. The
 reference stream carries the number of the frame that it serves, and the output
@@ -96,8 +114,9 @@ zero.
  0x10-13   ``KTAB0``-3     RW      [5:0] ``K[4a]``, [13:8] ``K[4a+1]``,         see below
                                    [21:16] ``K[4a+2]``, [29:24] ``K[4a+3]``
  0x20      ``COMMIT``      RW      write: bit 0 set commits;
-                                   read: [0] pending, [1] recorded              0
- 0x21      ``STATUS``      RO      [0] core holds a set, [1] core busy          0
+                                   read: [0] busy, [1] ignored                  0
+ 0x21      ``STATUS``      RO      [0] core holds a set, [1] core busy,         0
+                                   [3:2] first frame of the set
 =========  ==============  ======  ===========================================  ==================
 
 ``SIZE`` holds the width in units of 32 and the height in units of 16, so that
@@ -117,22 +136,34 @@ A write of 1 to ``COMMIT`` bit 0 loads every register into the commit set in
 one ``cfg_clk`` cycle and raises a request, which crosses into ``clk`` through a
 synchronizer. The commit set has no reset and changes only on a commit, so it
 stays stable while the core copies it. The core copies the commit set into its
-shadow in one cycle when it is between frames, that is before the search of a
-frame's first tile, or at once while idle, and then returns an acknowledge. The
-request falls when the acknowledge is seen, and the acknowledge falls when the
-request has. ``COMMIT`` bit 0 reads 1 from the write until the acknowledge has
-fallen. It shows written commits only: the offer of the commit set after a core
-reset (see `Core reset alone`_) runs through the same handshake without setting
-it. ``STATUS`` bit 1 is 1 while the core clears the field or works on a tile
-(search, median or blend), and bit 0 once the core has copied a set since its
-reset. Both reach ``cfg_clk`` through two-stage synchronizers and lag the core
-by up to three ``cfg_clk`` cycles.
+shadow in one cycle between frames, after the last pixel row of a frame's last
+tile has left the blend and before the search of the next frame's first tile,
+or at once while it has no frame in hand (after a reset, until the streams are
+matched). It acknowledges when the search of the first tile processed with the
+copy starts, and keeps that tile's frame number (``tuser[2:1]`` of its ISP
+frame). The request falls when the acknowledge is seen, and the acknowledge
+falls when the request has.
 
-A commit written while another is pending is recorded (``COMMIT`` bit 1). When
-the first handshake ends, the commit set is loaded from the registers as they
-are then and the request is raised again. A commit written while the core is
-held in reset is acknowledged by the register port at once and completes once
-the core runs.
+A commit therefore serves the first frame whose first search starts after the
+request reaches the core, which can be a frame whose first ISP beats the block
+has already taken. ``COMMIT`` bit 0 reads 1 from the write until the
+acknowledge has fallen, and ``STATUS`` bits 3:2 then give the number of the
+first frame processed with the set. Bit 0 also reads 1 while the commit set is
+offered again after a core reset (see `Core reset alone`_).
+
+A commit written while ``COMMIT`` bit 0 reads 1 is ignored and sets bit 1,
+which the next commit that is taken clears. Software reads bit 0 before it
+commits and bit 1 after, and commits again once bit 0 reads 0 if bit 1 is set.
+Registers written while a commit is in progress reach the core only with a
+later commit that is taken. A commit written while the core is held in reset
+is acknowledged by the register port at once and completes once the core runs
+and starts its first tile.
+
+``STATUS`` bit 1 is 1 while the core clears the field or works on a tile
+(search, median or blend), and bit 0 once the core has copied a set since its
+reset. Bits 1:0 reach ``cfg_clk`` through two-stage synchronizers and lag the
+core by up to three ``cfg_clk`` cycles. Bits 3:2 are taken into ``cfg_clk``
+when the acknowledge is seen.
 
 Until the first commit after power-up the core keeps ``isp_tready`` and
 ``dma_ref_tready`` low.
@@ -140,9 +171,21 @@ Until the first commit after power-up the core keeps ``isp_tready`` and
 Resets
 ------
 
+Each reset port is synchronized in its own domain for both edges: a two-stage
+synchronizer samples ``rst_n`` on ``clk`` and ``cfg_rst_n`` on ``cfg_clk``, and
+its output resets the domain's registers. A domain therefore enters reset on
+the second rising edge of its clock after its reset port falls, and leaves it
+on the second rising edge after the port rises. The clock must run for at least
+three cycles while the reset is asserted. The handshake outputs ``isp_tready``,
+``dma_ref_tready``, ``dma_out_tvalid`` and ``reg_ack`` change only just after a
+rising edge of their clock, at a reset too, so a neighbour that stays out of
+reset always sees a whole handshake.
+
 No port accepts a transfer while the logic behind it is in reset.
-``isp_tready``, ``dma_ref_tready`` and ``dma_out_tvalid`` are low while the
-core reset is asserted, and ``reg_ack`` is low while the register reset is.
+``isp_tready``, ``dma_ref_tready`` and ``dma_out_tvalid`` fall at the edge where
+the core enters reset and stay low until it has left it, and ``reg_ack`` does
+the same for the register reset. A beat taken at that edge is lost with the
+others in flight.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -168,7 +211,7 @@ Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 ``cfg_rst_n`` returns the registers to their reset values and ends any
-handshake on the register side, including a recorded commit. The commit set and
+handshake on the register side, and clears ``COMMIT`` bit 1. The commit set and
 the core's shadow are kept, and the core goes on with its current set. A frame
 that starts during the register reset uses either the whole old set or the
 whole new one. The register side raises no request until the core's
@@ -193,6 +236,8 @@ Requests that meet
  field write and read of the same entry            the read returns the new vector
  ISP write and tile read of the same cur bank      cannot meet: the ISP fills the other bank
  commit and frame start in the same ``clk`` cycle  the new set serves the frame
+ commit while ``COMMIT`` bit 0 reads 1             the commit is ignored and bit 1 is set
+ output and reference read of the same pixel       the output leaves first (see `Frame buffer`_)
  register write and commit load in one cycle       cannot meet: the port serves one access
  register reset during a commit                    the frame uses the whole old or new set
  core reset during a commit                        the set is offered again after the reset

@@ -20,7 +20,7 @@ Frames, tiles and blocks
 ------------------------
 
 A frame is ``W`` luma columns by ``H`` lines. ``W`` is a multiple of 32 from
-``WMIN`` to 1280 and ``H`` a multiple of 16 from 16 to 720. ``WMIN`` is 64 (see
+``WMIN`` to 1280 and ``H`` a multiple of 16 from 16 to 720. ``WMIN`` is 128 (see
 `Cycle budget`_). The frame is cut into ``TW = W/32`` by ``TH = ceil(H/32)``
 tiles, processed in raster order. When ``H`` is an odd multiple of 16, the
 bottom tile row holds 16 padded lines, which the ISP sends and the block
@@ -313,9 +313,18 @@ counts these means over frames 2 to 4 of 64-line frames:
  128     1,907                         1,778
 =======  ============================  ========================
 
-Every width keeps the rate in the model. ``WMIN`` is 64, the smallest width
-whose tile row holds more than one tile, which is the case that the testbench
-runs (``test=size_wmin``). A frame one tile wide was not run on the RTL.
+Every width keeps the rate in the model, and the frame buffer sets the
+smallest width. Strip ``s0 + j`` of a frame's first tile row, where ``s0`` is
+its first tile's ``s``, carries pixels of the previous frame's tile column
+``min(j, TW - 1)`` down to the last tile row that its 48 lines reach. The block
+takes it once every tile with ``s <= s0 + j - 3`` has blended its rows, and for
+``j = 2`` that tile is the previous frame's last tile, in column ``TW - 1``. At
+``TW = 3`` the strip then carries pixels of the tile that is being blended, and
+a DMA that reads ahead of the block reads them before they leave. From
+``TW = 4`` every tile that such a strip needs was blended at least a whole
+tile before the one that gates it, so a DMA that reads 256 beats ahead still
+trails the output. ``WMIN`` is therefore 128, and the testbench runs the
+smallest legal frame, 128x16 (``test=size_wmin``).
 
 Units
 -----

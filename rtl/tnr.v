@@ -69,6 +69,8 @@ module tnr #(
     wire [3:0]  floor_shift;
     wire [71:0] upd_table;
     wire [95:0] ktab;
+    wire [1:0]  tile_number;
+    wire        tile_take;
 
     tnr_regs u_regs (
         .cfg_clk(cfg_clk),
@@ -83,6 +85,8 @@ module tnr #(
         .rst_n(core_reset_n),
         .copy_allow(copy_allow),
         .core_busy(core_busy),
+        .tile_start(tile_take),
+        .tile_number(tile_number),
         .set_valid(set_valid),
         .copy_pending(copy_pending),
         .width_units(width_units),
@@ -104,8 +108,6 @@ module tnr #(
     wire        cur_sof_drop;
     wire        tile_ready;
     wire        tile_first;
-    wire [1:0]  tile_number;
-    wire        tile_take;
     wire        fill_enable;
     wire        fill_hunt;
     wire        fill_sof_waiting;

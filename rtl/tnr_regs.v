@@ -11,6 +11,8 @@ module tnr_regs (
     input  wire        rst_n,
     input  wire        copy_allow,
     input  wire        core_busy,
+    input  wire        tile_start,
+    input  wire [1:0]  tile_number,
     output wire        set_valid,
     output wire        copy_pending,
     output wire [5:0]  width_units,
@@ -31,7 +33,7 @@ module tnr_regs (
     localparam [7:0] ADDR_COMMIT = 8'h20;
     localparam [7:0] ADDR_STATUS = 8'h21;
 
-    localparam [5:0] WIDTH_MIN = 6'd2;
+    localparam [5:0] WIDTH_MIN = 6'd4;
     localparam [5:0] WIDTH_MAX = 6'd40;
     localparam [5:0] HEIGHT_MIN = 6'd1;
     localparam [5:0] HEIGHT_MAX = 6'd45;
@@ -62,6 +64,9 @@ module tnr_regs (
     wire        access = reg_req & ~ack_q;
     wire        write_access = access & reg_write;
     wire        commit_write = write_access & (reg_addr == ADDR_COMMIT) & reg_wdata[0];
+    wire        commit_busy;
+    wire        commit_taken = commit_write & ~commit_busy;
+    wire        commit_ignored = commit_write & commit_busy;
 
     wire [5:0]  write_width = reg_wdata[10:5];
     wire [5:0]  write_height = reg_wdata[25:20];
@@ -87,13 +92,14 @@ module tnr_regs (
 
     // commit state, cfg side
     reg  [1:0]  state_q;
-    reg         written_q;
-    reg         recorded_q;
+    reg         ignored_q;
     reg         offer_valid_q;
     reg         request_q;
+    reg  [1:0]  first_frame_q;
     wire        ack_seen;
     wire        reoffer_seen;
     wire [1:0]  status_seen;
+    reg  [1:0]  used_frame_q;
 
     // read data
     reg  [31:0] read_value;
@@ -122,11 +128,12 @@ module tnr_regs (
                 read_value[3:0] = floor_q;
             end
             ADDR_COMMIT: begin
-                read_value[0] = written_q;
-                read_value[1] = recorded_q;
+                read_value[0] = commit_busy;
+                read_value[1] = ignored_q;
             end
             ADDR_STATUS: begin
                 read_value[1:0] = status_seen;
+                read_value[3:2] = first_frame_q;
             end
             default: begin
                 if (upd_select) begin
@@ -211,60 +218,46 @@ module tnr_regs (
     end
 
     // commit handshake, cfg side
-    wire handshake_end = (state_q == STATE_RELEASE) & ~ack_seen;
-    wire reload = handshake_end & (recorded_q | commit_write);
-    wire load_set = (commit_write & (state_q == STATE_IDLE)) | reload;
+    // a commit written while a handshake runs is ignored, because loading the
+    // commit set then could catch a setup that is still being written
+    assign commit_busy = (state_q != STATE_IDLE);
 
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             state_q <= STATE_IDLE;
             request_q <= 1'b0;
-            written_q <= 1'b0;
-            recorded_q <= 1'b0;
+            ignored_q <= 1'b0;
             offer_valid_q <= 1'b0;
+            first_frame_q <= 2'd0;
         end else begin
-            if (commit_write) begin
+            if (commit_taken) begin
                 offer_valid_q <= 1'b1;
+                ignored_q <= 1'b0;
+            end
+            if (commit_ignored) begin
+                ignored_q <= 1'b1;
             end
             case (state_q)
                 STATE_IDLE: begin
-                    if (commit_write) begin
-                        written_q <= 1'b1;
-                        state_q <= STATE_ARM;
-                    end else if (reoffer_seen & offer_valid_q) begin
+                    if (commit_taken | (reoffer_seen & offer_valid_q)) begin
                         state_q <= STATE_ARM;
                     end
                 end
                 STATE_ARM: begin
-                    if (commit_write) begin
-                        written_q <= 1'b1;
-                        recorded_q <= 1'b1;
-                    end
                     if (!ack_seen) begin
                         request_q <= 1'b1;
                         state_q <= STATE_REQUEST;
                     end
                 end
                 STATE_REQUEST: begin
-                    if (commit_write) begin
-                        written_q <= 1'b1;
-                        recorded_q <= 1'b1;
-                    end
                     if (ack_seen) begin
                         request_q <= 1'b0;
+                        first_frame_q <= used_frame_q;
                         state_q <= STATE_RELEASE;
                     end
                 end
                 default: begin
-                    if (commit_write) begin
-                        written_q <= 1'b1;
-                        recorded_q <= 1'b1;
-                    end
-                    if (reload) begin
-                        recorded_q <= 1'b0;
-                        state_q <= STATE_ARM;
-                    end else if (handshake_end) begin
-                        written_q <= 1'b0;
+                    if (!ack_seen) begin
                         state_q <= STATE_IDLE;
                     end
                 end
@@ -281,7 +274,7 @@ module tnr_regs (
     reg [95:0] set_ktab_q;
 
     always @(posedge cfg_clk) begin
-        if (load_set) begin
+        if (commit_taken) begin
             set_width_q <= width_q;
             set_height_q <= height_q;
             set_penalties_q <= penalties_q;
@@ -320,8 +313,11 @@ module tnr_regs (
     );
 
     // commit handshake, core side
+    // the acknowledge waits for the first tile processed with the copy, so
+    // that the register side can report that tile's frame number
     wire request_seen;
-    wire copy = request_seen & ~core_ack_q & copy_allow;
+    reg  copied_q;
+    wire copy = request_seen & ~copied_q & ~core_ack_q & copy_allow;
     reg  set_valid_q;
 
     tnr_sync u_request_sync (
@@ -333,24 +329,39 @@ module tnr_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            copied_q <= 1'b0;
             core_ack_q <= 1'b0;
+            used_frame_q <= 2'd0;
             reoffer_q <= 1'b1;
             set_valid_q <= 1'b0;
             status_q <= 2'b00;
         end else begin
             if (copy) begin
-                core_ack_q <= 1'b1;
+                copied_q <= 1'b1;
                 reoffer_q <= 1'b0;
                 set_valid_q <= 1'b1;
-            end else if (!request_seen) begin
+            end else if (copied_q & ~request_seen) begin
+                copied_q <= 1'b0;
+            end else if (copied_q & tile_start) begin
+                copied_q <= 1'b0;
+                core_ack_q <= 1'b1;
+                used_frame_q <= tile_number;
+            end
+            if (core_ack_q & ~request_seen) begin
                 core_ack_q <= 1'b0;
             end
             status_q <= {core_busy, set_valid_q};
         end
     end
 
+    always @(posedge clk) begin
+        if (rst_n && copy) begin
+            assert (~tile_start) else $error("shadow copied in the cycle a tile starts");
+        end
+    end
+
     assign set_valid = set_valid_q;
-    assign copy_pending = request_seen & ~core_ack_q;
+    assign copy_pending = request_seen & ~copied_q & ~core_ack_q;
 
     // shadow
     reg [5:0]  shadow_width_q;

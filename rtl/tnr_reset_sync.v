@@ -8,14 +8,12 @@ module tnr_reset_sync (
     reg meta_q;
     reg sync_q;
 
-    always @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            meta_q <= 1'b0;
-            sync_q <= 1'b0;
-        end else begin
-            meta_q <= 1'b1;
-            sync_q <= meta_q;
-        end
+    // both edges of the reset pass the two stages, so that the domain enters
+    // reset just after a clock edge and the handshake outputs to running
+    // neighbours fall like any other clocked output
+    always @(posedge clk) begin
+        meta_q <= rst_n_in;
+        sync_q <= meta_q;
     end
 
     // the tester drives the reset directly while the chains shift

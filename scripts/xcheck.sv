@@ -198,12 +198,13 @@ module xcheck_tb;
     endtask
 
     initial begin
-        // both resets fall before the first edge, so every asynchronous reset acts on the starting state
+        // both resets fall before the first edge; each domain enters reset on the second edge of its clock,
+        // so the outputs are judged from the eighth clk edge, after the third cfg_clk edge
         #1;
         rst_n = 1'b0;
         cfg_rst_n = 1'b0;
-        checking = 1'b1;
         clk_cycles(8);
+        checking = 1'b1;
         #2.1;
         rst_n = 1'b1;
         cfg_rst_n = 1'b1;

@@ -45,7 +45,7 @@ reason = "tlast is not read, since the block counts beats, and bits 14, 15, 30 a
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each domain's reset is asserted at once and released through its own two-stage synchronizer"
+reason = "each domain's reset passes its own two-stage synchronizer on both edges, whose output resets the domain"
 
 [[crossing]]
 scheme = "other"
@@ -68,6 +68,11 @@ reason = "the acknowledge, the request to offer the commit set again after a cor
 scheme = "qualified"
 from = ["u_regs.set_width_q", "u_regs.set_height_q", "u_regs.set_penalties_q", "u_regs.set_floor_q", "u_regs.set_upd_q", "u_regs.set_ktab_q"]
 reason = "the commit set changes only on a commit and is copied into the shadow once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.used_frame_q"]
+reason = "the frame number of the first tile processed with a copy is set with the acknowledge and taken when the synchronized acknowledge is seen"
 
 # scan
 [[inserted]]
