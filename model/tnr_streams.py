@@ -44,6 +44,29 @@ def strip_beats(reference, geometry, number):
     return beats
 
 
+# the frame buffer holds one beat per pixel pair, line by line, lines 0 to H-1
+def buffer_beats(frame, geometry):
+    beats = []
+    for y in range(geometry.height):
+        luma = frame.luma[y]
+        chroma = frame.chroma[y]
+        for x in range(0, geometry.width, 2):
+            beats.append(beat(luma[x], chroma[x], luma[x + 1], chroma[x + 1]))
+    return beats
+
+
+def store_tiles(target, output, geometry, tiles):
+    """The buffer after the first `tiles` output tiles of a frame have been written over it."""
+    stored = target.copy()
+    for tile in range(tiles):
+        ty, tx = divmod(tile, geometry.tiles_x)
+        for y in range(32 * ty, min(32 * ty + 32, geometry.height)):
+            for x in range(32 * tx, 32 * tx + 32):
+                stored.luma[y][x] = output.luma[y][x]
+                stored.chroma[y][x] = output.chroma[y][x]
+    return stored
+
+
 def write_hex(path, values, digits, header):
     with open(path, "w") as handle:
         handle.write("// %s\n" % header)

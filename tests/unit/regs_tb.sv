@@ -10,6 +10,9 @@ module regs_tb;
     localparam [7:0] ADDR_COMMIT = 8'h20;
     localparam [7:0] ADDR_STATUS = 8'h21;
 
+    localparam real CFG_PERIOD = 20.0;
+    localparam real CLK_PERIOD = 8.51;
+
     reg         cfg_clk = 1'b0;
     reg         clk = 1'b0;
     reg         cfg_rst_n = 1'b0;
@@ -22,6 +25,8 @@ module regs_tb;
     wire [31:0] reg_rdata;
     reg         copy_allow = 1'b1;
     reg         core_busy = 1'b0;
+    reg         tile_start = 1'b0;
+    reg  [1:0]  tile_number = 2'd0;
     wire        set_valid;
     wire        copy_pending;
     wire [5:0]  width_units;
@@ -34,12 +39,30 @@ module regs_tb;
     integer errors = 0;
     integer copies = 0;
 
-    always #10 cfg_clk = ~cfg_clk;
-    always #4.255 clk = ~clk;
+    always #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+    always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+    // both resets reach the unit through the synchronizers of the top
+    wire cfg_reset_n;
+    wire core_reset_n;
+
+    tnr_reset_sync u_cfg_reset_sync (
+        .clk(cfg_clk),
+        .rst_n_in(cfg_rst_n),
+        .scan_mode(1'b0),
+        .rst_n_out(cfg_reset_n)
+    );
+
+    tnr_reset_sync u_core_reset_sync (
+        .clk(clk),
+        .rst_n_in(rst_n),
+        .scan_mode(1'b0),
+        .rst_n_out(core_reset_n)
+    );
 
     tnr_regs dut (
         .cfg_clk(cfg_clk),
-        .cfg_rst_n(cfg_rst_n),
+        .cfg_rst_n(cfg_reset_n),
         .reg_req(reg_req),
         .reg_write(reg_write),
         .reg_addr(reg_addr),
@@ -47,9 +70,11 @@ module regs_tb;
         .reg_ack(reg_ack),
         .reg_rdata(reg_rdata),
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_reset_n),
         .copy_allow(copy_allow),
         .core_busy(core_busy),
+        .tile_start(tile_start),
+        .tile_number(tile_number),
         .set_valid(set_valid),
         .copy_pending(copy_pending),
         .width_units(width_units),
@@ -67,17 +92,26 @@ module regs_tb;
 
     always @(posedge clk) begin
         shadow_before <= shadow;
-        if (rst_n && shadow_before !== shadow) begin
+        if (core_reset_n && shadow_before !== shadow) begin
             copied[copies % 16] = shadow;
             copies = copies + 1;
         end
     end
 
-    // the acknowledge never waits more than three cycles
+    // the register side is in reset from the second cfg_clk edge after cfg_rst_n
+    // falls to the second edge after it rises
+    reg [1:0] cfg_stages = 2'b00;
+    wire      cfg_in_reset = !cfg_stages[1];
+
+    always @(posedge cfg_clk) begin
+        cfg_stages <= {cfg_stages[0], cfg_rst_n};
+    end
+
+    // the acknowledge never waits more than three cycles, and is low in reset
     integer wait_cycles = 0;
 
     always @(posedge cfg_clk) begin
-        if (reg_req && !reg_ack) begin
+        if (reg_req && !reg_ack && !cfg_in_reset) begin
             wait_cycles = wait_cycles + 1;
             if (wait_cycles > 3) begin
                 $error("reg_ack late for address %h", reg_addr);
@@ -86,8 +120,22 @@ module regs_tb;
         end else begin
             wait_cycles = 0;
         end
-        if (!cfg_rst_n && reg_ack) begin
-            $error("reg_ack high during register reset");
+        if (cfg_in_reset && reg_ack) begin
+            $error("reg_ack high with the register side in reset");
+            errors = errors + 1;
+        end
+    end
+
+    // reg_ack changes only at a rising cfg_clk edge
+    realtime cfg_edge_time = 0.0;
+
+    always @(posedge cfg_clk) begin
+        cfg_edge_time = $realtime;
+    end
+
+    always @(reg_ack) begin
+        if ($realtime > 100.0 && $realtime != cfg_edge_time) begin
+            $error("reg_ack went to %b at %.3f ns, between cfg_clk edges", reg_ack, $realtime);
             errors = errors + 1;
         end
     end
@@ -137,9 +185,42 @@ module regs_tb;
         end
     endtask
 
-    task automatic wait_commit_done;
+    // the sequencer starts a tile outside the copy window
+    task automatic start_tile(input reg [1:0] number);
+        reg allow;
+        begin
+            @(posedge clk);
+            #1;
+            allow = copy_allow;
+            copy_allow = 1'b0;
+            tile_start = 1'b1;
+            tile_number = number;
+            @(posedge clk);
+            #1;
+            tile_start = 1'b0;
+            copy_allow = allow;
+        end
+    endtask
+
+    // the core has copied the set and holds the acknowledge until its first tile
+    task automatic expect_copied_not_acknowledged(input reg [231:0] expected, input string what);
         reg [31:0] value;
-        integer    tries;
+        begin
+            wait_cfg(20);
+            if (copy_pending !== 1'b0 || set_valid !== 1'b1 || shadow !== expected) begin
+                $error("%s: copy_pending %b set_valid %b shadow %h", what, copy_pending, set_valid, shadow);
+                errors = errors + 1;
+            end
+            access(1'b0, ADDR_COMMIT, 32'd0, value);
+            if (value[0] !== 1'b1) begin
+                $error("%s: COMMIT reads %h before the first tile", what, value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task automatic wait_commit_done(output reg [31:0] value);
+        integer tries;
         begin
             tries = 0;
             value = 32'd1;
@@ -154,9 +235,24 @@ module regs_tb;
         end
     endtask
 
-    function automatic [231:0] make_set(input [5:0] width, input [5:0] height, input [47:0] pen, input [3:0] fs, input [71:0] upd, input [95:0] k);
-        make_set = {width, height, pen, fs, upd, k};
-    endfunction
+    // a commit completes at the tile start, and STATUS then gives that tile's frame
+    task automatic finish_commit(input reg [1:0] number, input reg [31:0] commit_expected, input string what);
+        reg [31:0] value;
+        begin
+            start_tile(number);
+            wait_commit_done(value);
+            if (value !== commit_expected) begin
+                $error("%s: COMMIT reads %h once done, expected %h", what, value, commit_expected);
+                errors = errors + 1;
+            end
+            wait_cfg(6);
+            access(1'b0, ADDR_STATUS, 32'd0, value);
+            if (value[0] !== 1'b1 || value[3:2] !== number || value[31:4] !== 28'd0) begin
+                $error("%s: STATUS reads %h, expected first frame %0d", what, value, number);
+                errors = errors + 1;
+            end
+        end
+    endtask
 
     localparam [71:0] RESET_UPD = {9'h1C0, 9'h01D, 9'h1E0, 9'h01F, 9'h040, 9'h003, 9'h020, 9'h001};
     localparam [95:0] RESET_KTAB = {6'd63, 6'd56, 6'd52, 6'd48, 6'd44, 6'd40, 6'd36, 6'd32,
@@ -218,15 +314,17 @@ module regs_tb;
 
         // SIZE clamp
         write_register(ADDR_SIZE, (32'd1 << 5) | (32'd0 << 20));
-        expect_register(ADDR_SIZE, (32'd2 << 5) | (32'd1 << 20), "SIZE clamp low");
+        expect_register(ADDR_SIZE, (32'd4 << 5) | (32'd1 << 20), "SIZE clamp low");
+        write_register(ADDR_SIZE, (32'd3 << 5) | (32'd1 << 20));
+        expect_register(ADDR_SIZE, (32'd4 << 5) | (32'd1 << 20), "SIZE clamp below 128");
         write_register(ADDR_SIZE, (32'd63 << 5) | (32'd63 << 20));
         expect_register(ADDR_SIZE, (32'd40 << 5) | (32'd45 << 20), "SIZE clamp high");
         write_register(ADDR_SIZE, 32'hFFFF_FFFF);
         expect_register(ADDR_SIZE, (32'd40 << 5) | (32'd45 << 20), "SIZE all ones");
-        write_register(ADDR_SIZE, 32'd64 | (32'd48 << 16));
-        expect_register(ADDR_SIZE, 32'd64 | (32'd48 << 16), "SIZE 64x48");
+        write_register(ADDR_SIZE, 32'd128 | (32'd48 << 16));
+        expect_register(ADDR_SIZE, 32'd128 | (32'd48 << 16), "SIZE 128x48");
 
-        // plain commit, core between frames
+        // plain commit with the core idle: copied at once, acknowledged at the first tile
         write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
         write_register(ADDR_PEN_ST, 32'h00100000);
         write_register(8'h0B, 32'h200);
@@ -234,15 +332,15 @@ module regs_tb;
         copies_before = copies;
         write_register(ADDR_COMMIT, 32'd1);
         expect_register(ADDR_COMMIT, 32'd1, "COMMIT pending");
-        wait_commit_done();
+        expect_copied_not_acknowledged(SET_A, "commit A");
+        finish_commit(2'd2, 32'd0, "commit A");
         if (shadow !== SET_A || copies != copies_before + 1) begin
             $error("commit A: shadow %h, %0d copies", shadow, copies - copies_before);
             errors = errors + 1;
         end
-        wait_cfg(6);
-        expect_register(ADDR_STATUS, 32'd1, "STATUS holds a set");
 
-        // a commit that finds the core busy in a frame waits for copy_allow
+        // a commit that finds the core in a frame waits for copy_allow, and one
+        // written meanwhile is ignored along with the registers written after it
         @(posedge clk);
         copy_allow = 1'b0;
         core_busy = 1'b1;
@@ -252,29 +350,36 @@ module regs_tb;
         copies_before = copies;
         write_register(ADDR_COMMIT, 32'd1);
         wait_cfg(20);
-        expect_register(ADDR_STATUS, 32'd3, "STATUS busy");
+        expect_register(ADDR_STATUS, 32'h0B, "STATUS busy");
         if (copy_pending !== 1'b1 || shadow !== SET_A) begin
             $error("commit B copied while copy_allow is low");
             errors = errors + 1;
         end
-
-        // a second commit while pending is recorded and served with the registers as they are then
         write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
         write_register(ADDR_COMMIT, 32'd1);
-        expect_register(ADDR_COMMIT, 32'd3, "COMMIT recorded");
+        expect_register(ADDR_COMMIT, 32'd3, "COMMIT ignored");
         write_register(ADDR_PEN_ST, 32'h00100000);
         write_register(ADDR_FLOOR, 32'd8);
         @(posedge clk);
         copy_allow = 1'b1;
         core_busy = 1'b0;
-        wait_commit_done();
-        if (copies != copies_before + 2 || copied[copies_before % 16] !== SET_B || shadow !== SET_A) begin
-            $error("recorded commit: %0d copies, first %h, last %h", copies - copies_before, copied[copies_before % 16], shadow);
+        expect_copied_not_acknowledged(SET_B, "commit B");
+        finish_commit(2'd3, 32'd2, "commit B");
+        if (copies != copies_before + 1 || shadow !== SET_B) begin
+            $error("ignored commit: %0d copies, shadow %h", copies - copies_before, shadow);
             errors = errors + 1;
         end
-        expect_register(ADDR_COMMIT, 32'd0, "COMMIT done");
 
-        // register reset while a commit is pending: the core keeps its set
+        // the next commit that is taken clears the ignored bit
+        copies_before = copies;
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd1, "COMMIT taken after an ignored one");
+        expect_copied_not_acknowledged(SET_A, "commit A again");
+        finish_commit(2'd0, 32'd0, "commit A again");
+
+        // register reset while a commit is pending, asserted with an access
+        // acknowledged: reg_ack holds through the first cfg_clk edge and falls at
+        // the second, and the core keeps its set
         @(posedge clk);
         copy_allow = 1'b0;
         write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
@@ -282,13 +387,30 @@ module regs_tb;
         write_register(ADDR_COMMIT, 32'd1);
         wait_cfg(3);
         copies_before = copies;
-        #3;
-        cfg_rst_n = 1'b0;
+        @(posedge cfg_clk);
         #1;
-        if (reg_ack !== 1'b0) begin
-            $error("reg_ack not low in register reset");
+        reg_write = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_req = 1'b1;
+        while (!reg_ack) begin
+            @(posedge cfg_clk);
+            #1;
+        end
+        #(CFG_PERIOD - 1.1);
+        cfg_rst_n = 1'b0;
+        @(posedge cfg_clk);
+        #1;
+        if (reg_ack !== 1'b1) begin
+            $error("reg_ack fell at the first cfg_clk edge of the register reset");
             errors = errors + 1;
         end
+        @(posedge cfg_clk);
+        #1;
+        if (reg_ack !== 1'b0) begin
+            $error("reg_ack still high after the second cfg_clk edge of the register reset");
+            errors = errors + 1;
+        end
+        reg_req = 1'b0;
         #40;
         @(posedge clk);
         copy_allow = 1'b1;
@@ -336,6 +458,9 @@ module regs_tb;
             $error("register reset at the copy gave a mixed set %h", shadow);
             errors = errors + 1;
         end
+        start_tile(2'd1);
+        wait_cfg(10);
+        expect_register(ADDR_COMMIT, 32'd0, "COMMIT after a register reset at the copy");
 
         // after a register reset, a core reset leaves the core without a set
         rst_n = 1'b0;
@@ -347,7 +472,7 @@ module regs_tb;
             errors = errors + 1;
         end
 
-        // accesses while the core is held in reset
+        // accesses while the core is held in reset, a second commit ignored
         rst_n = 1'b0;
         write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
         write_register(ADDR_PEN_ST, 32'h00100000);
@@ -357,31 +482,26 @@ module regs_tb;
         expect_register(ADDR_COMMIT, 32'd1, "COMMIT pending in core reset");
         expect_register(ADDR_STATUS, 32'd0, "STATUS in core reset");
         write_register(8'h10, 32'h0C080604);
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd3, "second COMMIT in core reset");
         wait_cfg(10);
         if (set_valid !== 1'b0) begin
             $error("set taken in core reset");
             errors = errors + 1;
         end
         rst_n = 1'b1;
-        wait_commit_done();
-        if (set_valid !== 1'b1 || shadow !== SET_A) begin
-            $error("commit made in core reset: shadow %h", shadow);
-            errors = errors + 1;
-        end
+        expect_copied_not_acknowledged(SET_A, "commit made in core reset");
+        finish_commit(2'd1, 32'd2, "commit made in core reset");
 
-        // core reset alone: the set is offered again
+        // core reset alone: the set is offered again, COMMIT bit 0 reads 1 until
+        // the first tile after it
         wait_cfg(4);
-        copies_before = copies;
         #2;
         rst_n = 1'b0;
         #50;
         rst_n = 1'b1;
-        wait_cfg(30);
-        if (set_valid !== 1'b1 || shadow !== SET_A) begin
-            $error("re-offer after core reset: set_valid %b shadow %h", set_valid, shadow);
-            errors = errors + 1;
-        end
-        expect_register(ADDR_COMMIT, 32'd0, "COMMIT after re-offer");
+        expect_copied_not_acknowledged(SET_A, "re-offer after core reset");
+        finish_commit(2'd3, 32'd2, "re-offer after core reset");
 
         // core reset during a pending commit: completes after the reset
         @(posedge clk);
@@ -396,11 +516,8 @@ module regs_tb;
         rst_n = 1'b1;
         @(posedge clk);
         copy_allow = 1'b1;
-        wait_commit_done();
-        if (set_valid !== 1'b1 || shadow !== SET_B) begin
-            $error("core reset during a commit: shadow %h", shadow);
-            errors = errors + 1;
-        end
+        expect_copied_not_acknowledged(SET_B, "core reset during a commit");
+        finish_commit(2'd2, 32'd0, "core reset during a commit");
 
         wait_cfg(10);
         if (errors == 0) begin

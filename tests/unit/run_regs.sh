@@ -15,7 +15,7 @@ mkdir -p "$build"
 log=$build/regs_tb.log
 
 cd "$build"
-$SIMULATOR --top regs_tb "$here/regs_tb.sv" "$root/rtl/tnr_regs.v" "$root/rtl/tnr_sync.v" >"$log" 2>&1
+$SIMULATOR --top regs_tb "$here/regs_tb.sv" "$root/rtl/tnr_regs.v" "$root/rtl/tnr_sync.v" "$root/rtl/tnr_reset_sync.v" >"$log" 2>&1
 status=$?
 cat "$log"
 
