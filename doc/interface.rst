@@ -9,39 +9,39 @@ through a synchronizer in its own domain.
 Ports
 -----
 
-=====================  ====  =====  ==========  ===========================================
- Port                  Dir   Bits   Clock       Use
-=====================  ====  =====  ==========  ===========================================
- ``clk``               in    1                  core clock, 117.5 MHz
- ``rst_n``             in    1                  core reset, active low
- ``isp_tdata``         in    40     ``clk``     current-tile beat
+=====================  ====  =====  ============  ===========================================
+ Port                  Dir   Bits   Clock         Use
+=====================  ====  =====  ============  ===========================================
+ ``clk``               in    1                    core clock, 117.5 MHz
+ ``rst_n``             in    1                    core reset, active low
+ ``isp_tdata``         in    40     ``clk``       current-tile beat
  ``isp_tvalid``        in    1      ``clk``
  ``isp_tready``        out   1      ``clk``
- ``isp_tlast``         in    1      ``clk``     last beat of a tile
- ``isp_tuser``         in    3      ``clk``     [0] first beat of a frame, [2:1] frame number
- ``dma_ref_tdata``     in    40     ``clk``     reference window beat
+ ``isp_tlast``         in    1      ``clk``       last beat of a tile
+ ``isp_tuser``         in    3      ``clk``       [0] first beat of a frame, [2:1] frame number
+ ``dma_ref_tdata``     in    40     ``clk``       reference window beat
  ``dma_ref_tvalid``    in    1      ``clk``
  ``dma_ref_tready``    out   1      ``clk``
- ``dma_ref_tlast``     in    1      ``clk``     last beat of a strip
- ``dma_ref_tuser``     in    3      ``clk``     [0] first beat of a frame, [2:1] frame served
- ``dma_out_tdata``     out   40     ``clk``     denoised beat
+ ``dma_ref_tlast``     in    1      ``clk``       last beat of a strip
+ ``dma_ref_tuser``     in    3      ``clk``       [0] first beat of a frame, [2:1] frame served
+ ``dma_out_tdata``     out   40     ``clk``       denoised beat
  ``dma_out_tvalid``    out   1      ``clk``
  ``dma_out_tready``    in    1      ``clk``
- ``dma_out_tlast``     out   1      ``clk``     last beat of a tile
- ``dma_out_tuser``     out   3      ``clk``     [0] first beat of a frame, [2:1] frame denoised
- ``cfg_clk``           in    1                  register clock, 50 MHz
- ``cfg_rst_n``         in    1                  register reset, active low
- ``reg_req``           in    1      ``cfg_clk`` request
- ``reg_write``         in    1      ``cfg_clk`` 1 for a write
- ``reg_addr``          in    8      ``cfg_clk`` register address
- ``reg_wdata``         in    32     ``cfg_clk`` write data
- ``reg_ack``           out   1      ``cfg_clk`` acknowledge
- ``reg_rdata``         out   32     ``cfg_clk`` read data, valid while ``reg_ack`` is high
- ``scan_mode``         in    1                  0 in functional mode
- ``scan_en``           in    1                  scan shift enable
- ``scan_in``           in    8                  chain inputs
- ``scan_out``          out   8                  chain outputs
-=====================  ====  =====  ==========  ===========================================
+ ``dma_out_tlast``     out   1      ``clk``       last beat of a tile
+ ``dma_out_tuser``     out   3      ``clk``       [0] first beat of a frame, [2:1] frame denoised
+ ``cfg_clk``           in    1                    register clock, 50 MHz
+ ``cfg_rst_n``         in    1                    register reset, active low
+ ``reg_req``           in    1      ``cfg_clk``   request
+ ``reg_write``         in    1      ``cfg_clk``   1 for a write
+ ``reg_addr``          in    8      ``cfg_clk``   register address
+ ``reg_wdata``         in    32     ``cfg_clk``   write data
+ ``reg_ack``           out   1      ``cfg_clk``   acknowledge
+ ``reg_rdata``         out   32     ``cfg_clk``   read data, valid while ``reg_ack`` is high
+ ``scan_mode``         in    1                    0 in functional mode
+ ``scan_en``           in    1                    scan shift enable
+ ``scan_in``           in    8                    chain inputs
+ ``scan_out``          out   8                    chain outputs
+=====================  ====  =====  ============  ===========================================
 
 Beats
 -----

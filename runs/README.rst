@@ -8,16 +8,16 @@ record of the same name. runs/signoff.csv holds the figures of run ``signoff_row
 written by a second whole run on the same build with ``--record``.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
- Run                    Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
+ Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
- synthesis_first        legal placement                     +0.060    0.000     -0.705      none over raw capacity         not run                   1,405,313
-                                                                                 (ideal)
- cts_first              clock tree                          -0.071    -0.660    +0.100      not routed                     not run                   about 1,020,000
- cts_repair             clock tree, logic kept              -0.563    -25.0     +0.100      not routed                     not run
- pdn_channel_straps     global route                        +0.107    0.000     +0.041      45,568 edges over free tracks  not run
- route_knots            detailed route                      +0.501    0.000     +0.081      none                           6 router markers
- signoff_first          GDS, whole sign-off                 +0.316    0.000     +0.057      none                           105 well markers          1,461,771
- signoff_gap_halo       GDS, whole sign-off                 +0.272    0.000     +0.052      none                           8 well markers            1,460,590
- signoff_corner_rows    GDS, whole sign-off                 +0.352    0.000     +0.060      none                           8 well markers            1,466,100
- signoff_rows_turned    GDS, whole sign-off: PASS           +0.162    0.000     +0.068      none                           0                         1,450,874
+ synthesis_first       legal placement                     +0.060    0.000     -0.705      none over raw capacity         not run                   1,405,313
+                                                                                (ideal)
+ cts_first             clock tree                          -0.071    -0.660    +0.100      not routed                     not run                   about 1,020,000
+ cts_repair            clock tree, logic kept              -0.563    -25.0     +0.100      not routed                     not run
+ pdn_channel_straps    global route                        +0.107    0.000     +0.041      45,568 edges over free tracks  not run
+ route_knots           detailed route                      +0.501    0.000     +0.081      none                           6 router markers
+ signoff_first         GDS, whole sign-off                 +0.316    0.000     +0.057      none                           105 well markers          1,461,771
+ signoff_gap_halo      GDS, whole sign-off                 +0.272    0.000     +0.052      none                           8 well markers            1,460,590
+ signoff_corner_rows   GDS, whole sign-off                 +0.352    0.000     +0.060      none                           8 well markers            1,466,100
+ signoff_rows_turned   GDS, whole sign-off: PASS           +0.162    0.000     +0.068      none                           0                         1,450,874
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
