@@ -33,7 +33,7 @@ nominal extraction, scaled by 1.12 and 0.88 for the slow and fast corners.
 Placement at the top
 --------------------
 
-The block is 3,768.48 x 1,262.52 um with its long edges north and south.
+The block is 3,769.44 x 1,262.52 um with its long edges north and south.
 The ISP stream pins stand on the north edge above the stream gap, the DMA
 stream pins and ``clk`` on the south edge below it, and the register port and
 scan pins on the west edge. The ISP front end's output flops should abut the
@@ -47,16 +47,16 @@ Power
 block, 49 pin shapes each. The top feeds them from TopMetal2, which the block
 leaves free. The block's own static drop is 0.16% of 1.08 V on the worse rail
 with every TopMetal1 pin held at the supply, which leaves the rest of the 3%
-budget for the chip's grid above. The block draws about 87 mW on the workload
+budget for the chip's grid above. The block draws about 86 mW on the workload
 at 117.5 MHz (typical corner).
 
 Clocks and resets
 -----------------
 
-``clk`` drives a tree with about 1.7 ns of insertion delay at the slow corner
+``clk`` drives a tree with about 1.4 ns of insertion delay at the slow corner
 to the registers. The SRAM clock pins have their own branch and are clocked
-about 1 ns earlier, which the read path needs. ``cfg_clk`` has about 0.8 ns of
-insertion delay. The port budgets count from the mean clock arrival at the
+about 0.6 ns earlier, which the read path needs. ``cfg_clk`` has about 0.6 ns
+of insertion delay. The port budgets count from the mean clock arrival at the
 registers, so the top's timing of the stream ports should use the timing
 models, which include it.
 
