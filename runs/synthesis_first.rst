@@ -89,7 +89,7 @@ extractor registers, 88 in the SAD lanes and 3,840 in the blend lanes.
 Checks
 ------
 
-eqcheck proved the placed netlist equal to the RTL in functional mode
+The equivalence checker proved the placed netlist equal to the RTL in functional mode
 (``scan_en`` at 0) in 20 s; the reference holds x where reads can pass the
 end of an array (tnr_search.v:510, tnr_median.v:228 and 229), so any value
 is accepted there. ``signoff run --early`` on the placed DEF passed lock,

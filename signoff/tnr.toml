@@ -1,6 +1,9 @@
 include = "signoff/tnr.limits.toml"
 design = "design.json"
 
+# the kit's extra DRC rules run on one core over the whole 4.7 mm2 core, for well over an hour
+patience = 4
+
 # the flow's build; -D flow=FOLDER judges a copy of it
 [vars]
 flow = "build/flow"
@@ -80,7 +83,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement"
-
-# the extra rules run on one core over the whole 4.7 mm2 core and would take over an hour; a release leaves them out
-[decks]
-extra_rules = false
