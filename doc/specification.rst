@@ -360,6 +360,121 @@ The lane count ``LANES`` is a parameter of the top. At 8, the SAD lanes take a
 the row take. A wider setting therefore adds no throughput, and 8 is the
 setting of the block.
 
+Size
+----
+
+At ``LANES`` = 8 the synthesized block holds 71,209 cells: the eight SRAM
+macros and 71,201 standard cells, of which 12,030 are flops. The first
+estimate of the plan was about 31,000 cells (about 7,000 scan flops and 24,000
+other cells) and a cell area ``A`` of about 0.69 mm2 after scan. The measured
+size is now the planned size. The design is neither padded nor cut to meet the
+estimate, and the floorplan derives the outline from the measured ``A``.
+
+====================================  ================  ========================
+ Figure                               First estimate    Measured
+====================================  ================  ========================
+ Standard cells after synthesis       about 31,000      71,201
+ Flops                                about 7,000       12,030
+ Other standard cells                 about 24,000      59,171
+ ``A``, cell area with scan flops     about 0.69 mm2    1.30 mm2
+ Core                                 3.27 x 1.09 mm    3,762.72 x 1,254.96 um
+====================================  ================  ========================
+
+Each unit's share of the synthesized netlist is:
+
+====================  ======  ======  ====  ==========
+Unit                   Cells   Flops  Ties  Area (um2)
+====================  ======  ======  ====  ==========
+``u_regs``             3,003     754     0      55,779
+``u_seq``                310      44     0       4,401
+``u_cur``              2,571     804     0      54,437
+``u_fill``             2,591     577     0      45,450
+``u_luma_extract``     5,134     979     0      85,160
+``u_chroma_extract``   5,093     979     0      84,586
+``u_search``           7,125   1,193     0     112,478
+``u_field``            1,337     461     0      30,479
+``u_median``           4,593     719     0      70,024
+``u_luma_blend``      17,164   2,094     0     242,082
+``u_chroma_blend``    16,584   2,081     0     235,594
+``u_out``              5,572   1,341     0     103,568
+top level                 13       4     0         272
+between units            111       0     2         965
+SRAM macros                8       0     0   1,200,819
+Total                 71,209  12,030     2   2,326,094
+====================  ======  ======  ====  ==========
+
+The table is printed by ``scripts/size_by_unit.py`` from the synthesized
+netlist of a build of commit e0ac97d, the commit of run
+``signoff_commit_reset``, with the slow-corner Liberty files for the areas:
+
+.. code-block:: text
+
+   scripts/size_by_unit.py build/flow/synth/tnr.v \
+       $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+Its totals are those of the synthesis report. The netlist is flat. Flops,
+clock gates and macros keep their RTL instance names (for example
+``u_chroma_blend.gen_lane[3].u_lane.product_q[17]``) and count to the unit that
+begins the name. Logic cells have generated names. Each counts to the one unit
+whose registers its outputs reach, or else to the one unit whose registers
+drive its inputs. Logic that reaches several units both ways is listed between
+units. The top level holds the two reset synchronizers, the selection of the
+core reset and eight buffers that hold ``scan_out`` low until the chains are
+stitched. With a placed or routed DEF and the LEF files in place of the
+netlist and the Liberty files, the script counts the layout in the same way,
+leaving out fill cells. The script stops with an error when a cell or pin of
+the design is missing from the libraries.
+
+The main causes of the size are the selections, the tie cells, the scan flops
+and the buffers. Figures after legalization and in the routed block are taken
+from the placed and routed DEFs of the same build. The script counts the ties
+there, and the buffers are counted by their instance names. The a22oi cells
+that keep a flop's value were found by tracing each one in the netlist to the
+flop that it feeds.
+
+==============================================================  ======  ==========
+ Cause                                                           Cells  Area (um2)
+==============================================================  ======  ==========
+ a22oi cells after synthesis                                    16,324     177,093
+ a22oi cells that keep a flop's value under its load enable      7,619      82,655
+ Flops replaced by scan flops                                   12,030    +174,748
+ Tie cells after legalization                                   12,517      90,843
+ Tie cells in the routed block                                   8,658      62,836
+ Clock tree buffers and inverters, routed                        2,028      29,709
+ Repair buffers and inverters (setup, slew, fan-out), routed     9,855      75,143
+ Hold buffers, routed                                            1,239      18,931
+ Port buffers, routed                                              223       1,784
+==============================================================  ======  ==========
+
+Selections. Synthesis maps the wide selections of the block to a22oi cells,
+16,324 of them after synthesis and 16,127 in the routed block. The two blend
+units hold 7,041. The rest lie in the units with register arrays and wide
+reads, among them the output packer (1,951), the two extractors (2,750), the
+search (1,483) and the median filter (1,038). Of all a22oi cells, 7,619 choose
+between a flop's output and its new value, 7,502 of them with an inverter
+behind, because the library flop has no enable pin and 10,474 of the 12,030
+flops have a load enable.
+
+Ties. Every flop of the library has a reset pin. The 11,149 flops without a
+reset have it tied high, and placement puts a tie cell beside each tied pin.
+With the 1,144 tied SRAM pins (the BIST inputs and ``A_DLY``) and the data
+inputs of 224 flops that hold constant write data and mask bits at the SRAM
+pins, legalization adds 12,517 tie cells, 2,040 of them in each blend unit.
+Repair at the clock tree stage removes the 3,859 ties whose loads a neighbour
+already serves, and 8,658 remain in the routed block.
+
+Scan. Every flop is replaced by its scan twin after the floorplan.
+sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for sg13g2_dfrbpq_1, so the
+12,030 flops grow by 174,748 um2 and ``A`` comes to 1.30 mm2 from 1.125 mm2
+after synthesis.
+
+Buffers. The routed block holds 2,028 clock tree buffers and inverters, 9,855
+buffers and inverters of setup, slew and fan-out repair, 1,239 hold buffers
+and 223 port buffers. Of the 5,049 buffers of synthesis (46,374 um2), 2,064
+remain. The routed block holds 91,094 cells besides fill, with 1,472,428 um2
+of standard cells.
+
 Floorplan
 ---------
 
