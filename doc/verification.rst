@@ -12,10 +12,13 @@ Testbench runs
 Where each frame's reference is the output of the frame before, the testbench
 acts as the frame-buffer DMA that the interface describes. It writes every
 output frame into one of two buffers and reads the next frame's strips from
-the other, 256 beats ahead of the beat that the block takes, and fails on any
-pixel that it reads before the block has written it. Every run except
+the other, 256 beats ahead of the beat that the block takes. It fails on any
+pixel that it reads before the block has written it or in the clock cycle in
+which the block writes it. Where a core reset cut the frame before short, a
+pixel that the cut frame sent must have been written by it, and any other
+pixel must have been written last by an earlier frame. Every run except
 ``test=cfg_reset`` serves its references so. With the prefetch raised by
-plusarg, every such run still passed at 1,527 beats and failed first at 1,528,
+plusarg, every such run still passed at 1,526 beats and failed first at 1,527,
 in the 128x16 frames.
 
 =============================  ==================================================================
@@ -34,9 +37,12 @@ in the 128x16 frames.
                                second reset that cuts frame 3 after four tiles
  ``test=core_reset_sof``       the same with the first reset just after the ISP frame start, and
                                the second while an output beat is held
- ``test=cfg_reset``            register resets in mid-frame and with a commit pending at a frame
-                               start, references streamed from the case
- ``test=ties``                 every pair of candidate ranks ties at the least score in blocks 1 to 3
+ ``test=cfg_reset``            five frames, with register resets in mid-frame during a read,
+                               before the core copies a pending commit of set B, so that frame 2
+                               must keep set A, and at the start of frame 3 with set B pending
+                               again, references streamed from the case
+ ``test=ties``                 eight frames, in which every pair of candidate ranks ties at the
+                               least score in blocks 1 to 3 with no lower rank tied
  ``test=vx_sweep``             every vx from -16 to +15 scored at each of the four block positions
  ``test=size_128x48``          padded bottom tile row
  ``test=size_wmin``            the smallest legal frame, 128x16
@@ -47,8 +53,14 @@ Every run asserts the resets 0.1 ns before a rising edge of their clock, and a
 monitor fails any change of ``isp_tready``, ``dma_ref_tready``,
 ``dma_out_tvalid`` or ``reg_ack`` away from a rising edge of its clock. While
 a domain is in reset, counted from the second edge after its reset port falls,
-its handshake outputs must be low and no beat may be taken. The reset runs
-also make an access on every port in the first cycle after each reset ends.
+its handshake outputs must be low and no beat may be taken. At the first edge
+the domain still runs, so a held output beat, a ``tready`` that is high while
+no beat is offered, and a ``reg_ack`` whose request is still high must not
+change there. The core reset runs stop offering ISP and reference beats before
+each reset until both ``tready`` outputs are high, and fail unless each
+``tready`` was checked so at least once. The register reset run fails unless
+``reg_ack`` was. The reset runs also make an access on every port in the first
+cycle after each reset ends.
 Assertions in the RTL check the eleven-cycle turnaround of the search, that no
 window write reaches a slot that the current tile still reads, that every
 field entry is below 3,600, and that the shadow is never copied in the cycle a
@@ -62,6 +74,46 @@ the uncommitted ``FLOOR`` write through the recorded commit). The
 frame-buffer check, run on that RTL at 64x16, failed with ``reference of frame
 1 read pixels (32, 0) at cycle 4432 before frame 0 wrote them``.
 
+The checks added since were each seen to fail on a copy of the RTL or of the
+testbench that was broken for the purpose, while the RTL as it stands passes:
+
+==================================  ==============================================  ======================
+ Check                              Broken copy                                     Run
+==================================  ==============================================  ======================
+ ``isp_tready`` at the first edge   ``isp_tready`` gated by a flop of ``rst_n``     ``core_reset_gap``
+ ``dma_ref_tready`` likewise        ``dma_ref_tready`` gated the same way           ``core_reset_gap``
+ ``reg_ack`` at the first edge      ``reg_ack`` gated by a flop of ``cfg_rst_n``    ``cfg_reset``
+ withdrawn commit                   the register reset leaves the request set       ``cfg_reset``
+ withdrawn commit                   the shadow's penalties follow the commit set    ``cfg_reset``
+ ties of pairs 2-3 to 5-6           the compare gives the pair's ties to the        ``ties``
+                                    higher rank
+ cut frame, part that it sent       the DMA writes frame 4 into the buffer that     ``core_reset_gap``
+                                    frame 4 reads
+ cut frame, part that it never      the DMA writes frame 2 into the buffer that     ``core_reset_gap``
+ sent                               frame 2 reads
+ read in the cycle of the write     prefetch of 1,527 beats                         ``size_wmin``
+==================================  ==============================================  ======================
+
+The first failures were, in the same order (the ties line is that of pair 3-6,
+and each of the five pairs fails at its own beat):
+
+.. code-block:: text
+
+   isp_tready fell at the first clk edge of the core reset, cycle 14542
+   dma_ref_tready fell at the first clk edge of the core reset, cycle 14542
+   reg_ack fell at the first cfg_clk edge of the register reset
+   output beat 8193 (frame number 2, tile 0, line 0, beat 1): got 87f1d56c1b2 expected 87f9d36bdb2
+   output beat 8200 (frame number 2, tile 0, line 0, beat 8): got 876af68f2f7 expected 875ef48daf1
+   output beat 22690 (frame number 1, tile 4, line 10, beat 2): got 48035b80293 expected 48035a80293
+   reference of frame 4 read pixels (0, 24) at cycle 57161 before frame 3 wrote them (last written by frame 4)
+   reference of frame 2 read pixels (0, 24) at cycle 31672 that cut frame 1 never sent, but frame 2 wrote them
+   reference of frame 1 read pixels (96, 0) in cycle 7424, in which frame 0 wrote them
+
+The testbench and cases before these checks passed the broken copies of the
+first, second, fourth and sixth rows (all five pairs), caught the ``reg_ack``
+copy already, and caught the two broken DMA copies only later, as wrong output
+beats.
+
 Unit benches (``make unit``) cover the sample extractor over every slot and
 offset with writes between runs, the current-tile buffer over all 128 half
 rows, and the register port's commit handshake, ignored commits and reset
@@ -70,14 +122,14 @@ edges.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check passes (99.8% of lines and 99.2% of
-branches in run ``signoff_commit_reset``). The lines not reached at the top
-level are the core's withdrawal of a copy when a register reset drops the
-request between the copy and the first tile, which the register port's unit
-bench reaches, and one search branch. Its mutant check catches 29 of the 30
-mutants drawn over all modules and 15 of the 20 drawn in control logic. Six
-survive, and no check of the specification's behaviour at the ports can catch
-them:
+The sign-off command's coverage check passes, with 99.8% of lines and 99.2% of
+branches in a coverage run on the RTL and testbench of this commit. The lines
+not reached at the top level are the core's withdrawal of a copy when a
+register reset drops the request between the copy and the first tile, which
+the register port's unit bench reaches, and one search branch. In a mutant run
+on the same RTL and testbench, its mutant check catches 29 of the 30 mutants
+drawn over all modules and 15 of the 20 drawn in control logic. Six survive,
+and no check of the specification's behaviour at the ports can catch them:
 
 =====================================================  ==========================================
  Mutant                                                Why it survives
@@ -96,23 +148,37 @@ them:
                                                        arrive
 =====================================================  ==========================================
 
+The withdrawn commit of ``test=cfg_reset`` first let a seventh mutant survive,
+in which the shadow's penalties load from the commit set in every cycle but
+that of the copy, because the penalties of set B did not change frame 2. Set
+B's spatial penalty is now 3,000, which changes it, and the case generator
+checks that the penalties of set B alone change frame 2.
+
 Known weaknesses
 ----------------
 
-* In the ties case every pair of ranks ties at the least score, but only 16
-  of the 21 pairs tie with no lower rank beside them. Pairs 2-3, 3-4, 3-6, 4-6
-  and 5-6 always have a lower-ranked candidate tied too.
+* In the ties case 10 of the 21 pairs of ranks, 2-3 and 3-4 among them, share
+  the least score without a lower rank only where a higher rank shares it too.
 * The model was checked only against a second implementation written with it,
   not against an independent one.
 * Frames narrower than 128 are legal in the model but excluded by ``WMIN`` and
   not run on the RTL.
-* The frame-buffer check skips a frame that a core reset cut short, and lets a
-  read see an output beat taken in the same clock cycle.
-* Only ``dma_out_tvalid`` is checked to hold through the first clock edge of a
-  core reset. An ``isp_tready`` or ``dma_ref_tready`` that fell one edge early
-  would not be caught.
-* In ``test=cfg_reset`` both frames after the register reset used the new
-  set, so the old-set path of its either-or check was not exercised.
+* The frame-buffer checks follow the testbench's own record of the frame that
+  wrote each pixel. The older pixels that a cut frame leaves are checked only
+  through the output beats.
+* A ``tready`` is checked at the first edge of a core reset only while no beat
+  is offered, because a port may lower it for flow control at any edge. The
+  core reset runs idle their sources for this, which moves the first reset of
+  ``test=core_reset_sof`` from 3 to 1,127 cycles after the ISP frame start,
+  with the ISP stream paused after the first three beats of the frame.
+* In ``test=cfg_reset`` the register reset at the start of frame 3 still lands
+  after the copy, so frames 3 and 4 take the new set, and no run takes the
+  old-then-new path of its either-or check. The old set is checked in frame 2,
+  after the reset that withdraws a commit.
+* The reset that withdraws the commit lands about 15 cycles after the output of
+  the next-to-last tile of frame 1 ends, which the testbench takes to be ahead
+  of the copy at the end of the last tile's blend. The copy itself is not
+  visible at the ports.
 * The edge monitor compares change times with the clock edge exactly, which
   suits only zero-delay simulation.
 * The scan shift simulation checks shift only, not capture.

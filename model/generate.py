@@ -199,36 +199,51 @@ def core_reset():
 
 
 def register_reset():
-    """Set A serves frames 0 and 1. A commit of set B is pending at the start of
-    frame 2, so frame 2 uses A or B and frame 3 uses A or B, never B then A."""
+    """Set A serves frames 0 to 2. A commit of set B is withdrawn by a register
+    reset before the end of frame 1, so frame 2 keeps A. A second commit of B is
+    pending at the start of frame 3, so frame 3 uses A or B and frame 4 uses A or
+    B, never B then A."""
     scene = scene_textured(51)
-    background = cumulative([(1, 2), (4, -1), (-3, 0), (2, 1)])
-    patch = cumulative([(5, -1), (4, 1), (6, 0), (5, 2)])
+    background = cumulative([(1, 2), (4, -1), (-3, 0), (2, 1), (-2, 1)])
+    patch = cumulative([(5, -1), (4, 1), (6, 0), (5, 2), (4, -1)])
     currents, first = render_sequence(scene, 128, 64, background, patch, 14, 5)
     set_a = Registers(128, 64, penalties=(8, 24, 48, 40), floor_shift=7,
                       updates=[(2, 0), (0, 1), (-2, 0), (0, -1), (5, 1), (-5, -1), (1, 2), (-1, -2)],
                       strengths=[6, 8, 10, 14, 18, 22, 26, 30, 34, 38, 42, 46, 50, 54, 58, 62])
-    set_b = Registers(128, 64, penalties=(200, 300, 400, 100), floor_shift=2,
+    set_b = Registers(128, 64, penalties=(3000, 300, 400, 100), floor_shift=2,
                       updates=[(7, 3), (-7, -3), (11, 0), (-11, 0), (0, 5), (0, -5), (3, 3), (-3, -3)],
                       strengths=[60, 61, 62, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63])
-    common, _, field_a1 = denoise(currents[:2], first, set_a)
-    field_b = list(field_a1)
-    frame2_a = process_frame(currents[2], common[1], set_a, field_a1)
-    frame2_b = process_frame(currents[2], common[1], set_b, field_b)
-    field_ab = list(field_a1)
-    frame3_aa = process_frame(currents[3], frame2_a, set_a, field_a1)
-    frame3_ab = process_frame(currents[3], frame2_a, set_b, field_ab)
-    frame3_bb = process_frame(currents[3], frame2_a, set_b, field_b)
-    references = [first, common[0], common[1], frame2_a]
-    case = Case("cfg_reset", set_a, currents, references,
-                [(common[0], 0), (common[1], 1), (frame2_a, 2), (frame3_aa, 3)])
-    case.extra_out["out_b.hex"] = ([(frame2_b, 2), (frame3_bb, 3)], "out_b_beats")
-    case.extra_out["out_ab.hex"] = ([(frame3_ab, 3)], "out_ab_beats")
-    case.extra_regs["regs_b.hex"] = (set_b, "variant_writes")
-    case.meta["variant_frame"] = 2
     geometry = Geometry(128, 64)
-    assert tile_beats(frame2_a, geometry, 2) != tile_beats(frame2_b, geometry, 2)
-    assert tile_beats(frame3_aa, geometry, 3) != tile_beats(frame3_ab, geometry, 3)
+    common, _, field_a = denoise(currents[:2], first, set_a)
+
+    # frame 2 under set B, which the withdrawn commit would have given, and
+    # under set A with the penalties of set B
+    withdrawn = process_frame(currents[2], common[1], set_b, list(field_a))
+    set_a_penalties_b = Registers(128, 64, penalties=set_b.penalties, floor_shift=set_a.floor_shift,
+                                  updates=set_a.updates, strengths=set_a.strengths)
+    leaked = process_frame(currents[2], common[1], set_a_penalties_b, list(field_a))
+    frame2 = process_frame(currents[2], common[1], set_a, field_a)
+    assert tile_beats(frame2, geometry, 2) != tile_beats(withdrawn, geometry, 2)
+    assert tile_beats(frame2, geometry, 2) != tile_beats(leaked, geometry, 2)
+
+    field_b = list(field_a)
+    frame3_a = process_frame(currents[3], frame2, set_a, field_a)
+    frame3_b = process_frame(currents[3], frame2, set_b, field_b)
+    field_ab = list(field_a)
+    frame4_aa = process_frame(currents[4], frame3_a, set_a, field_a)
+    frame4_ab = process_frame(currents[4], frame3_a, set_b, field_ab)
+    frame4_bb = process_frame(currents[4], frame3_a, set_b, field_b)
+    references = [first, common[0], common[1], frame2, frame3_a]
+    case = Case("cfg_reset", set_a, currents, references,
+                [(common[0], 0), (common[1], 1), (frame2, 2), (frame3_a, 3), (frame4_aa, 0)])
+    case.extra_out["out_b.hex"] = ([(frame3_b, 3), (frame4_bb, 0)], "out_b_beats")
+    case.extra_out["out_ab.hex"] = ([(frame4_ab, 0)], "out_ab_beats")
+    case.extra_regs["regs_b.hex"] = (set_b, "variant_writes")
+    case.meta["variant_frame"] = 3
+    assert tile_beats(frame3_a, geometry, 3) != tile_beats(frame3_b, geometry, 3)
+    assert tile_beats(frame4_aa, geometry, 0) != tile_beats(frame4_ab, geometry, 0)
+    case.notes.append("In the cfg_reset case set B would change frame 2, whose commit a register "
+                      "reset withdraws, and so would its penalties alone.")
     return case
 
 
@@ -330,20 +345,49 @@ def stripes(width, lines, pattern, bands, flat_level):
 
 def tie_pairs(records):
     """Pairs of ranks that share the least score with different vectors, in
-    blocks 1 to 3 of a tile. The second set holds pairs whose first rank wins."""
-    tied = set()
+    blocks 1 to 3 of a tile, with no lower rank at that score. The second set
+    holds the pairs that share it with no other rank."""
     winning = set()
+    alone = set()
     for record in records:
         if record.position == 0:
             continue
         least = min(record.scores)
         ranks = [rank for rank in range(7) if record.scores[rank] == least]
-        for a, b in itertools.combinations(ranks, 2):
-            if record.vectors[a] != record.vectors[b]:
-                tied.add((a, b))
-                if a == record.winner:
-                    winning.add((a, b))
-    return tied, winning
+        for other in ranks[1:]:
+            if record.vectors[ranks[0]] != record.vectors[other]:
+                assert ranks[0] == record.winner
+                winning.add((ranks[0], other))
+                if len(ranks) == 2:
+                    alone.add((ranks[0], other))
+    return winning, alone
+
+
+# frames 4 to 7 of the ties case: the offset of the pattern in each 16x16
+# block, None where the block is flat, and one row where every block row
+# shares it. A search over the model chose them so that pairs 2-3, 3-4, 3-6,
+# 4-6 and 5-6, which the first four frames tie only beside a lower rank, tie
+# without one, and so that the lower rank's win shows in the output.
+TIE_FRAMES = [
+    [[-20, -16, 12, 9, 7, 2, 1, -5]],
+    [[-20, None, None, None, 11, None, None, None]],
+    [[-20, -25, 18, 6, 9, 3, None, -2]],
+    [[-14, -32, 23, 9, 10, 9, 1, -6],
+     [-26, None, None, 0, None, 8, -7, 4],
+     [None, -22, 13, None, 10, 6, 2, -7],
+     [-25, None, None, 8, 2, None, None, None]],
+]
+
+
+def patterned(width, lines, pattern, offsets, flat_level):
+    frame = Frame(width, lines)
+    period = len(pattern)
+    for y in range(lines):
+        row = offsets[min(y // 16, len(offsets) - 1)]
+        frame.luma[y] = [flat_level if row[x // 16] is None else pattern[(x - row[x // 16]) % period]
+                         for x in range(width)]
+        frame.chroma[y] = [512] * width
+    return frame
 
 
 def ties(seed=141):
@@ -377,18 +421,23 @@ def ties(seed=141):
         position = [p + s for p, s in zip(position, step)]
         currents.append(stripes(width, lines, pattern,
                                 [None if flat[i] else position[i] for i in range(bands)], 300))
+    for offsets in TIE_FRAMES:
+        currents.append(patterned(width, lines, pattern, offsets, 300))
+    frames = len(currents)
     regs = Registers(width, height, penalties=(16, 16, 16, 16), updates=updates)
     records = []
     outputs, references, _ = denoise(currents, first, regs, records=records)
-    tied, winning = tie_pairs(records)
-    missing = sorted(set(itertools.combinations(range(7), 2)) - tied)
-    assert not missing, "ties: pairs never tied: %s" % missing
+    winning, alone = tie_pairs(records)
+    pairs = set(itertools.combinations(range(7), 2))
+    missing = sorted(pairs - winning)
+    assert not missing, "ties: pairs never tied without a lower rank: %s" % missing
     case = Case("ties", regs, currents, references, list(zip(outputs, range(frames))),
                 frame_buffer=True, first=first)
-    others = sorted(set(itertools.combinations(range(7), 2)) - winning)
-    case.notes.append("In the ties case every pair of ranks ties at the least score in blocks 1 "
-                      "to 3, and %d of the 21 pairs also tie with the lower rank winning. The "
-                      "others are %s." % (len(winning), ", ".join("%d-%d" % pair for pair in others)))
+    others = sorted(pairs - alone)
+    case.notes.append("In the ties case every pair of ranks shares the least score in blocks 1 "
+                      "to 3 with no lower rank beside it, so the lower of the two wins, and %d of "
+                      "the 21 pairs also share it with no other rank. The others are %s."
+                      % (len(alone), ", ".join("%d-%d" % pair for pair in others)))
     return case
 
 
@@ -469,8 +518,8 @@ def main():
     builders = [
         (workload, "textured scene with a moving patch, reset registers"),
         (core_reset, "frame 1 dropped and frame 3 cut short by core resets"),
-        (register_reset, "set A, then set A or B from frame 2"),
-        (ties, "flat and periodic columns, equal penalties"),
+        (register_reset, "set A, then set A or B from frame 3"),
+        (ties, "flat and periodic patterns, equal penalties"),
         (vx_sweep, "texture bands moving by -16 to +15 columns"),
         (padded, "padded bottom tile row, pan at the vector range corner"),
         (narrow, "smallest legal frame, set B from frame 2 in out_b.hex"),

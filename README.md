@@ -68,8 +68,8 @@ Open:
   (doc/verification.rst lists them with the reason).
 - The scan shift simulation checks shift only; no capture patterns were made.
 - The testbench's weaknesses are listed in doc/verification.rst, among them
-  that only `dma_out_tvalid` is checked to hold through the first clock edge
-  of a core reset.
+  that the model was checked only against a second implementation written
+  with it.
 
 ## Using it
 
