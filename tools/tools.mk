@@ -46,3 +46,13 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# tools that the targets call, checked before CI starts
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck openroad signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# this rule would otherwise be the default goal, since the Makefile includes this file above its first target
+.DEFAULT_GOAL :=
