@@ -26,7 +26,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci unit synth floorplan scan slices pdn place dplace cts groute route eco gds views equiv early check-floorplan \
-    picture routed-picture signoff signoff-front clean FORCE
+    picture routed-picture signoff signoff-front check-views pin-list clean FORCE
 
 all: gds views
 
@@ -145,28 +145,40 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py $(CELL_GDS) $(SRAM_GDS)
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
 
-# hand-off views: each corner's Liberty and parasitics in a session of its own, from constraints without the
-# driving cells, which a timing model would count into every arc
+# hand-off views: the parasitics of one extraction scaled to each corner, then each corner's model in a session of
+# its own; the views are checked against each other and the routed block once made
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
     $(VIEWS)/$(DESIGN_NAME)_scan.tsv $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
     $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef \
     $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc
 views: $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-views
 
+# the parasitics come from OpenROAD's extractor, which sign-off uses: the router's own leaves out the vias'
+# resistance and reads 7% more capacitance
+$(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef &: $(BUILD)/final.def flow/extract.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	FLOW_INPUT=$< VIEWS_DIR=$(VIEWS) $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(BUILD)/logs/views_extract.log 2>&1 || { tail -20 $(BUILD)/logs/views_extract.log; exit 1; }
+
+# the models carry the block's bare timing in both modes: the top adds its own driving cells (which a model would
+# count into every arc), derates, uncertainty and case analysis, and bounds its own asynchronous inputs
 $(VIEWS)/$(DESIGN_NAME)_views.sdc: constraints/tnr_func.sdc
 	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' $< > $@
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_clock_uncertainty/d' -e '/^set_case_analysis/d' \
+	    -e '/-from \[get_ports/d' $< > $@
 
-$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: \
-        $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/views.tcl
-	FLOW_STAGE=views VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) FLOW_INPUT=$< SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_views.sdc CLOCK_TREE_BUILT=1 \
-	    $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_slow.log; exit 1; }
+VIEW = FLOW_STAGE=views VIEWS_DIR=$(VIEWS) FLOW_INPUT=$(BUILD)/final.def SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_views.sdc \
+    CLOCK_TREE_BUILT=1 FLOW_HOOK=$(CURDIR)/tools/views_checks.tcl $(LAYOUT) flow/views.tcl
 
-$(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEWS)/$(DESIGN_NAME)_fast.spef &: \
-        $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/views.tcl $(SRAM_FAST_LIB)
-	FLOW_STAGE=views VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) FLOW_INPUT=$< SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_views.sdc CLOCK_TREE_BUILT=1 \
-	    LIB_FILES="$(FAST_LIB_FILES)" $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1 \
+$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(BUILD)/final.def \
+        $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/views.tcl tools/views_checks.tcl $(SRAM_SLOW_LIB)
+	VIEW_CORNER=slow $(VIEW) > $(BUILD)/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_slow.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_fast.spef $(VIEWS)/$(DESIGN_NAME)_views.sdc \
+        flow/views.tcl tools/views_checks.tcl $(SRAM_FAST_LIB)
+	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(VIEW) > $(BUILD)/logs/views_fast.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views_fast.log; exit 1; }
 
 $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
@@ -182,12 +194,41 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/tnr_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# sign-off of the whole block, rebuilt to GDS from the checkout
+# names, directions, outline, pin plan, obstructions, antenna figures and scan order, then each corner's model
+# against the routed block's own timing; it builds nothing, so that it judges the views as they stand
+check-views:
+	@mkdir -p $(BUILD)/logs $(REPORTS_DIR)
+	klayout -zz -r scripts/check_views.py -rd gds=$(VIEWS)/$(DESIGN_NAME).gds -rd facts=$(REPORTS_DIR)/views_gds.tsv \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(BUILD)/logs/check_views_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/check_views_gds.log; exit 1; }
+	status=0; \
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	    log=$(BUILD)/logs/check_views_$$corner.log; \
+	    CHECK_CORNER=$$corner LIB_FILES="$$libs" VIEWS_DIR=$(VIEWS) CHECK_DEF=$(BUILD)/final.def GDS_FACTS=$(REPORTS_DIR)/views_gds.tsv \
+	        $(PIN) openroad -no_splash -threads $(THREADS) -exit scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	    grep -h ": FAIL " $$log | head -40; \
+	    grep -h "^views check" $$log || { tail -20 $$log; echo "views check $$corner: no verdict"; status=1; }; \
+	done; exit $$status
+
+# the pin list of the integration notes, generated from the abstract
+PIN_LIST_SOURCE ?= the views in $(VIEWS)
+pin-list: $(VIEWS)/$(DESIGN_NAME).lef
+	python3 scripts/pin_list.py $< doc/tnr_pins.csv --source "$(PIN_LIST_SOURCE)"
+
+# sign-off of the whole block, rebuilt to GDS from the checkout; SIGNOFF_FLAGS=--record writes runs/signoff.csv
 # the whole sign-off, then the project's own checks of the routed block; either failing fails the target
-signoff: gds views
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+signoff: gds $(VIEW_FILES)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    tail -60 $(BUILD)/logs/signoff.log; \
+	    $(MAKE) check-views || status=1; \
+	    $(MAKE) place-top || status=1; \
 	    $(MAKE) signoff-scripts || status=1; exit $$status
+
+# AS_BUILT=1 makes the project's checks judge the build as it stands, without remaking any stage, so that a copy
+# of the build with a planted fault, or without its larger files, is never rebuilt
+AS_BUILT ?=
+judged = $(if $(AS_BUILT),,$(1))
 
 # checks of the placed block
 equiv: $(BUILD)/dplace.def
@@ -196,7 +237,7 @@ equiv: $(BUILD)/dplace.def
 early: $(BUILD)/dplace.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/dplace.def
 
-check-floorplan: $(BUILD)/dplace.def
+check-floorplan: $(call judged,$(BUILD)/dplace.def)
 	CHECK_DEF=$(BUILD)/dplace.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep "^floorplan check" $(BUILD)/logs/check_floorplan.log
@@ -228,6 +269,17 @@ clean:
 
 FORCE:
 
+# the block as delivered in an empty top: placed R0 with a channel on every side, pins routed to the die edge,
+# supplies fed from TopMetal2 straps, and the top timed at each corner on the block's models and port budgets
+PLACE_TOP = $(BUILD)/place_top
+.PHONY: place-top
+place-top: $(call judged,$(VIEW_FILES))
+	@mkdir -p $(PLACE_TOP) $(BUILD)/logs
+	VIEWS_DIR=$(VIEWS) TOP_DIR=$(PLACE_TOP) THREADS=$(THREADS) FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	    $(PIN) openroad -no_splash -exit scripts/place_top.tcl > $(BUILD)/logs/place_top.log 2>&1 \
+	    || { grep -E '^(place-top|Error)' $(BUILD)/logs/place_top.log || tail -20 $(BUILD)/logs/place_top.log; exit 1; }
+	@grep "^place-top" $(BUILD)/logs/place_top.log
+
 # the project's own sign-off scripts: scan shift, four-state run, bit slices, and the targets that signoff does not measure
 include tools/simulate.mk
 
@@ -249,7 +301,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM).v \
 signoff-scripts: scan-shift xcheck check-slices check-targets
 
 # every chain flushed in shift mode, flop by flop in the order of the chain table
-scan-shift: $(CHECKED_DEF) $(BUILD)/stitch.def
+scan-shift: $(call judged,$(CHECKED_DEF) $(BUILD)/stitch.def)
 	@mkdir -p $(BUILD)/scan_shift $(BUILD)/logs
 	tclsh scripts/scan_shift.tcl $(BUILD)/stitch.tsv $(BUILD)/scan_shift/scan_chains.svh
 	$(call simulate,scan_shift_tb,scripts/scan_shift.sv $(CHECKED_NETLIST) $(SRAM_MODELS),$(CELL_MODELS),$(BUILD)/scan_shift,$(BUILD)/logs/scan_shift.log)
@@ -261,19 +313,19 @@ xcheck-rtl:
 	@mkdir -p $(BUILD)/logs
 	$(call simulate,xcheck_tb,scripts/xcheck.sv $(RTL) $(SRAM_MODELS),$(CELL_MODELS),,$(BUILD)/logs/xcheck_rtl.log)
 
-xcheck-netlist: $(CHECKED_DEF)
+xcheck-netlist: $(call judged,$(CHECKED_DEF))
 	@mkdir -p $(BUILD)/logs
 	$(call simulate,xcheck_tb,scripts/xcheck.sv $(CHECKED_NETLIST) $(SRAM_MODELS),$(CELL_MODELS),,$(BUILD)/logs/xcheck_netlist.log)
 
 # every scripted register within a row and 5 um of its slot
-check-slices: $(CHECKED_DEF) $(BUILD)/slices.def
+check-slices: $(call judged,$(CHECKED_DEF) $(BUILD)/slices.def)
 	@mkdir -p $(BUILD)/logs
 	CHECK_DEF=$(CHECKED_DEF) SLOTS=$(BUILD)/slices.tsv $(PIN) openroad -no_splash -exit scripts/check_slices.tcl \
 	    > $(BUILD)/logs/check_slices.log 2>&1 || { grep -v '^\[INFO' $(BUILD)/logs/check_slices.log | tail -50; exit 1; }
 	@grep "^slice" $(BUILD)/logs/check_slices.log
 
 # utilization at the floorplan, then insertion delay and skew of the clock tree, which fail while no tree exists
-check-targets: $(BUILD)/floorplan.def $(SRAM_SLOW_LIB)
+check-targets: $(call judged,$(BUILD)/floorplan.def $(SRAM_SLOW_LIB))
 	@mkdir -p $(BUILD)/logs $(REPORTS_DIR)
 	tree=$$(ls -t $(TREE_STAGES:%=$(BUILD)/%.def) 2>/dev/null | head -1); \
 	spef=$${tree%.def}.spef; \

@@ -171,7 +171,9 @@ module xcheck_tb;
             dma_ref_tlast = (ref_beat % 768) == 767;
             dma_ref_tuser = {ref_frame[1:0], ref_beat == 0};
         end
-        dma_out_tready = ($urandom() % 4) != 0;
+        // the DMA takes no output until the streams start, so that a handshake flop left out of reset keeps
+        // its unknown value instead of being cleared by a ready during reset
+        dma_out_tready = streams_on && ($urandom() % 4) != 0;
     end
 
     task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data);

@@ -83,3 +83,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement"
+
+# faults of the project's own checks
+[[fault]]
+name = "scan_flops_swapped"
+build = "tclsh tests/faults/swap_scan_flops.tcl build/flow/stitch.tsv 3 200 900"
+command = "make AS_BUILT=1 scan-shift"
+says = "scan_shift: chain 3 position 200 holds"
+needs = ["build/flow/eco.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/output_valid_reset.patch"
+command = "make xcheck-rtl"
+says = "xcheck: dma_out_tvalid unknown"
+
+[[fault]]
+name = "slice_register_moved"
+build = "tclsh tests/faults/move_component.tcl build/flow/eco.def 'u_search.gen_lane[0].u_lane.difference_q[0]$_DFF_P_' 10"
+command = "make AS_BUILT=1 check-slices"
+says = "(SAD lanes): moved 10.000 um across"
+needs = ["build/flow/eco.def"]
+release = true
+
+[[fault]]
+name = "sram_turned"
+build = "tclsh tests/faults/move_component.tcl build/flow/dplace.def u_cur.u_bank0.u_macro 0 S"
+command = "make AS_BUILT=1 check-floorplan"
+says = "macro u_cur.u_bank0.u_macro is R180"
+needs = ["build/flow/dplace.def"]
+
+[[fault]]
+name = "port_wrong_edge"
+build = "tclsh tests/faults/move_pin.tcl build/flow/dplace.def isp_tvalid 1893.6 0.36"
+command = "make AS_BUILT=1 check-floorplan"
+says = "pin isp_tvalid at (1893.60, 0.36) is off its place on the north edge"
+needs = ["build/flow/dplace.def"]
+
+[[fault]]
+name = "utilization_off"
+build = "tclsh tests/faults/widen_rows.tcl build/flow/floorplan.def 10"
+command = "make AS_BUILT=1 TREE_STAGES=cts check-targets"
+says = "FAIL utilization: 48.15 % at the floorplan, target 53 %"
+needs = ["build/flow/floorplan.def", "build/flow/cts.def"]
+
+[[fault]]
+name = "views_pin_edge"
+build = "tclsh tests/faults/views_pin_edge.tcl build/flow/views/tnr.lef isp_tvalid 600.14"
+command = "make check-views"
+says = "isp_tvalid at 0 600.14 0.72 600.34 is not on the north edge"
+needs = ["build/flow/final.def", "build/flow/views/tnr.gds", "build/flow/views/tnr.v", "build/flow/views/tnr_slow.spef", "build/flow/views/tnr_fast.spef"]
+release = true
