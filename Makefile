@@ -214,7 +214,7 @@ check-views:
 # the pin list of the integration notes, generated from the abstract
 PIN_LIST_SOURCE ?= the views in $(VIEWS)
 pin-list: $(VIEWS)/$(DESIGN_NAME).lef
-	python3 scripts/pin_list.py $< doc/tnr_pins.csv --source "$(PIN_LIST_SOURCE)"
+	python3 scripts/pin_list.py $< doc/tnr_pins.rst --source "$(PIN_LIST_SOURCE)"
 
 # sign-off of the whole block, rebuilt to GDS from the checkout; SIGNOFF_FLAGS=--record writes runs/signoff.csv
 # the whole sign-off, then the project's own checks of the routed block; either failing fails the target

@@ -154,6 +154,39 @@ that of the copy, because the penalties of set B did not change frame 2. Set
 B's spatial penalty is now 3,000, which changes it, and the case generator
 checks that the penalties of set B alone change frame 2.
 
+The project's own checks
+------------------------
+
+The sign-off command leaves five checks to the project: the scan shift
+simulation, the four-state run, the bit-slice check, the floorplan check and
+the target check. The views check and the placement check of the hand-off
+views are the project's too. Each has a planted fault in the sign-off
+configuration, which the command's faults check plants in a copy of the
+project and its build. The check must pass on the clean copy and fail on the
+planted one with the stated message. Faults that need the routed build run
+only at a release.
+
+==========================  ==============================================  ========  ======================================================
+ Check                      Planted fault                                   Release   Message
+==========================  ==============================================  ========  ======================================================
+ scan shift                 two flops of chain 3 swapped in the chain       yes       ``scan_shift: chain 3 position 200 holds``
+                            table
+ four-state run             the reset taken off the ``dma_out_tvalid``      no        ``xcheck: dma_out_tvalid unknown``
+                            flop
+ bit slices                 a SAD lane register moved 10 um from its slot   yes       ``(SAD lanes): moved 10.000 um across``
+ floorplan                  a current-tile SRAM turned R180                 no        ``macro u_cur.u_bank0.u_macro is R180``
+ floorplan                  ``isp_tvalid`` moved to the south edge          no        ``pin isp_tvalid ... is off its place on the north edge``
+ targets                    rows 10% wider, 48.15% utilization              no        ``FAIL utilization: 48.15 % at the floorplan``
+ views                      ``isp_tvalid`` of the abstract moved to the     yes       ``isp_tvalid at 0 600.14 ... is not on the north edge``
+                            west edge
+==========================  ==============================================  ========  ======================================================
+
+The four-state run first passed with its fault planted, because its
+testbench drove ``dma_out_tready`` at random during reset and so cleared the
+unreset flop before the first sample. The DMA of that testbench now keeps
+``dma_out_tready`` low until the streams start, as an idle DMA does, and the
+fault is caught. The other checks caught their faults as they stood.
+
 Known weaknesses
 ----------------
 
