@@ -2,7 +2,10 @@ Integration notes
 =================
 
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
-level. ``make views`` writes the hand-off views to ``build/flow/views``.
+level. ``make views`` writes the hand-off views to ``build/flow/views`` and
+checks them against each other and against the routed block. Every figure
+below comes from release run ``release_1_0`` (runs/) unless it names another
+run.
 
 Views
 -----
@@ -11,54 +14,144 @@ Views
  File                  Content
 =====================  ====================================================================
  ``tnr.gds``           layout, with the kit's cell and SRAM layouts merged in
- ``tnr.lef``           abstract: outline, pins, obstructions on Metal1 to Metal5 and
-                       TopMetal1
+ ``tnr.lef``           abstract: outline, pins with their antenna figures, obstructions on
+                       Metal1 to Metal5 and TopMetal1 over the whole outline
  ``tnr.v``             routed netlist, scan chains stitched
  ``tnr_scan.tsv``      scan order: chain, position, flop, clock
  ``tnr_slow.lib``      timing model at 1.08 V, 125 C
  ``tnr_fast.lib``      timing model at 1.32 V, -40 C
- ``tnr_slow.spef``,    parasitics of the routed block
+ ``tnr_slow.spef``,    parasitics of the routed block at the slow and fast corners
  ``tnr_fast.spef``
  ``tnr_func.sdc``,     the block's constraints in functional and scan-shift mode
  ``tnr_shift.sdc``
 =====================  ====================================================================
 
-Each timing model is written in a session of its own, from constraints without
-a driving cell on the clock ports, so that the fast model carries the fast
-corner's clock-to-output. The models leave out the one-period bounds on the
-crossings between ``clk`` and ``cfg_clk``, which the top must keep as the
-block's constraints state them. The slow and fast parasitics come from one
-nominal extraction, scaled by 1.12 and 0.88 for the slow and fast corners.
+Each timing model is written in a session of its own, with that corner's
+parasitics loaded, so that the fast model carries the fast corner's
+clock-to-output. A model holds the block's own timing at its corner without
+derates, clock uncertainty or driving cells, which the top adds with its own
+constraints. Each model covers both modes: ``scan_en``, ``scan_mode``,
+``rst_n`` and ``cfg_rst_n`` have setup and hold arcs, and the top's case
+analysis switches off those that a mode does not use. The area of each model
+is the outline.
 
-Placement at the top
---------------------
+Both parasitics files come from one extraction with the kit's rules and the
+technology LEF's via resistance. The slow file states its capacitance in units
+of 1.12 pF and the fast file in units of 0.88 pF, with resistance nominal.
+These are the parasitics with which the sign-off command times the block. Its
+own extraction uses the same rules and via resistance and writes the same
+capacitance units for the two corners, and its log of the release run says
+why::
 
-The block is 3,769.44 x 1,262.52 um with its long edges north and south.
-The ISP stream pins stand on the north edge above the stream gap, the DMA
-stream pins and ``clk`` on the south edge below it, and the register port and
-scan pins on the west edge. The ISP front end's output flops should abut the
-north pins, since the ISP budget is 3.0 ns of the 8.51 ns period. The DMA
-streams allow 3.8 ns for a fabric channel.
+    note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
 
-Power
------
+The views check (``make check-views``, run by ``make views`` and ``make
+signoff``) holds the views to each other and to the routed block: the same
+pin names and directions in the netlist, the abstract, both models and the GDS
+labels; one outline in the abstract, the GDS and the models' area; every pin
+on its planned edge and layer; obstructions on Metal1 to Metal5 and nothing on
+TopMetal2; every pin's antenna figures recomputed from the routed nets; each
+model's setup, hold and clock-to-output arcs within 2% or 10 ps of the routed
+block's own timing at that corner; and the scan order traced through the
+delivered netlist.
 
-``VDD`` and ``VSS`` are TopMetal1 straps running north to south over the whole
-block, 49 pin shapes each. The top feeds them from TopMetal2, which the block
-leaves free. The block's own static drop is 0.16% of 1.08 V on the worse rail
-with every TopMetal1 pin held at the supply, which leaves the rest of the 3%
-budget for the chip's grid above. The block draws about 86 mW on the workload
-at 117.5 MHz (typical corner).
+Outline and placement
+---------------------
 
-Clocks and resets
------------------
+The block is 3,769.44 x 1,262.52 um, with its long edges north and south, and
+is placed R0: the ISP stream pins then face north, the DMA stream pins and
+``clk`` south, and the register port and scan pins west. The core stands 3.36
+um inside the outline on the west and east and 3.78 um on the north and
+south. The ISP front end's output flops should
+abut the north pins, since the ISP budget is 3.0 ns of the 8.51 ns period. The
+DMA streams allow 3.8 ns for a fabric channel.
 
-``clk`` drives a tree with about 1.4 ns of insertion delay at the slow corner
-to the registers. The SRAM clock pins have their own branch and are clocked
-about 0.6 ns earlier, which the read path needs. ``cfg_clk`` has about 0.6 ns
-of insertion delay. The port budgets count from the mean clock arrival at the
-registers, so the top's timing of the stream ports should use the timing
-models, which include it.
+The placement check (``make place-top``) places the block as delivered in an
+empty top, 3,870.24 x 1,363.32 um, with its origin at (50.40, 50.40) um, and
+routes each signal pin to a top pin on the facing die edge. A channel of 50.4
+um on every side was enough for that: no global-route overflow and no router
+marker. The origin is a multiple of the 0.48 um and 0.42 um track pitches, so
+the block's pins fall on the top's Metal1 to Metal5 tracks. Any placement on
+those tracks keeps that property. The block's abstract obstructs Metal1 to
+Metal5 and TopMetal1 over its whole outline, so the top may route only
+TopMetal2 over it.
+
+The check then times the top at each corner, a corner a session, from the
+models and the block's own constraints on the top's pins, with ideal clocks
+at the top. Its worst slacks were +1.918 ns for setup and +0.415 ns for hold at
+the slow corner, and +0.128 ns for hold at the fast corner, with no buffer in
+the top. The worst setup path runs from ``dma_out_tready``. These figures show
+that the wires from the die edge to the block's pins cost little. They are
+not a tight check of the port budgets: the top's timer takes the models'
+clock-tree delay at the block's clock pin rather than the arrival at each
+port register, which left some ports up to 0.77 ns looser than the block's
+own timing in a trial with an earlier form of the models. The block's
+sign-off holds the port budgets.
+
+Pins
+----
+
+All 235 signal pins are 0.2 x 0.72 um (0.72 x 0.2 um on the west edge) and
+stand on the outline.
+
+==========================  ======  ================  =========================
+ Interface                  Edge    Layers            Position (um)
+==========================  ======  ================  =========================
+ current-tile stream        north   Metal2, Metal4    x 1,864.80 to 1,904.16
+ reference window stream    south   Metal2, Metal4    x 1,865.28 to 1,904.16
+ denoised tile stream       south   Metal2, Metal4    x 1,882.56 to 1,894.56
+ ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,864.80
+ register port              west    Metal3            y 422.52 to 1,047.06
+ scan                       west    Metal3            y 215.46 to 1,044.96
+==========================  ======  ================  =========================
+
+The pin list gives every pin's edge, layer and centre. It is generated from
+the abstract by ``scripts/pin_list.py`` (``make pin-list``):
+
+.. include:: tnr_pins.rst
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are TopMetal1 straps running north to south over the
+whole core, 49 pin shapes each, 3.0 um wide and 75.6 um apart within a net,
+with each ``VSS`` strap 12 um west of its ``VDD`` strap. The top feeds them
+from TopMetal2, which the block leaves free. The placement check did so with
+east-west TopMetal2 straps 5.0 um wide, ``VDD`` and ``VSS`` alternating every
+37.8 um, each crossing joined by TopVia2 cuts of 0.9 um at a 1.96 um pitch
+(two cuts for a 5 um strap, three for a 7 um one). Every one of the 49 pins
+of each net was fed.
+
+The block draws 86.5 mW on the workload at 117.5 MHz at the typical corner,
+about 72 mA on each rail at 1.2 V, or 1.5 mA for each TopMetal1 pin. Its own
+static drop is 0.159% of the supply on the worse rail with every TopMetal1 pin
+held at the supply, which leaves 2.84% of the 3% budget for the chip's grid
+down to the TopMetal1 pins.
+
+Clocks
+------
+
+``clk`` drives a tree to the registers, and the SRAM clock pins have their own
+branch, which reaches them about 0.6 ns ahead of the registers because the
+read path needs the time. ``cfg_clk`` has a small tree on the west. The
+models give the insertion delay of each clock (rising edge):
+
+=============  ========================  ========================
+ Clock         Slow, earliest to latest  Fast, earliest to latest
+=============  ========================  ========================
+ ``clk``       0.792 to 1.518 ns         0.361 to 0.677 ns
+ ``cfg_clk``   0.606 to 0.630 ns         0.307 to 0.322 ns
+=============  ========================  ========================
+
+The earliest ``clk`` sinks are the SRAM clock pins. The block's port budgets
+count from the mean clock arrival at the port registers (about 1.37 ns at the
+slow corner and 0.61 ns at the fast corner on ``clk``, 0.59 ns and 0.28 ns on
+``cfg_clk``), so the top should balance its own flops at the stream ports
+against that arrival, which the models carry. ``clk`` and ``cfg_clk`` are
+asynchronous, and neither tree needs balancing against the other.
+
+Resets
+------
 
 ``rst_n`` and ``cfg_rst_n`` may come from any source, since both edges of
 each pass a two-stage synchronizer in its own domain. Each clock must
@@ -67,6 +160,27 @@ domain enters and leaves reset on the second rising edge of its clock after
 the reset port changes. In scan shift, ``scan_mode`` bypasses those
 synchronizers and ``scan_en`` opens every clock gate. Both are 0 in
 functional mode.
+
+Constraints and exceptions
+--------------------------
+
+``tnr_func.sdc`` and ``tnr_shift.sdc`` are the block's constraints. They set
+the port delays from the mean clock arrival at the port registers with the
+sign-off command's helper ``at_mean_arrival``, so a top that reads them flat
+needs the same helper. The models leave out the bounds on the crossings
+between ``clk`` and ``cfg_clk``, because those paths start and end inside the
+block. The top must keep them as the block's constraints state them:
+
+* in functional mode every path from one clock's registers to the other's is
+  bounded to 8.51 ns with clock latency ignored (``set_max_delay
+  -ignore_clock_latency``) and has no hold check;
+* in scan shift the same paths are bounded to the 40 ns period;
+* the same 8.51 ns bound, with no hold check, applies from ``rst_n`` and
+  ``cfg_rst_n`` to their synchronizers.
+
+The block's sign-off holds these bounds. A flat run of the top must read the
+block's constraints for these paths and must not put the two clocks in one
+clock group.
 
 Frame-buffer DMA
 ----------------
@@ -80,16 +194,51 @@ frame at every legal frame size. The interface description gives the rule.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 (1,644 to 1,647 flops) run on ``clk``,
-chain 7 (513 flops) on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
-``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1. The scan
-order is in ``tnr_scan.tsv``. Capture patterns were not generated.
+There are eight chains. Chains 0 to 6 (1,644 to 1,646 flops) run on ``clk``,
+chain 7 (514 flops) on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
+``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
+rising edge of the chain's clock. ``scan_en`` must settle 19.0 ns before
+``clk`` at the slow corner (7.2 ns at the fast corner), so it changes only in
+shift-speed cycles. The scan order is in ``tnr_scan.tsv``, and the views check
+traces every chain through the delivered netlist. Capture patterns were not
+generated.
 
-Caveats
+Antennas
+--------
+
+The abstract gives every input the gate area behind it (0.18 to 0.73 um2) and
+every output its driver's diffusion area (0.7086 um2). It also gives the
+block's own metal on each pin's layers and the cumulative ratio that the
+block's wiring already reaches. The six inputs that nothing reads carry no
+gate area, and ``reg_wdata[6]`` already has a diode inside the block.
+
+The top's router must read the abstract as delivered and repair antennas on
+every net into the block. The block's own wiring brings ``reg_wdata[3]`` and
+``reg_wdata[4]`` to a cumulative ratio of 195.7 of the 200 allowed, and
+``reg_wdata[2]`` and ``scan_in[1]`` to 159. Fourteen inputs lie above 100.
+These inputs need a diode (``sg13g2_antennanp``) beside the pin on the top's
+side, or a change to a higher layer right at the pin. Outputs are protected by
+their drivers. The kit's antenna deck passes some faults that cross a block
+edge, so the top's GDS should also go through a stricter check.
+
+Density
 -------
 
-* The kit's extra DRC rules and its density rules were not run on the block.
-* The IR drop assumes ideal supplies on the TopMetal1 pins.
-* The equivalence of the routed netlist with the RTL rests, for 433 of 38,448
-  compare points in the chroma blend lanes' products, on 20,000 random cycles
-  rather than a proof.
+The block carries no fill. The chip fills the block's area with its own, so
+the kit's density rules are checked on the chip and were not run on the
+block: AFil.g to AFil.g3 (Activ), GFil.g (GatPoly), M1.j and M1.k and their
+counterparts on Metal2 to Metal5, TM1.c and TM1.d, TM2.c and TM2.d, LBE.i and
+the slit rules (Slt.i).
+
+Not run
+-------
+
+* The kit's density rules on the block, as above.
+* The IR drop with the chip's TopMetal2 feed: the block's figure holds every
+  TopMetal1 pin at the supply, and the placement check builds the TopMetal2
+  straps but does not analyse their drop.
+* DRC and LVS of the placement check's top: only the router's markers were
+  read there.
+* The sign-off command's equivalence of the routed netlist with the RTL rests,
+  for 437 of 38,456 compare points in the chroma blend lanes' products, on
+  20,000 random cycles rather than a proof.

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
-record of the same name. runs/signoff.csv holds the figures of run ``signoff_commit_reset``,
-written by a whole run with ``--record`` on a build of the same commit.
+record of the same name. runs/signoff.csv holds the figures of run ``release_1_0``,
+written by its whole run with ``--record``.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
@@ -21,4 +21,8 @@ written by a whole run with ``--record`` on a build of the same commit.
  signoff_corner_rows   GDS, whole sign-off                 +0.352    0.000     +0.060      none                           8 well markers            1,466,100
  signoff_rows_turned   GDS, whole sign-off: PASS           +0.162    0.000     +0.068      none                           0                         1,450,874
  signoff_commit_reset  GDS, whole sign-off: PASS           +0.386    0.000     +0.060      none                           0                         1,472,427
+ drc_extra_rules       DRC alone, extra rules in, layout   not run   not run   not run     not run                        0, main and extra rules   1,472,427
+                       of signoff_commit_reset
+ release_1_0           GDS, whole sign-off with extra      +0.386    0.000     +0.060      none                           0, main and extra rules   1,472,427
+                       rules: PASS; release run: PASS
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============

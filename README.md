@@ -10,15 +10,16 @@ reference windows, the current tile and the vector field.
 
 ![Routed tnr](doc/images/routed.png)
 
-The routed block of run `signoff_commit_reset`: vector field, luma window, current
-tile and chroma window from west to east, bank 0 of each pair in the north row
-and bank 1 in the south row, the datapath channel between them and the stream
-gap between the second and third columns.
+The routed block of release run `release_1_0`: vector field, luma window,
+current tile and chroma window from west to east, bank 0 of each pair in the
+north row and bank 1 in the south row, the datapath channel between them and
+the stream gap between the second and third columns.
 
 ## Targets and results
 
-Figures from the whole sign-off run `signoff_commit_reset` (runs/), on the RTL
-and flow of commit e0ac97d, rebuilt from an empty build folder.
+Figures from release run `release_1_0` (runs/release_1_0.rst), on the RTL,
+flow, constraints and checks of commit 6cfafd8, rebuilt from a clean checkout
+and an empty build folder.
 
 | Target | Goal | Measured |
 |---|---|---|
@@ -28,48 +29,70 @@ and flow of commit e0ac97d, rebuilt from an empty build folder.
 | Mean cycles a tile, smallest legal frame 128x16 (bench `test=size_wmin`) | at most 2,000 | 1,295 |
 | Static IR drop, each rail | at most 3% | 0.159% (1.90 mV), supplies ideal at the TopMetal1 pins |
 | Power, workload at 117.5 MHz | reported | 86.5 mW (typical corner) |
-| Standard cells after synthesis | about 31,000 (limit 93,000) | 71,201 (66,150 logic) |
+| Standard cells after synthesis | about 31,000 (limit 93,000) | 71,201 (66,150 logic); the specification's Size section accounts for them |
+| Die area | at most 4,760,000 um2 | 4,758,993 um2 (3,769.44 x 1,262.52 um) |
 | Cell area, utilization | 53% at the floorplan | 52.97% at the floorplan, 56.6% routed; 1.472 mm2 of cells |
-| Core | 3:1 from the cell area | 3,762.72 x 1,254.96 um |
 | Clock skew, registers on `clk` / insertion delay | reported | 0.140 ns / 1.30 to 1.43 ns; SRAM clock pins 0.77 ns |
 | Port skew on `clk` | at most 0.5 ns (3% of the period or 500 ps) | 0.080 ns |
-| DRC (KLayout, kit deck) | no marker | 0 (extra rules and density not run) |
+| DRC (KLayout, the kit's main and extra rules) | no marker | 0 of 862 rules (extra rules in run `drc_extra_rules`, same layout) |
 | LVS, antennas, router markers | clean | clean, 0, 0 |
 | Bench bit-exact on RTL and netlists (12 runs, random starts) | pass | pass |
 | RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 |
-| Scan shift through all eight chains, four-state run, bit slices | pass | pass (project scripts) |
+| Planted faults of the project's own checks | each caught | 7 of 7 |
+| Scan shift through all eight chains, four-state run, bit slices, targets | pass | pass (project scripts) |
+| Hand-off views against each other and the routed block; placement in an empty top | pass | pass (project scripts) |
 
-## Status
+## Release 1.0
 
-The sign-off command gives `SIGNOFF PASS tnr: 30 passed; not applicable:
-frozen, rebuilt, levels, faults` on run `signoff_commit_reset`, and the
-project's own scan shift, four-state, bit-slice and target checks pass on the
-same routed block (runs/signoff_commit_reset.rst). No item is pending, so
-there is no signoff/pending file.
+Release 1.0 is the block as handed to chip integration: the GDS, the LEF
+abstract with its antenna figures, the routed netlist with its scan order,
+the constraints of both modes, and the timing models and parasitics of the
+slow and fast corners, all written by `make views` and checked against each
+other and against the routed block. doc/integration.rst is written for the
+team that places the block. The commit that carries this README is tagged
+`v1.0`.
 
-The RTL changed after its freeze at commit 8f3fd4a for four cases that the
-design review records as R11 to R14: a commit written during a handshake is
-now ignored and flagged, the core acknowledges a commit at the first search
-that uses it and reports that frame's number, both edges of each reset are
-synchronized, and the smallest legal width rose to 128 so that the output
-always leads a frame-buffer DMA that reads up to 256 beats ahead. The RTL is
-frozen again at commit 02cca54.
+It is signed off: `signoff run signoff/tnr.toml --release` gave `SIGNOFF
+PASS tnr: 31 passed` on a build of commit 6cfafd8 from a clean checkout and
+an empty build folder, with all seven planted faults caught. A release of
+this size leaves out the kit's extra DRC rules; they were run on the same
+layout (the flow rebuilds the same DEF) in run `drc_extra_rules` and passed
+all 862 rules with no marker. The whole run (`make signoff`) on that build had
+passed every check but `drc`, `goals`, `faults` and `record` when this was
+written, with its `drc` still in the slowest extra deck, so its final line is
+not recorded. The views check, the placement check and the project's own
+scripts passed on the same build.
+
+Closed in this release: the kit's extra DRC rules, planted faults for every
+check that the project writes, the testbench gaps that the verification
+record listed (the handshake outputs at the first edge of each reset, a
+register reset that withdraws a commit, ties of every rank pair with no lower
+rank, reads of a frame that a core reset cut short), the size accounted for
+by unit, and the hand-off views with their checks.
 
 Open:
 
-- The block holds 71,201 cells after synthesis, 2.3 times the plan's estimate
-  of 31,000 and within the limit of 93,000, mostly in the two blend units'
-  lanes and wide selections. Its core is 3.76 x 1.25 mm against the plan's
-  3.27 x 1.09 mm.
-- The kit's extra DRC rules and its density rules were not run, and the IR drop
+- The block holds 71,201 cells after synthesis, 2.3 times the plan's first
+  estimate of 31,000 and within the limit of 93,000. The specification's Size
+  section gives the causes: selections that keep flops' values, a tie cell for
+  each flop without a reset, scan flops and repair buffers. Recovering that
+  area is later work.
+- One whole run with the extra rules from an empty build folder has not yet
+  reached its verdict on this commit; the extra rules' pass rests on run
+  `drc_extra_rules`, the drc group alone on the same layout.
+- The kit's density rules were not run: the chip fills the block. The IR drop
   does not include the chip's TopMetal2 feed.
+- The placement check's timing of the top shows that the top's wires cost
+  little but is not a tight check of the port budgets, which the block's
+  sign-off holds (doc/integration.rst).
 - Six mutants survive that no port-level test can catch
   (doc/verification.rst lists them with the reason).
 - The scan shift simulation checks shift only; no capture patterns were made.
 - The testbench's weaknesses are listed in doc/verification.rst, among them
-  that the model was checked only against a second implementation written
-  with it.
+  that rank pairs 2-3 and 3-4 never tie without a higher rank tied too.
+
+No item is pending, so there is no signoff/pending file.
 
 ## Using it
 
@@ -80,17 +103,18 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - `make ci` is the test command: unit benches, the sign-off command's lock,
   design, bench, coverage and mutant checks, the flow through legal placement,
   equivalence of the placed netlist with the RTL, the early sign-off run on the
-  placed layout, and the floorplan check (about 11 minutes on 8 cores).
-- `make gds` builds the block to GDS, `make views` the hand-off views (GDS,
+  placed layout, and the floorplan check (about 20 minutes on 6 cores).
+- `make gds` builds the block to GDS, and `make views` the hand-off views (GDS,
   LEF, Liberty for the slow and fast corners, netlist with the scan order,
-  SPEF, SDC), and `make signoff` rebuilds everything from the RTL and runs the
-  whole sign-off (about 40 minutes, most of it DRC).
-- `make signoff-scripts` runs the project's own checks on the routed block:
-  the scan shift simulation, the four-state run, the bit-slice check and the
-  clock and utilization targets.
+  SPEF, SDC) and checks them.
+- `make signoff` rebuilds everything from the RTL, runs the whole sign-off,
+  then the views check, the placement check and the project's own checks
+  (`make signoff-scripts`: scan shift, four-state run, bit slices, clock and
+  utilization targets). The kit's extra DRC rules run on one core each and
+  take about two and a half hours of the whole run.
 - `python3 model/generate.py` writes the bench's cases in tests/cases from the
   reference model.
 
-The documents are in doc/: the specification with its floorplan and clocking,
-the interface, the design review and the verification record. Run records are
-in runs/.
+The documents are in doc/: the specification with its floorplan, clocking and
+size, the interface, the integration notes, the design review and the
+verification record. Run records are in runs/.
