@@ -4,8 +4,10 @@ Runs
 One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
-record of the same name. runs/signoff.csv holds the figures of run ``release_1_0``,
-written by its whole run with ``--record``.
+record of the same name. runs/signoff.csv holds the figures of run
+``release_1_0``, written with ``--record`` by a run of every check but
+``drc``, ``faults`` and ``record`` on its build. They equal those of run
+``signoff_commit_reset`` to the last digit.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)

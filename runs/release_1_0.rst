@@ -11,7 +11,8 @@ of its own:
 
 * ``signoff run signoff/tnr.toml --release``, the release bars;
 * ``--only`` every check but ``drc``, ``faults`` and ``record``, with
-  ``--record``, which wrote runs/signoff.csv;
+  ``--record``, which wrote runs/signoff.csv (``SIGNOFF PARTIAL tnr: 28
+  passed``; its 15 figures equal those already recorded);
 * the views check, the placement check and the project's own scripts, with
   ``AS_BUILT=1`` so that nothing was rebuilt.
 

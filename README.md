@@ -103,7 +103,7 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - `make ci` is the test command: unit benches, the sign-off command's lock,
   design, bench, coverage and mutant checks, the flow through legal placement,
   equivalence of the placed netlist with the RTL, the early sign-off run on the
-  placed layout, and the floorplan check (about 20 minutes on 6 cores).
+  placed layout, and the floorplan check (about 12 minutes on 6 cores).
 - `make gds` builds the block to GDS, and `make views` the hand-off views (GDS,
   LEF, Liberty for the slow and fast corners, netlist with the scan order,
   SPEF, SDC) and checks them.
