@@ -5,9 +5,8 @@ One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
 record of the same name. runs/signoff.csv holds the figures of run
-``release_1_0``, written with ``--record`` by a run of every check but
-``drc``, ``faults`` and ``record`` on its build. They equal those of run
-``signoff_commit_reset`` to the last digit.
+``release_1_0``, written by its whole run with ``--record``. They equal those
+of run ``signoff_commit_reset`` to the last digit.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
@@ -26,5 +25,6 @@ record of the same name. runs/signoff.csv holds the figures of run
  drc_extra_rules       DRC alone, extra rules in, layout   not run   not run   not run     not run                        0, main and extra rules   1,472,427
                        of signoff_commit_reset
  release_1_0           GDS, whole sign-off with extra      +0.386    0.000     +0.060      none                           0, main and extra rules   1,472,427
-                       rules: PASS; release run: PASS
+                       rules: PASS; release run on the
+                       same build: PASS
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============

@@ -1,58 +1,65 @@
 Release 1.0
 ===========
 
-Run ``release_1_0``, on the RTL, flow, constraints and checks of commit
-6cfafd8, in a clean clone with an empty build folder. ``make signoff
-SIGNOFF_FLAGS=--record`` rebuilt the block from the RTL to GDS and the views
-and started the whole sign-off with the kit's extra DRC rules. The flow gave
-the same DEF as the build of run ``drc_extra_rules``, byte for byte. Three
-more runs of the sign-off command judged that same build, each into a folder
-of its own:
+Run ``release_1_0``, on commit 3d3a44b, in a clean clone with an empty build
+folder. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt the block
+from the RTL to GDS and the views in 29 minutes, ran the whole sign-off with
+the kit's extra DRC rules, and then the views check, the placement check and
+the project's own scripts. The make target ended with status 0. The flow gave
+the DEF of runs ``signoff_commit_reset`` and ``drc_extra_rules`` byte for
+byte. While the whole run was in its DRC, ``signoff run signoff/tnr.toml
+--release -j 6`` judged the same build into a folder of its own.
 
-* ``signoff run signoff/tnr.toml --release``, the release bars;
-* ``--only`` every check but ``drc``, ``faults`` and ``record``, with
-  ``--record``, which wrote runs/signoff.csv (``SIGNOFF PARTIAL tnr: 28
-  passed``; its 15 figures equal those already recorded);
-* the views check, the placement check and the project's own scripts, with
-  ``AS_BUILT=1`` so that nothing was rebuilt.
+Whole run
+---------
 
-The release run ended::
+The whole run ended::
 
-    PASS  drc          3 of 3 items passed, 2244 s
+    PASS  lvs          10 of 10 items passed, 2320 s
+    PASS  drc          3 of 3 items passed, 13461 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
-    PASS  faults       7 of 7 items passed, 431 s
+    PASS  faults       4 of 4 items passed, 74 s
+            note: 3 faults are planted only at a release
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tnr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its ``drc`` item reads ``ran 862 KLayout rules``, the main and the extra ones,
+with no marker. The slowest extra deck (extra0) took 12,445 s, and the main
+rules, in tiles, 1,080 s. With ``--record`` the run compares no figures and
+writes runs/signoff.csv instead. The file it wrote equals the committed one.
+
+Release run
+-----------
+
+The release run on the same build ended::
+
+    PASS  drc          3 of 3 items passed, 2482 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 476 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS tnr: 31 passed; not applicable: frozen, rebuilt, levels
 
-A release of over 10,000 cells leaves out the kit's extra rules (``ran 590
-KLayout rules``). The extra rules were run on this layout in run
-``drc_extra_rules``, which passed all 862 rules with no marker.
+It plants all seven faults and compares the figures with runs/signoff.csv.
+The extra rules that it leaves out were checked on the same GDS by the whole
+run above.
 
-The whole run had passed 27 checks when these records were written, every
-check but ``drc``, ``goals``, ``faults`` and ``record``. Its ``drc`` had run
-the main rules and five of the six extra decks with no marker, and the
-slowest deck (extra0, 3.5 hours in run ``drc_extra_rules``) was still
-running::
+The project's checks
+--------------------
 
-    PASS  gatesim      24 of 24 items passed, 1252 s
-    PASS  ir           2 of 2 items passed, 1412 s
-    PASS  rtl          7 of 7 items passed, 1675 s
-    PASS  mutants      2 of 2 items passed, 1754 s
-    PASS  lvs          10 of 10 items passed, 2069 s
-
-Its last line is therefore not part of this record.
-
-The views check, the placement check and the project's scripts on the same
-build:
+On the same build, run by the make target after the sign-off command:
 
 =====================================  ================================================
  Check                                 Result
 =====================================  ================================================
  views, slow and fast                  pass: 67,544 and 67,635 checks, 916 arcs each
                                        within 2% or 10 ps of the block
- placement in an empty top             pass: no overflow, 0 router markers, 0 antenna
-                                       faults, worst slack +1.918 / +0.415 ns (slow
-                                       setup / hold), +0.128 ns (fast hold)
+ placement in an empty top             pass: no overflow, 0 router markers, worst
+                                       slack +1.918 / +0.415 ns (slow setup / hold),
+                                       +0.128 ns (fast hold)
  scan shift, eight chains              8 passed, 0 failed
  four-state run, RTL and netlist       no unknown control output
  bit slices, one row and 5 um          6,646 scripted cells, 0 faults
@@ -62,7 +69,12 @@ build:
  cfg_clk insertion delay               0.585 to 0.600 ns, skew 0.015 ns
 =====================================  ================================================
 
-Against the run before:
+The placement check printed::
+
+    place-top: PASS die 3870.24 x 1363.32 um, u_tnr R0 at (50.40, 50.40) um, wire 11781 um, overflow 0, DRC markers 0, slow WNS 1.918 WHS 0.415 ns, fast WNS 3.502 WHS 0.128 ns
+
+Against the run before
+----------------------
 
 ========================================  =====================  =====================
 Figure                                    signoff_commit_reset   release_1_0
@@ -74,9 +86,9 @@ IR drop, worst rail                       0.159% (1.90 mV)       0.159% (1.90 mV
 power                                     86.5 mW                86.5 mW
 die area                                  4,758,993 um2          4,758,993 um2
 cell area                                 1,472,427 um2          1,472,427 um2
-DRC rules run, markers                    590, 0                 862, 0 (run
-                                                                 ``drc_extra_rules``)
-planted faults caught                     none planted           7 of 7
+DRC rules run, markers                    590, 0                 862, 0
+planted faults caught                     none planted           7 of 7 (release run),
+                                                                 4 of 4 (whole run)
 coverage, lines / branches                99.8% / 99.2%          99.8% / 99.2%
 mutants, all / control                    29 of 30, 15 of 20     29 of 30, 15 of 20
 ========================================  =====================  =====================
@@ -89,6 +101,24 @@ parasitics are read, and the views check and the placement check judge them;
 the testbench gained the checks that the verification record lists. The RTL
 and the layout did not change.
 
-Not run: the kit's density rules (the chip fills the block), the IR drop with
-the chip's TopMetal2 feed, DRC and LVS of the placement check's top, and scan
+First attempt
+-------------
+
+The same runs were made first on a build of commit 6cfafd8, which has the RTL,
+flow, constraints and checks of commit 3d3a44b; the commits between them
+changed documents and the pin-list target only. The views of both builds are
+equal apart from the date lines of the SPEF and GDS files. The release run
+gave ``SIGNOFF PASS tnr: 31 passed`` with 7 of 7 planted faults caught, in
+2244 s of DRC, and the project's checks passed with the figures above. The
+whole run had passed 27 checks, all but ``drc``, ``goals``, ``faults`` and
+``record``, when it was stopped during the extra0 deck, so that attempt has
+no verdict. A run of every check but ``drc``, ``faults`` and ``record`` on
+that build, with ``--record``, gave ``SIGNOFF PARTIAL tnr: 28 passed`` and
+wrote the figures already recorded.
+
+Not run
+-------
+
+The kit's density rules (the chip fills the block), the IR drop with the
+chip's TopMetal2 feed, DRC and LVS of the placement check's top, and scan
 capture patterns.

@@ -17,9 +17,9 @@ the stream gap between the second and third columns.
 
 ## Targets and results
 
-Figures from release run `release_1_0` (runs/release_1_0.rst), on the RTL,
-flow, constraints and checks of commit 6cfafd8, rebuilt from a clean checkout
-and an empty build folder.
+Figures from release run `release_1_0` (runs/release_1_0.rst): `make
+signoff` on commit 3d3a44b, rebuilt from a clean checkout and an empty build
+folder, and the release run on the same build.
 
 | Target | Goal | Measured |
 |---|---|---|
@@ -34,12 +34,12 @@ and an empty build folder.
 | Cell area, utilization | 53% at the floorplan | 52.97% at the floorplan, 56.6% routed; 1.472 mm2 of cells |
 | Clock skew, registers on `clk` / insertion delay | reported | 0.140 ns / 1.30 to 1.43 ns; SRAM clock pins 0.77 ns |
 | Port skew on `clk` | at most 0.5 ns (3% of the period or 500 ps) | 0.080 ns |
-| DRC (KLayout, the kit's main and extra rules) | no marker | 0 of 862 rules (extra rules in run `drc_extra_rules`, same layout) |
+| DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 862 rules |
 | LVS, antennas, router markers | clean | clean, 0, 0 |
 | Bench bit-exact on RTL and netlists (12 runs, random starts) | pass | pass |
 | RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 |
-| Planted faults of the project's own checks | each caught | 7 of 7 |
+| Planted faults of the project's own checks | each caught | 7 of 7 (release run) |
 | Scan shift through all eight chains, four-state run, bit slices, targets | pass | pass (project scripts) |
 | Hand-off views against each other and the routed block; placement in an empty top | pass | pass (project scripts) |
 
@@ -53,16 +53,13 @@ other and against the routed block. doc/integration.rst is written for the
 team that places the block. The commit that carries this README is tagged
 `v1.0`.
 
-It is signed off: `signoff run signoff/tnr.toml --release` gave `SIGNOFF
-PASS tnr: 31 passed` on a build of commit 6cfafd8 from a clean checkout and
-an empty build folder, with all seven planted faults caught. A release of
-this size leaves out the kit's extra DRC rules; they were run on the same
-layout (the flow rebuilds the same DEF) in run `drc_extra_rules` and passed
-all 862 rules with no marker. The whole run (`make signoff`) on that build had
-passed every check but `drc`, `goals`, `faults` and `record` when this was
-written, with its `drc` still in the slowest extra deck, so its final line is
-not recorded. The views check, the placement check and the project's own
-scripts passed on the same build.
+It is signed off. On commit 3d3a44b, from a clean checkout and an empty
+build folder, `make signoff` gave `SIGNOFF PASS tnr: 30 passed` with the
+kit's extra DRC rules in (862 rules, no marker) and wrote runs/signoff.csv,
+and the views check, the placement check and the project's own scripts
+passed. `signoff run signoff/tnr.toml --release` on the same build gave
+`SIGNOFF PASS tnr: 31 passed`, with all seven planted faults caught. The
+commits after 3d3a44b change runs/ and this README only.
 
 Closed in this release: the kit's extra DRC rules, planted faults for every
 check that the project writes, the testbench gaps that the verification
@@ -78,9 +75,6 @@ Open:
   section gives the causes: selections that keep flops' values, a tie cell for
   each flop without a reset, scan flops and repair buffers. Recovering that
   area is later work.
-- One whole run with the extra rules from an empty build folder has not yet
-  reached its verdict on this commit; the extra rules' pass rests on run
-  `drc_extra_rules`, the drc group alone on the same layout.
 - The kit's density rules were not run: the chip fills the block. The IR drop
   does not include the chip's TopMetal2 feed.
 - The placement check's timing of the top shows that the top's wires cost
@@ -110,8 +104,9 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - `make signoff` rebuilds everything from the RTL, runs the whole sign-off,
   then the views check, the placement check and the project's own checks
   (`make signoff-scripts`: scan shift, four-state run, bit slices, clock and
-  utilization targets). The kit's extra DRC rules run on one core each and
-  take about two and a half hours of the whole run.
+  utilization targets). It took 4 hours 15 minutes with `THREADS=8` in run
+  `release_1_0`: 29 minutes to the views, and 3.5 hours for the slowest deck
+  of the kit's extra DRC rules, which runs on one core.
 - `python3 model/generate.py` writes the bench's cases in tests/cases from the
   reference model.
 
