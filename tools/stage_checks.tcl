@@ -3,6 +3,7 @@
 set stage_checks {
     pdn power_grid
     stitch {clocked timed}
+    ties {clocked timed}
     dplace {placement power_grid clocked timed}
     cts {placement power_grid clocked}
     groute {placement power_grid clocked}

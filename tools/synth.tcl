@@ -7,7 +7,11 @@ foreach lib $::env(SYNTH_LIBS) {
 read_lef $::env(SYNTH_LEFS)
 
 # scan flops come in after the floorplan, latches and the platform's barred cells never
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# the library bars its clock gate so that nothing infers one; the RTL's wrapper places it on purpose, and no
+# gate is inferred here
+unset_dont_use sg13g2_slgcp_1
 
 read_rtl -top $::env(TOP) $::env(RTL)
 
