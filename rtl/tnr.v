@@ -83,6 +83,7 @@ module tnr #(
         .reg_rdata(reg_rdata),
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .copy_allow(copy_allow),
         .core_busy(core_busy),
         .tile_start(tile_take),
@@ -144,6 +145,7 @@ module tnr #(
     tnr_seq u_seq (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .set_valid(set_valid),
         .copy_pending(copy_pending),
         .width_units(width_units),
@@ -210,6 +212,7 @@ module tnr #(
     tnr_cur u_cur (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .isp_tdata(isp_tdata),
         .isp_tvalid(isp_tvalid),
         .isp_tready(isp_tready),
@@ -254,6 +257,7 @@ module tnr #(
     tnr_fill u_fill (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .dma_ref_tdata(dma_ref_tdata),
         .dma_ref_tvalid(dma_ref_tvalid),
         .dma_ref_tready(dma_ref_tready),
@@ -328,6 +332,7 @@ module tnr #(
     ) u_luma_extract (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .rd_valid(luma_rd_valid),
         .rd_ready(luma_rd_ready),
         .rd_line(luma_rd_line),
@@ -352,6 +357,7 @@ module tnr #(
     ) u_chroma_extract (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .rd_valid(chroma_rd_valid),
         .rd_ready(chroma_rd_ready),
         .rd_line(chroma_blend_win_rd_line),
@@ -467,6 +473,7 @@ module tnr #(
     tnr_field u_field (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .clear_start(field_clear_start),
         .clear_done(field_clear_done),
         .entry_rd_valid(entry_rd_valid),
@@ -495,6 +502,7 @@ module tnr #(
     tnr_median u_median (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .start(median_start),
         .tile_x(tile_x),
         .tile_y(tile_y),
@@ -608,6 +616,7 @@ module tnr #(
     tnr_out u_out (
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .luma_valid(luma_row_valid),
         .luma_data(luma_row_data),
         .luma_tag(luma_row_tag),

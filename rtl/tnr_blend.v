@@ -100,7 +100,18 @@ module tnr_blend #(
     wire [4:0]  fy = {1'b0, ~next_row[3], next_row[2:0]};
     wire [4:0]  wy = next_block_row ? fy : 5'd16 - fy;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        request_clock;
+
+    // open in reset as well, so that the reset value is taken at a clock edge in a
+    // two-state simulation, which sees no reset edge when it starts in reset
+    tnr_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(~rst_n | start | req_accept),
+        .test_enable(scan_en),
+        .gclk(request_clock)
+    );
+
+    always @(posedge request_clock or negedge rst_n) begin
         if (!rst_n) begin
             req_active_q <= 1'b0;
             req_row_q <= 5'd0;
@@ -109,20 +120,18 @@ module tnr_blend #(
             req_active_q <= 1'b1;
             req_row_q <= 5'd0;
             req_run_q <= 3'd0;
-        end else if (req_accept) begin
+        end else begin
             req_active_q <= ~req_final;
             req_row_q <= next_row;
             req_run_q <= next_run;
         end
     end
 
-    always @(posedge clk) begin
-        if (start | req_accept) begin
-            req_line_q <= line_sum;
-            req_slot_q <= slot;
-            req_reads_q <= ((next_column == 2'd1) | (next_column == 2'd2)) ? 2'd3 : 2'd2;
-            req_tag_q <= {1'b1, wy, next_block_row, next_column, next_last};
-        end
+    always @(posedge request_clock) begin
+        req_line_q <= line_sum;
+        req_slot_q <= slot;
+        req_reads_q <= ((next_column == 2'd1) | (next_column == 2'd2)) ? 2'd3 : 2'd2;
+        req_tag_q <= {1'b1, wy, next_block_row, next_column, next_last};
     end
 
     assign win_rd_valid = req_valid;
@@ -174,13 +183,20 @@ module tnr_blend #(
         end
     end
 
-    always @(posedge clk) begin
-        if (issue_new_long) begin
-            long_right_q <= run_column[1];
-            long_lower_q <= run_lower;
-            long_wy_q <= run_wy;
-            tail_q <= win_run_data[239:160];
-        end
+    wire        long_run_clock;
+
+    tnr_clock_gate u_gate_long_run (
+        .clk(clk),
+        .enable(issue_new_long),
+        .test_enable(scan_en),
+        .gclk(long_run_clock)
+    );
+
+    always @(posedge long_run_clock) begin
+        long_right_q <= run_column[1];
+        long_lower_q <= run_lower;
+        long_wy_q <= run_wy;
+        tail_q <= win_run_data[239:160];
     end
 
     always @(posedge clk) begin
@@ -292,12 +308,22 @@ module tnr_blend #(
         end
     end
 
+    wire        mix_clock;
+
+    tnr_clock_gate u_gate_mix (
+        .clk(clk),
+        .enable(mix_start | x1_valid_q),
+        .test_enable(scan_en),
+        .gclk(mix_clock)
+    );
+
+    always @(posedge mix_clock) begin
+        x1_group_q <= floor_group;
+        x1_lower_q <= floor_lower;
+        x1_floor_q <= floor_value;
+    end
+
     always @(posedge clk) begin
-        if (mix_start | x1_valid_q) begin
-            x1_group_q <= floor_group;
-            x1_lower_q <= floor_lower;
-            x1_floor_q <= floor_value;
-        end
         x2_group_q <= x1_group_q;
         x3_group_q <= x2_group_q;
     end

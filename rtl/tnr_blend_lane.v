@@ -30,15 +30,6 @@ module tnr_blend_lane #(
     output wire [39:0]  out
 );
 
-    wire gclk;
-
-    tnr_clock_gate u_gate (
-        .clk(clk),
-        .enable(mul_valid | acc_valid | row_load | cur_load | mix_valid | scale_valid | out_valid),
-        .test_enable(scan_en),
-        .gclk(gclk)
-    );
-
     // weight of this lane's pixel, sixteenths in each direction
     localparam [4:0] FX_LOW = FX[4:0];
     localparam [4:0] FX_HIGH = FX_LOW + 5'd8;
@@ -50,42 +41,86 @@ module tnr_blend_lane #(
     // product stage
     reg  [17:0] product_q;
     wire [17:0] product = sample * weight;
+    wire        product_clock;
 
-    always @(posedge gclk) begin
-        if (mul_valid) begin
-            product_q <= product;
-        end
+    tnr_clock_gate u_gate_product (
+        .clk(clk),
+        .enable(mul_valid),
+        .test_enable(scan_en),
+        .gclk(product_clock)
+    );
+
+    always @(posedge product_clock) begin
+        product_q <= product;
     end
 
     // accumulators, preloaded with the rounding constant
+    // each word loads on its own gated clock, which lint takes for several drivers
+    /* verilator lint_off MULTIDRIVEN */
     reg  [17:0] acc_q [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     wire [17:0] acc_base = acc_first ? 18'd128 : acc_q[acc_group];
 
-    always @(posedge gclk) begin
-        if (acc_valid) begin
-            acc_q[acc_group] <= acc_base + product_q;
+    wire [17:0] acc_sum = acc_base + product_q;
+
+    genvar      word;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : gen_accumulator
+            wire accumulator_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(acc_valid & (acc_group == word)),
+                .test_enable(scan_en),
+                .gclk(accumulator_clock)
+            );
+
+            always @(posedge accumulator_clock) begin
+                acc_q[word] <= acc_sum;
+            end
         end
-    end
+    endgenerate
 
     // prediction and current samples of the row being mixed
     reg  [9:0]  pred_q [0:3];
+    /* verilator lint_off MULTIDRIVEN */
     reg  [9:0]  cur_q [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     integer     group;
+    wire        prediction_clock;
 
-    always @(posedge gclk) begin
-        if (row_load) begin
-            for (group = 0; group < 4; group = group + 1) begin
-                pred_q[group] <= acc_q[group][17:8];
+    tnr_clock_gate u_gate_prediction (
+        .clk(clk),
+        .enable(row_load),
+        .test_enable(scan_en),
+        .gclk(prediction_clock)
+    );
+
+    always @(posedge prediction_clock) begin
+        for (group = 0; group < 4; group = group + 1) begin
+            pred_q[group] <= acc_q[group][17:8];
+        end
+    end
+
+    // current samples, two words a half
+    genvar      half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : gen_half
+            wire half_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(cur_load & (cur_half == half)),
+                .test_enable(scan_en),
+                .gclk(half_clock)
+            );
+
+            always @(posedge half_clock) begin
+                cur_q[2 * half] <= cur_low;
+                cur_q[2 * half + 1] <= cur_high;
             end
         end
-    end
-
-    always @(posedge gclk) begin
-        if (cur_load) begin
-            cur_q[{cur_half, 1'b0}] <= cur_low;
-            cur_q[{cur_half, 1'b1}] <= cur_high;
-        end
-    end
+    endgenerate
 
     // strength from the table and the block floor
     wire [9:0]  mix_pred = pred_q[mix_group];
@@ -102,22 +137,34 @@ module tnr_blend_lane #(
 
     reg  [5:0]  strength_q;
     reg  [10:0] difference_q;
+    wire        mix_clock;
 
-    always @(posedge gclk) begin
-        if (mix_valid) begin
-            strength_q <= strength;
-            difference_q <= above;
-        end
+    tnr_clock_gate u_gate_mix (
+        .clk(clk),
+        .enable(mix_valid),
+        .test_enable(scan_en),
+        .gclk(mix_clock)
+    );
+
+    always @(posedge mix_clock) begin
+        strength_q <= strength;
+        difference_q <= above;
     end
 
     // k x (c - p)
     reg  signed [16:0] scaled_q;
     wire signed [16:0] scaled = $signed({1'b0, strength_q}) * $signed(difference_q);
+    wire        scale_clock;
 
-    always @(posedge gclk) begin
-        if (scale_valid) begin
-            scaled_q <= scaled;
-        end
+    tnr_clock_gate u_gate_scale (
+        .clk(clk),
+        .enable(scale_valid),
+        .test_enable(scan_en),
+        .gclk(scale_clock)
+    );
+
+    always @(posedge scale_clock) begin
+        scaled_q <= scaled;
     end
 
     // round half up, add back to the prediction, clip
@@ -129,13 +176,26 @@ module tnr_blend_lane #(
     wire signed [11:0] sum = $signed({2'b00, pred_q[out_group]}) + step;
     wire [9:0]  clipped = sum[11] ? 10'd0 : sum[10] ? 10'd1023 : sum[9:0];
 
+    /* verilator lint_off MULTIDRIVEN */
     reg  [9:0]  out_q [0:3];
+    /* verilator lint_on MULTIDRIVEN */
 
-    always @(posedge gclk) begin
-        if (out_valid) begin
-            out_q[out_group] <= clipped;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : gen_output
+            wire output_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(out_valid & (out_group == word)),
+                .test_enable(scan_en),
+                .gclk(output_clock)
+            );
+
+            always @(posedge output_clock) begin
+                out_q[word] <= clipped;
+            end
         end
-    end
+    endgenerate
 
     assign out = {out_q[3], out_q[2], out_q[1], out_q[0]};
 

@@ -1,6 +1,7 @@
 module tnr_cur (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [39:0]  isp_tdata,
     input  wire         isp_tvalid,
@@ -53,15 +54,35 @@ module tnr_cur (
         end
     end
 
-    always @(posedge clk) begin
-        if (pop & (fifo_count_q == 2'd2)) begin
+    wire        head_from_tail = pop & (fifo_count_q == 2'd2);
+    wire        head_from_port = push & ((fifo_count_q == 2'd0) | pop);
+    wire        head_clock;
+    wire        tail_clock;
+
+    tnr_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_from_tail | head_from_port),
+        .test_enable(scan_en),
+        .gclk(head_clock)
+    );
+
+    tnr_clock_gate u_gate_tail (
+        .clk(clk),
+        .enable(push & (fifo_count_q == 2'd1) & ~pop),
+        .test_enable(scan_en),
+        .gclk(tail_clock)
+    );
+
+    always @(posedge head_clock) begin
+        if (head_from_tail) begin
             fifo_head_q <= fifo_tail_q;
-        end else if (push & ((fifo_count_q == 2'd0) | pop)) begin
+        end else begin
             fifo_head_q <= beat_in;
         end
-        if (push & (fifo_count_q == 2'd1) & ~pop) begin
-            fifo_tail_q <= beat_in;
-        end
+    end
+
+    always @(posedge tail_clock) begin
+        fifo_tail_q <= beat_in;
     end
 
     assign isp_tready = tready_q;
@@ -108,16 +129,33 @@ module tnr_cur (
     wire [5:0]  half_row = {beat_row, beat_half};
     wire [7:0]  word_address = {1'b0, half_row, 1'b0} + {2'd0, half_row} + {6'd0, word_index};
 
+    wire        beat_clock;
+
+    // open in reset as well, so that the reset value is taken at a clock edge in a
+    // two-state simulation, which sees no reset edge when it starts in reset
+    tnr_clock_gate u_gate_beat (
+        .clk(clk),
+        .enable(~rst_n | take_beat),
+        .test_enable(scan_en),
+        .gclk(beat_clock)
+    );
+
+    always @(posedge beat_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_q <= 9'd0;
+        end else begin
+            beat_q <= beat_q + 9'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_bank_q <= 1'b0;
             full_q <= 1'b0;
-            beat_q <= 9'd0;
             first_q <= 1'b0;
             number_q <= 2'd0;
         end else begin
             if (take_beat) begin
-                beat_q <= beat_q + 9'd1;
                 if (beat_q == 9'd0) begin
                     first_q <= head_sof;
                     number_q <= head_number;
@@ -132,16 +170,31 @@ module tnr_cur (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_beat & ~word_done) begin
-            if (pair_in_word == 2'd0) begin
-                luma_part_q[19:0] <= luma_pair;
-                chroma_part_q[19:0] <= chroma_pair;
-            end else begin
-                luma_part_q[39:20] <= luma_pair;
-                chroma_part_q[39:20] <= chroma_pair;
-            end
-        end
+    wire        part_low_clock;
+    wire        part_high_clock;
+
+    tnr_clock_gate u_gate_part_low (
+        .clk(clk),
+        .enable(take_beat & ~word_done & (pair_in_word == 2'd0)),
+        .test_enable(scan_en),
+        .gclk(part_low_clock)
+    );
+
+    tnr_clock_gate u_gate_part_high (
+        .clk(clk),
+        .enable(take_beat & ~word_done & (pair_in_word != 2'd0)),
+        .test_enable(scan_en),
+        .gclk(part_high_clock)
+    );
+
+    always @(posedge part_low_clock) begin
+        luma_part_q[19:0] <= luma_pair;
+        chroma_part_q[19:0] <= chroma_pair;
+    end
+
+    always @(posedge part_high_clock) begin
+        luma_part_q[39:20] <= luma_pair;
+        chroma_part_q[39:20] <= chroma_pair;
     end
 
     always @(posedge clk) begin
@@ -173,12 +226,19 @@ module tnr_cur (
         end
     end
 
-    always @(posedge clk) begin
-        if (luma_write) begin
-            chroma_bank_q <= fill_bank_q;
-            chroma_address_q <= word_address;
-            chroma_word_q <= chroma_word;
-        end
+    wire        chroma_clock;
+
+    tnr_clock_gate u_gate_chroma (
+        .clk(clk),
+        .enable(luma_write),
+        .test_enable(scan_en),
+        .gclk(chroma_clock)
+    );
+
+    always @(posedge chroma_clock) begin
+        chroma_bank_q <= fill_bank_q;
+        chroma_address_q <= word_address;
+        chroma_word_q <= chroma_word;
     end
 
     // read side: three words of one half row from the bank last taken
@@ -209,20 +269,27 @@ module tnr_cur (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        request_clock;
+
+    tnr_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(rd_accept),
+        .test_enable(scan_en),
+        .gclk(request_clock)
+    );
+
+    always @(posedge request_clock or negedge rst_n) begin
         if (!rst_n) begin
             rd_chroma_q <= 1'b0;
             rd_half_q <= 1'b0;
-        end else if (rd_accept) begin
+        end else begin
             rd_chroma_q <= rd_chroma;
             rd_half_q <= rd_half;
         end
     end
 
-    always @(posedge clk) begin
-        if (rd_accept) begin
-            rd_base_q <= rd_base;
-        end
+    always @(posedge request_clock) begin
+        rd_base_q <= rd_base;
     end
 
     // read pipeline, three cycles to the capture register
@@ -258,13 +325,29 @@ module tnr_cur (
     reg  [59:0] word0_q;
     reg  [59:0] word1_q;
 
-    always @(posedge clk) begin
-        if (pipe_valid_q[2] & (pipe_word_q[5:4] == 2'd0)) begin
-            word0_q <= read_word[59:0];
-        end
-        if (pipe_valid_q[2] & (pipe_word_q[5:4] == 2'd1)) begin
-            word1_q <= read_word[59:0];
-        end
+    wire        word0_clock;
+    wire        word1_clock;
+
+    tnr_clock_gate u_gate_word0 (
+        .clk(clk),
+        .enable(pipe_valid_q[2] & (pipe_word_q[5:4] == 2'd0)),
+        .test_enable(scan_en),
+        .gclk(word0_clock)
+    );
+
+    tnr_clock_gate u_gate_word1 (
+        .clk(clk),
+        .enable(pipe_valid_q[2] & (pipe_word_q[5:4] == 2'd1)),
+        .test_enable(scan_en),
+        .gclk(word1_clock)
+    );
+
+    always @(posedge word0_clock) begin
+        word0_q <= read_word[59:0];
+    end
+
+    always @(posedge word1_clock) begin
+        word1_q <= read_word[59:0];
     end
 
     assign rd_data_valid = pipe_valid_q[2] & (pipe_word_q[5:4] == 2'd2);
@@ -292,6 +375,7 @@ module tnr_cur (
     tnr_sram u_bank0 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank0_write | bank0_read),
         .write(bank0_write),
         .wmask({64{1'b1}}),
@@ -303,6 +387,7 @@ module tnr_cur (
     tnr_sram u_bank1 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank1_write | bank1_read),
         .write(bank1_write),
         .wmask({64{1'b1}}),

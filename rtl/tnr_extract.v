@@ -3,6 +3,7 @@ module tnr_extract #(
 ) (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            scan_en,
 
     input  wire            rd_valid,
     output wire            rd_ready,
@@ -77,15 +78,22 @@ module tnr_extract #(
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            reads_q <= rd_reads;
-            line_q <= rd_line;
-            pair_q <= slot_word[3:1];
-            odd_q <= slot_word[0];
-            offset_q <= slot_offset;
-            tag_q <= rd_tag;
-        end
+    wire request_clock;
+
+    tnr_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(accept),
+        .test_enable(scan_en),
+        .gclk(request_clock)
+    );
+
+    always @(posedge request_clock) begin
+        reads_q <= rd_reads;
+        line_q <= rd_line;
+        pair_q <= slot_word[3:1];
+        odd_q <= slot_word[0];
+        offset_q <= slot_offset;
+        tag_q <= rd_tag;
     end
 
     // bank ports, writes first
@@ -101,6 +109,7 @@ module tnr_extract #(
     tnr_sram u_bank0 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank_enable),
         .write(wr_valid),
         .wmask(wr_mask0),
@@ -112,6 +121,7 @@ module tnr_extract #(
     tnr_sram u_bank1 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank_enable),
         .write(wr_valid),
         .wmask(wr_mask1),
@@ -174,15 +184,31 @@ module tnr_extract #(
     reg  [59:0]  second_bank1_q;
     wire [119:0] capture_pair = {bank1_rdata[59:0], bank0_rdata[59:0]};
 
-    always @(posedge clk) begin
-        if (capture_valid & ~capture_last & (capture_index == 2'd0)) begin
-            first_bank0_q <= bank0_rdata[59:0];
-            first_bank1_q <= bank1_rdata[59:0];
-        end
-        if (capture_valid & ~capture_last & (capture_index == 2'd1)) begin
-            second_bank0_q <= bank0_rdata[59:0];
-            second_bank1_q <= bank1_rdata[59:0];
-        end
+    wire first_clock;
+    wire second_clock;
+
+    tnr_clock_gate u_gate_first (
+        .clk(clk),
+        .enable(capture_valid & ~capture_last & (capture_index == 2'd0)),
+        .test_enable(scan_en),
+        .gclk(first_clock)
+    );
+
+    tnr_clock_gate u_gate_second (
+        .clk(clk),
+        .enable(capture_valid & ~capture_last & (capture_index == 2'd1)),
+        .test_enable(scan_en),
+        .gclk(second_clock)
+    );
+
+    always @(posedge first_clock) begin
+        first_bank0_q <= bank0_rdata[59:0];
+        first_bank1_q <= bank1_rdata[59:0];
+    end
+
+    always @(posedge second_clock) begin
+        second_bank0_q <= bank0_rdata[59:0];
+        second_bank1_q <= bank1_rdata[59:0];
     end
 
     // word select
@@ -212,11 +238,18 @@ module tnr_extract #(
         end
     end
 
-    always @(posedge clk) begin
-        if (capture_valid & capture_last) begin
-            run_data_q <= shift4;
-            run_tag_q <= capture_tag;
-        end
+    wire run_clock;
+
+    tnr_clock_gate u_gate_run (
+        .clk(clk),
+        .enable(capture_valid & capture_last),
+        .test_enable(scan_en),
+        .gclk(run_clock)
+    );
+
+    always @(posedge run_clock) begin
+        run_data_q <= shift4;
+        run_tag_q <= capture_tag;
     end
 
     assign run_valid = run_valid_q;

@@ -1,6 +1,7 @@
 module tnr_field (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        clear_start,
     output wire        clear_done,
@@ -45,17 +46,31 @@ module tnr_field (
         if (!rst_n) begin
             clearing_q <= 1'b0;
             cleared_q <= 1'b0;
-            clear_addr_q <= 9'd0;
         end else if (clear_start) begin
             clearing_q <= 1'b1;
             cleared_q <= 1'b0;
+        end else if (clearing_q & (clear_addr_q == 9'd459)) begin
+            clearing_q <= 1'b0;
+            cleared_q <= 1'b1;
+        end
+    end
+
+    wire       clear_clock;
+
+    tnr_clock_gate u_gate_clear (
+        .clk(clk),
+        .enable(clear_start | clearing_q),
+        .test_enable(scan_en),
+        .gclk(clear_clock)
+    );
+
+    always @(posedge clear_clock or negedge rst_n) begin
+        if (!rst_n) begin
             clear_addr_q <= 9'd0;
-        end else if (clearing_q) begin
+        end else if (clear_start) begin
+            clear_addr_q <= 9'd0;
+        end else begin
             clear_addr_q <= clear_addr_q + 9'd1;
-            if (clear_addr_q == 9'd459) begin
-                clearing_q <= 1'b0;
-                cleared_q <= 1'b1;
-            end
         end
     end
 
@@ -125,6 +140,7 @@ module tnr_field (
     tnr_sram u_bank0 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank_enable[0]),
         .write(bank_write[0]),
         .wmask(bank_mask[0]),
@@ -136,6 +152,7 @@ module tnr_field (
     tnr_sram u_bank1 (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(bank_enable[1]),
         .write(bank_write[1]),
         .wmask(bank_mask[1]),
@@ -199,14 +216,30 @@ module tnr_field (
         end
     end
 
-    always @(posedge clk) begin
-        if (entry_track_q[2]) begin
-            entry_data_q <= entry_selected;
-        end
-        if (row_track_q[2]) begin
-            row_data0_q <= capture_select[1] ? bank1_rdata[35:0] : bank0_rdata[35:0];
-            row_data1_q <= capture_select[0] ? bank1_rdata[35:0] : bank0_rdata[35:0];
-        end
+    wire        entry_clock;
+    wire        row_clock;
+
+    tnr_clock_gate u_gate_entry (
+        .clk(clk),
+        .enable(entry_track_q[2]),
+        .test_enable(scan_en),
+        .gclk(entry_clock)
+    );
+
+    tnr_clock_gate u_gate_row (
+        .clk(clk),
+        .enable(row_track_q[2]),
+        .test_enable(scan_en),
+        .gclk(row_clock)
+    );
+
+    always @(posedge entry_clock) begin
+        entry_data_q <= entry_selected;
+    end
+
+    always @(posedge row_clock) begin
+        row_data0_q <= capture_select[1] ? bank1_rdata[35:0] : bank0_rdata[35:0];
+        row_data1_q <= capture_select[0] ? bank1_rdata[35:0] : bank0_rdata[35:0];
     end
 
     assign entry_data_valid = entry_valid_q;

@@ -1,6 +1,7 @@
 module tnr_fill (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [39:0]  dma_ref_tdata,
     input  wire         dma_ref_tvalid,
@@ -59,15 +60,35 @@ module tnr_fill (
         end
     end
 
-    always @(posedge clk) begin
-        if (pop & (fifo_count_q == 2'd2)) begin
+    wire        head_from_tail = pop & (fifo_count_q == 2'd2);
+    wire        head_from_port = push & ((fifo_count_q == 2'd0) | pop);
+    wire        head_clock;
+    wire        tail_clock;
+
+    tnr_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_from_tail | head_from_port),
+        .test_enable(scan_en),
+        .gclk(head_clock)
+    );
+
+    tnr_clock_gate u_gate_tail (
+        .clk(clk),
+        .enable(push & (fifo_count_q == 2'd1) & ~pop),
+        .test_enable(scan_en),
+        .gclk(tail_clock)
+    );
+
+    always @(posedge head_clock) begin
+        if (head_from_tail) begin
             fifo_head_q <= fifo_tail_q;
-        end else if (push & ((fifo_count_q == 2'd0) | pop)) begin
+        end else begin
             fifo_head_q <= beat_in;
         end
-        if (push & (fifo_count_q == 2'd1) & ~pop) begin
-            fifo_tail_q <= beat_in;
-        end
+    end
+
+    always @(posedge tail_clock) begin
+        fifo_tail_q <= beat_in;
     end
 
     assign dma_ref_tready = tready_q;
@@ -113,38 +134,31 @@ module tnr_fill (
     wire [19:0] luma_pair = {head_data[29:20], head_data[9:0]};
     wire [19:0] chroma_pair = {head_data[39:30], head_data[19:10]};
 
-    always @(posedge clk) begin
-        if (take_beat & ~completes) begin
-            case (position)
-                3'd0: begin
-                    luma_buffer_q[19:0] <= luma_pair;
-                    chroma_buffer_q[19:0] <= chroma_pair;
-                end
-                3'd1: begin
-                    luma_buffer_q[39:20] <= luma_pair;
-                    chroma_buffer_q[39:20] <= chroma_pair;
-                end
-                3'd2: begin
-                    luma_buffer_q[59:40] <= luma_pair;
-                    chroma_buffer_q[59:40] <= chroma_pair;
-                end
-                3'd3: begin
-                    luma_buffer_q[79:60] <= luma_pair;
-                    chroma_buffer_q[79:60] <= chroma_pair;
-                end
-                default: begin
-                    luma_buffer_q[99:80] <= luma_pair;
-                    chroma_buffer_q[99:80] <= chroma_pair;
-                end
-            endcase
+    genvar slot;
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : gen_buffer
+            // slot 4 also takes any higher position
+            wire slot_hit = (slot < 4) ? (position == slot) : position[2];
+            wire slot_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(take_beat & ~completes & slot_hit),
+                .test_enable(scan_en),
+                .gclk(slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                luma_buffer_q[20*slot +: 20] <= luma_pair;
+                chroma_buffer_q[20*slot +: 20] <= chroma_pair;
+            end
         end
-    end
+    endgenerate
 
     // the completing beat joins the buffer on its way to the write registers
     wire [119:0] luma_words;
     wire [119:0] chroma_words;
 
-    genvar slot;
     generate
         for (slot = 0; slot < 5; slot = slot + 1) begin : gen_merge
             assign luma_words[20*slot +: 20] = (position == slot) ? luma_pair : luma_buffer_q[20*slot +: 20];
@@ -178,17 +192,24 @@ module tnr_fill (
         end
     end
 
-    always @(posedge clk) begin
-        if (write_beat) begin
-            wr_phase_q <= phase_q;
-            wr_pair_q <= word_pair;
-            wr_addr0_q <= line_address + {6'd0, bank0_offset} + {7'd0, word_pair};
-            wr_addr1_q <= line_address + {6'd0, bank1_offset} + {7'd0, word_pair};
-            luma_even_q <= luma_words[59:0];
-            luma_odd_q <= luma_words[119:60];
-            chroma_even_q <= chroma_words[59:0];
-            chroma_odd_q <= chroma_words[119:60];
-        end
+    wire        write_clock;
+
+    tnr_clock_gate u_gate_write (
+        .clk(clk),
+        .enable(write_beat),
+        .test_enable(scan_en),
+        .gclk(write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        wr_phase_q <= phase_q;
+        wr_pair_q <= word_pair;
+        wr_addr0_q <= line_address + {6'd0, bank0_offset} + {7'd0, word_pair};
+        wr_addr1_q <= line_address + {6'd0, bank1_offset} + {7'd0, word_pair};
+        luma_even_q <= luma_words[59:0];
+        luma_odd_q <= luma_words[119:60];
+        chroma_even_q <= chroma_words[59:0];
+        chroma_odd_q <= chroma_words[119:60];
     end
 
     // masks keep the strip's own 32 samples; bits 63:60 are written as zero
@@ -239,8 +260,6 @@ module tnr_fill (
         if (!rst_n) begin
             beat_q <= 4'd0;
             line_q <= 6'd0;
-            strip_q <= 12'd0;
-            phase_q <= 2'd0;
             closing_q <= 1'b0;
         end else begin
             if (take_beat) begin
@@ -250,12 +269,32 @@ module tnr_fill (
             if (closing_q) begin
                 if (line_q == 6'd47) begin
                     line_q <= 6'd0;
-                    strip_q <= strip_q + 12'd1;
-                    phase_q <= (phase_q == 2'd2) ? 2'd0 : phase_q + 2'd1;
                 end else begin
                     line_q <= line_q + 6'd1;
                 end
             end
+        end
+    end
+
+    // strip advance
+    wire        strip_clock;
+
+    // open in reset as well, so that the reset value is taken at a clock edge in a
+    // two-state simulation, which sees no reset edge when it starts in reset
+    tnr_clock_gate u_gate_strip (
+        .clk(clk),
+        .enable(~rst_n | (closing_q & (line_q == 6'd47))),
+        .test_enable(scan_en),
+        .gclk(strip_clock)
+    );
+
+    always @(posedge strip_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            strip_q <= 12'd0;
+            phase_q <= 2'd0;
+        end else begin
+            strip_q <= strip_q + 12'd1;
+            phase_q <= (phase_q == 2'd2) ? 2'd0 : phase_q + 2'd1;
         end
     end
 

@@ -1,6 +1,7 @@
 module tnr_median (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         start,
     input  wire [5:0]   tile_x,
@@ -161,22 +162,28 @@ module tnr_median (
     reg         left_outside_q;
     reg         right_outside_q;
     reg  [7:0]  source_row_q;
+    wire        tile_clock;
 
-    always @(posedge clk) begin
-        if (start) begin
-            column_select_q <= {column_select[5], column_select[4], column_select[3],
-                                column_select[2], column_select[1], column_select[0]};
-            word_first_q <= column[0][6:2];
-            word_last_q <= column[5][6:2];
-            row_pairs_q[0] <= {row_even[2][5:0], row_even[1][5:0], row_even[0][5:0]};
-            row_pairs_q[1] <= {row_odd[2][5:0], row_odd[1][5:0], row_odd[0][5:0]};
-            left_outside_q <= tile_x == 6'd0;
-            right_outside_q <= {tile_x, 1'b0} + 7'd2 >= blocks_w;
-            source_row_q <= {lower_padded ? 2'd1 : bottom_outside ? 2'd2 : 2'd3,
-                             lower_padded ? 2'd1 : 2'd2,
-                             2'd1,
-                             top_outside ? 2'd1 : 2'd0};
-        end
+    tnr_clock_gate u_gate_tile (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gclk(tile_clock)
+    );
+
+    always @(posedge tile_clock) begin
+        column_select_q <= {column_select[5], column_select[4], column_select[3],
+                            column_select[2], column_select[1], column_select[0]};
+        word_first_q <= column[0][6:2];
+        word_last_q <= column[5][6:2];
+        row_pairs_q[0] <= {row_even[2][5:0], row_even[1][5:0], row_even[0][5:0]};
+        row_pairs_q[1] <= {row_odd[2][5:0], row_odd[1][5:0], row_odd[0][5:0]};
+        left_outside_q <= tile_x == 6'd0;
+        right_outside_q <= {tile_x, 1'b0} + 7'd2 >= blocks_w;
+        source_row_q <= {lower_padded ? 2'd1 : bottom_outside ? 2'd2 : 2'd3,
+                         lower_padded ? 2'd1 : 2'd2,
+                         2'd1,
+                         top_outside ? 2'd1 : 2'd0};
     end
 
     // field reads: word pairs (first, last) of row pairs 0, 1, 2
@@ -239,9 +246,30 @@ module tnr_median (
         end
     end
 
+    // read_pair reaches 3 only after the last read, and then repeats pair 2
+    reg  [5:0] row_by0;
+    reg  [5:0] row_by1;
+
+    always @(*) begin
+        case (read_pair)
+            2'd0: begin
+                row_by0 = row_pairs_q[0][5:0];
+                row_by1 = row_pairs_q[1][5:0];
+            end
+            2'd1: begin
+                row_by0 = row_pairs_q[0][11:6];
+                row_by1 = row_pairs_q[1][11:6];
+            end
+            default: begin
+                row_by0 = row_pairs_q[0][17:12];
+                row_by1 = row_pairs_q[1][17:12];
+            end
+        endcase
+    end
+
     assign row_rd_valid = reading_q;
-    assign row_rd_by0 = row_pairs_q[0][6*read_pair +: 6];
-    assign row_rd_by1 = row_pairs_q[1][6*read_pair +: 6];
+    assign row_rd_by0 = row_by0;
+    assign row_rd_by1 = row_by1;
     assign row_rd_word = read_index_q[0] ? word_last_q : word_first_q;
 
     // neighbourhood grid, one row of six entries a register
@@ -251,7 +279,6 @@ module tnr_median (
     wire [71:0] odd_words = {row_data1, first_words_q[71:36]};
     reg  [53:0] even_cells;
     reg  [53:0] odd_cells;
-    integer     v;
 
     always @(*) begin
         for (u = 0; u < 6; u = u + 1) begin
@@ -260,20 +287,48 @@ module tnr_median (
         end
     end
 
-    always @(posedge clk) begin
-        if (data_take & ~data_index_q[0]) begin
-            first_words_q <= {row_data1, row_data0};
-        end
-        if (data_take & data_index_q[0]) begin
-            grid_q[{data_index_q[2:1], 1'b0}] <= even_cells;
-            grid_q[{data_index_q[2:1], 1'b1}] <= odd_cells;
-        end
-        if (computing_q) begin
-            for (v = 0; v < 5; v = v + 1) begin
-                grid_q[v] <= grid_q[v + 1];
+    wire        first_words_clock;
+
+    tnr_clock_gate u_gate_first_words (
+        .clk(clk),
+        .enable(data_take & ~data_index_q[0]),
+        .test_enable(scan_en),
+        .gclk(first_words_clock)
+    );
+
+    always @(posedge first_words_clock) begin
+        first_words_q <= {row_data1, row_data0};
+    end
+
+    // grid rows: the second word of a pair fills two rows, and the shift
+    // while computing goes ahead of it
+    genvar word;
+    generate
+        for (word = 0; word < 6; word = word + 1) begin : gen_grid_word
+            localparam [2:0] INDEX = word;
+            wire fill = data_take & data_index_q[0] & (data_index_q[2:1] == INDEX[2:1]);
+            wire [53:0] cells = (word % 2 == 0) ? even_cells : odd_cells;
+            wire shift = (word < 5) & computing_q;
+            wire grid_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(fill | shift),
+                .test_enable(scan_en),
+                .gclk(grid_clock)
+            );
+
+            if (word < 5) begin : gen_shift
+                always @(posedge grid_clock) begin
+                    grid_q[word] <= shift ? grid_q[word + 1] : cells;
+                end
+            end else begin : gen_last
+                always @(posedge grid_clock) begin
+                    grid_q[word] <= cells;
+                end
             end
         end
-    end
+    endgenerate
 
     // one row of four medians a cycle, from grid rows 0 to 2, in two stages
     reg  [107:0] bounds_q;
@@ -297,15 +352,23 @@ module tnr_median (
     end
 
     reg  [35:0] vectors_q [0:3];
-    integer     j;
 
-    always @(posedge clk) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            if (finishing_q && finish_row_q == source_row_q[2*j +: 2]) begin
-                vectors_q[j] <= median_row;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : gen_vectors_word
+            wire vectors_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(finishing_q & (finish_row_q == source_row_q[2*word +: 2])),
+                .test_enable(scan_en),
+                .gclk(vectors_clock)
+            );
+
+            always @(posedge vectors_clock) begin
+                vectors_q[word] <= median_row;
             end
         end
-    end
+    endgenerate
 
     assign vectors = {vectors_q[3], vectors_q[2], vectors_q[1], vectors_q[0]};
     assign done = done_q;

@@ -1,6 +1,7 @@
 module tnr_out (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         luma_valid,
     input  wire [319:0] luma_data,
@@ -16,10 +17,12 @@ module tnr_out (
     output wire [2:0]   dma_out_tuser
 );
 
-    // two rows of both planes
+    // two rows of both planes, each word written on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg  [319:0] luma_q [0:1];
     reg  [319:0] chroma_q [0:1];
     reg  [3:0]  tag_q [0:1];
+    /* verilator lint_on MULTIDRIVEN */
     reg  [1:0]  count_q;
     reg         write_index_q;
     reg         read_index_q;
@@ -41,7 +44,6 @@ module tnr_out (
             count_q <= 2'd0;
             write_index_q <= 1'b0;
             read_index_q <= 1'b0;
-            beat_q <= 4'd0;
         end else begin
             count_q <= count_q + {1'b0, row_take} - {1'b0, row_done};
             if (row_take) begin
@@ -50,19 +52,29 @@ module tnr_out (
             if (row_done) begin
                 read_index_q <= ~read_index_q;
             end
-            if (beat_load) begin
-                beat_q <= beat_q + 4'd1;
-            end
         end
     end
 
-    always @(posedge clk) begin
-        if (row_take) begin
-            luma_q[write_index_q] <= luma_data;
-            chroma_q[write_index_q] <= chroma_data;
-            tag_q[write_index_q] <= luma_tag;
+    // row store, a gate a word
+    genvar word;
+    generate
+        for (word = 0; word < 2; word = word + 1) begin : gen_word
+            wire word_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(row_take & (write_index_q == word)),
+                .test_enable(scan_en),
+                .gclk(word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                luma_q[word] <= luma_data;
+                chroma_q[word] <= chroma_data;
+                tag_q[word] <= luma_tag;
+            end
         end
-    end
+    endgenerate
 
     // pixel pair: Y0, Cb, Y1, Cr from bit 0 up
     wire [319:0] luma_row = luma_q[read_index_q];
@@ -75,21 +87,39 @@ module tnr_out (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tvalid_q <= 1'b0;
-            tlast_q <= 1'b0;
-            tuser_q <= 3'd0;
         end else if (beat_load) begin
             tvalid_q <= 1'b1;
-            tlast_q <= row_tag[0] & (beat_q == 4'd15);
-            tuser_q <= {row_tag[2:1], row_tag[3] & (beat_q == 4'd0)};
         end else if (dma_out_tready) begin
             tvalid_q <= 1'b0;
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_load) begin
-            tdata_q <= beat;
+    // next beat
+    wire        beat_clock;
+
+    // open in reset as well, so that the reset value is taken at a clock edge in a
+    // two-state simulation, which sees no reset edge when it starts in reset
+    tnr_clock_gate u_gate_beat (
+        .clk(clk),
+        .enable(~rst_n | beat_load),
+        .test_enable(scan_en),
+        .gclk(beat_clock)
+    );
+
+    always @(posedge beat_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_q <= 4'd0;
+            tlast_q <= 1'b0;
+            tuser_q <= 3'd0;
+        end else begin
+            beat_q <= beat_q + 4'd1;
+            tlast_q <= row_tag[0] & (beat_q == 4'd15);
+            tuser_q <= {row_tag[2:1], row_tag[3] & (beat_q == 4'd0)};
         end
+    end
+
+    always @(posedge beat_clock) begin
+        tdata_q <= beat;
     end
 
     assign dma_out_tdata = tdata_q;

@@ -9,6 +9,7 @@ module tnr_regs (
     output wire [31:0] reg_rdata,
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        copy_allow,
     input  wire        core_busy,
     input  wire        tile_start,
@@ -153,69 +154,152 @@ module tnr_regs (
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             ack_q <= 1'b0;
-            rdata_q <= 32'd0;
         end else begin
             if (access) begin
                 ack_q <= 1'b1;
-                rdata_q <= reg_write ? 32'd0 : read_value;
             end else if (!reg_req) begin
                 ack_q <= 1'b0;
             end
         end
     end
 
+    wire read_data_clock;
+
+    tnr_clock_gate u_gate_read_data (
+        .clk(cfg_clk),
+        .enable(access),
+        .test_enable(scan_en),
+        .gclk(read_data_clock)
+    );
+
+    always @(posedge read_data_clock or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            rdata_q <= 32'd0;
+        end else begin
+            rdata_q <= reg_write ? 32'd0 : read_value;
+        end
+    end
+
     assign reg_ack = ack_q;
     assign reg_rdata = rdata_q;
 
-    // registers
-    integer entry;
+    // size
+    // the gates of registers whose reset value is read stay open in reset,
+    // because a two-state simulation sees no reset edge at time zero and takes
+    // the reset values only at clock edges
+    wire size_clock;
 
-    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+    tnr_clock_gate u_gate_size (
+        .clk(cfg_clk),
+        .enable(~cfg_rst_n | (write_access & (reg_addr == ADDR_SIZE))),
+        .test_enable(scan_en),
+        .gclk(size_clock)
+    );
+
+    always @(posedge size_clock or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             width_q <= RESET_WIDTH;
             height_q <= RESET_HEIGHT;
-            penalties_q <= RESET_PENALTIES;
-            floor_q <= RESET_FLOOR;
-            upd_q <= RESET_UPD;
-            ktab_q <= RESET_KTAB;
-        end else if (write_access) begin
-            case (reg_addr)
-                ADDR_SIZE: begin
-                    width_q <= clamped_width;
-                    height_q <= clamped_height;
-                end
-                ADDR_PEN_ST: begin
-                    penalties_q[11:0] <= reg_wdata[11:0];
-                    penalties_q[23:12] <= reg_wdata[27:16];
-                end
-                ADDR_PEN_UZ: begin
-                    penalties_q[35:24] <= reg_wdata[11:0];
-                    penalties_q[47:36] <= reg_wdata[27:16];
-                end
-                ADDR_FLOOR: begin
-                    floor_q <= reg_wdata[3:0];
-                end
-                default: begin
-                    // one entry at a time with constant selects, which every
-                    // reader takes the same way
-                    for (entry = 0; entry < 8; entry = entry + 1) begin
-                        if (upd_select && reg_addr[2:0] == entry) begin
-                            upd_q[9 * entry +: 5] <= reg_wdata[4:0];
-                            upd_q[9 * entry + 5 +: 4] <= reg_wdata[11:8];
-                        end
-                    end
-                    for (entry = 0; entry < 4; entry = entry + 1) begin
-                        if (ktab_select && reg_addr[1:0] == entry) begin
-                            ktab_q[24 * entry +: 6] <= reg_wdata[5:0];
-                            ktab_q[24 * entry + 6 +: 6] <= reg_wdata[13:8];
-                            ktab_q[24 * entry + 12 +: 6] <= reg_wdata[21:16];
-                            ktab_q[24 * entry + 18 +: 6] <= reg_wdata[29:24];
-                        end
-                    end
-                end
-            endcase
+        end else begin
+            width_q <= clamped_width;
+            height_q <= clamped_height;
         end
     end
+
+    // penalties
+    wire penalties_st_clock;
+    wire penalties_uz_clock;
+
+    tnr_clock_gate u_gate_penalties_st (
+        .clk(cfg_clk),
+        .enable(~cfg_rst_n | (write_access & (reg_addr == ADDR_PEN_ST))),
+        .test_enable(scan_en),
+        .gclk(penalties_st_clock)
+    );
+
+    always @(posedge penalties_st_clock or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            penalties_q[23:0] <= RESET_PENALTIES[23:0];
+        end else begin
+            penalties_q[11:0] <= reg_wdata[11:0];
+            penalties_q[23:12] <= reg_wdata[27:16];
+        end
+    end
+
+    tnr_clock_gate u_gate_penalties_uz (
+        .clk(cfg_clk),
+        .enable(~cfg_rst_n | (write_access & (reg_addr == ADDR_PEN_UZ))),
+        .test_enable(scan_en),
+        .gclk(penalties_uz_clock)
+    );
+
+    always @(posedge penalties_uz_clock or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            penalties_q[47:24] <= RESET_PENALTIES[47:24];
+        end else begin
+            penalties_q[35:24] <= reg_wdata[11:0];
+            penalties_q[47:36] <= reg_wdata[27:16];
+        end
+    end
+
+    // floor shift
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            floor_q <= RESET_FLOOR;
+        end else if (write_access && reg_addr == ADDR_FLOOR) begin
+            floor_q <= reg_wdata[3:0];
+        end
+    end
+
+    // update table, one gate an entry
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : gen_update
+            wire entry_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(cfg_clk),
+                .enable(~cfg_rst_n | (write_access & upd_select & (reg_addr[2:0] == entry))),
+                .test_enable(scan_en),
+                .gclk(entry_clock)
+            );
+
+            always @(posedge entry_clock or negedge cfg_rst_n) begin
+                if (!cfg_rst_n) begin
+                    upd_q[9 * entry +: 9] <= RESET_UPD[9 * entry +: 9];
+                end else begin
+                    upd_q[9 * entry +: 5] <= reg_wdata[4:0];
+                    upd_q[9 * entry + 5 +: 4] <= reg_wdata[11:8];
+                end
+            end
+        end
+    endgenerate
+
+    // strength table, one gate a word of four entries
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_ktab
+            wire word_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(cfg_clk),
+                .enable(~cfg_rst_n | (write_access & ktab_select & (reg_addr[1:0] == entry))),
+                .test_enable(scan_en),
+                .gclk(word_clock)
+            );
+
+            always @(posedge word_clock or negedge cfg_rst_n) begin
+                if (!cfg_rst_n) begin
+                    ktab_q[24 * entry +: 24] <= RESET_KTAB[24 * entry +: 24];
+                end else begin
+                    ktab_q[24 * entry +: 6] <= reg_wdata[5:0];
+                    ktab_q[24 * entry + 6 +: 6] <= reg_wdata[13:8];
+                    ktab_q[24 * entry + 12 +: 6] <= reg_wdata[21:16];
+                    ktab_q[24 * entry + 18 +: 6] <= reg_wdata[29:24];
+                end
+            end
+        end
+    endgenerate
 
     // commit handshake, cfg side
     // a commit written while a handshake runs is ignored, because loading the
@@ -273,15 +357,22 @@ module tnr_regs (
     reg [71:0] set_upd_q;
     reg [95:0] set_ktab_q;
 
-    always @(posedge cfg_clk) begin
-        if (commit_taken) begin
-            set_width_q <= width_q;
-            set_height_q <= height_q;
-            set_penalties_q <= penalties_q;
-            set_floor_q <= floor_q;
-            set_upd_q <= upd_q;
-            set_ktab_q <= ktab_q;
-        end
+    wire       commit_set_clock;
+
+    tnr_clock_gate u_gate_commit_set (
+        .clk(cfg_clk),
+        .enable(commit_taken),
+        .test_enable(scan_en),
+        .gclk(commit_set_clock)
+    );
+
+    always @(posedge commit_set_clock) begin
+        set_width_q <= width_q;
+        set_height_q <= height_q;
+        set_penalties_q <= penalties_q;
+        set_floor_q <= floor_q;
+        set_upd_q <= upd_q;
+        set_ktab_q <= ktab_q;
     end
 
     // crossings into cfg_clk
@@ -370,8 +461,16 @@ module tnr_regs (
     reg [3:0]  shadow_floor_q;
     reg [71:0] shadow_upd_q;
     reg [95:0] shadow_ktab_q;
+    wire       shadow_clock;
 
-    always @(posedge clk or negedge rst_n) begin
+    tnr_clock_gate u_gate_shadow (
+        .clk(clk),
+        .enable(copy),
+        .test_enable(scan_en),
+        .gclk(shadow_clock)
+    );
+
+    always @(posedge shadow_clock or negedge rst_n) begin
         if (!rst_n) begin
             shadow_width_q <= RESET_WIDTH;
             shadow_height_q <= RESET_HEIGHT;
@@ -379,7 +478,7 @@ module tnr_regs (
             shadow_floor_q <= RESET_FLOOR;
             shadow_upd_q <= RESET_UPD;
             shadow_ktab_q <= RESET_KTAB;
-        end else if (copy) begin
+        end else begin
             shadow_width_q <= set_width_q;
             shadow_height_q <= set_height_q;
             shadow_penalties_q <= set_penalties_q;

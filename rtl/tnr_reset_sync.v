@@ -17,6 +17,13 @@ module tnr_reset_sync (
     end
 
     // the tester drives the reset directly while the chains shift
-    assign rst_n_out = scan_mode ? rst_n_in : sync_q;
+    // the kit's multiplexer is placed here because a selection built of gates
+    // ahead of the clear pins could pulse when scan_mode and an input change together
+    sg13g2_mux2_1 u_bypass (
+        .A0(sync_q),
+        .A1(rst_n_in),
+        .S(scan_mode),
+        .X(rst_n_out)
+    );
 
 endmodule

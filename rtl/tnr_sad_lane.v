@@ -16,13 +16,16 @@ module tnr_sad_lane #(
     output wire [9:0]            difference
 );
 
-    wire gclk;
+    // every register of the lane loads under enable
+    wire difference_clock;
 
-    tnr_clock_gate u_gate (
+    // open in reset as well, so that the reset value is taken at a clock edge in a
+    // two-state simulation, which sees no reset edge when it starts in reset
+    tnr_clock_gate u_gate_difference (
         .clk(clk),
-        .enable(enable),
+        .enable(~rst_n | enable),
         .test_enable(scan_en),
-        .gclk(gclk)
+        .gclk(difference_clock)
     );
 
     // sample of this cycle: with two, the first when the run arrives and the
@@ -34,7 +37,7 @@ module tnr_sad_lane #(
         if (SAMPLES == 2) begin : gen_split
             reg second_q;
 
-            always @(posedge gclk or negedge rst_n) begin
+            always @(posedge difference_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     second_q <= 1'b0;
                 end else begin
@@ -57,7 +60,7 @@ module tnr_sad_lane #(
 
     reg  [9:0]  difference_q;
 
-    always @(posedge gclk) begin
+    always @(posedge difference_clock) begin
         difference_q <= magnitude;
     end
 

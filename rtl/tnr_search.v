@@ -50,6 +50,8 @@ module tnr_search #(
 
     localparam HALVES = 16 / LANES;
 
+    genvar word;
+
     // an elaboration error in every tool (USERERROR in Verilator)
     generate
         if (LANES != 8 && LANES != 16) begin : gen_lanes_check
@@ -120,6 +122,23 @@ module tnr_search #(
         end
     endfunction
 
+    // vector of a rank from one table's ranks 0 to 5, zero for the others
+    function automatic [8:0] candidate;
+        input [53:0] entries;
+        input [2:0]  rank;
+        begin
+            case (rank)
+                3'd0: candidate = entries[8:0];
+                3'd1: candidate = entries[17:9];
+                3'd2: candidate = entries[26:18];
+                3'd3: candidate = entries[35:27];
+                3'd4: candidate = entries[44:36];
+                3'd5: candidate = entries[53:45];
+                default: candidate = 9'd0;
+            endcase
+        end
+    endfunction
+
     // clamp a signed block coordinate into 0..limit-1
     function automatic [6:0] clamp_block;
         input [7:0] value;
@@ -161,21 +180,29 @@ module tnr_search #(
     reg        four_blocks_q;
 
     wire [1:0] last_block = four_blocks_q ? 2'd3 : 2'd1;
+    wire       tile_clock;
 
-    always @(posedge clk) begin
-        if (start) begin
-            tile_x_q <= tile_x;
-            tile_y_q <= tile_y;
-            blocks_w_q <= blocks_w;
-            blocks_h_q <= blocks_h;
-            slot_base_q <= slot_base;
-            upd_index_q <= upd_index;
-            four_blocks_q <= {tile_y, 1'b1} < blocks_h;
-        end
+    tnr_clock_gate u_gate_tile (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gclk(tile_clock)
+    );
+
+    always @(posedge tile_clock) begin
+        tile_x_q <= tile_x;
+        tile_y_q <= tile_y;
+        blocks_w_q <= blocks_w;
+        blocks_h_q <= blocks_h;
+        slot_base_q <= slot_base;
+        upd_index_q <= upd_index;
+        four_blocks_q <= {tile_y, 1'b1} < blocks_h;
     end
 
     // candidate vectors, two tables by block parity, rank 6 is zero
     reg  [8:0] vector_q [0:15];
+    wire [53:0] table_even = {vector_q[5], vector_q[4], vector_q[3], vector_q[2], vector_q[1], vector_q[0]};
+    wire [53:0] table_odd = {vector_q[13], vector_q[12], vector_q[11], vector_q[10], vector_q[9], vector_q[8]};
     reg  [1:0] table_ready_q;
     reg  [1:0] plain_ready_q;
     reg  [1:0] update_ready_q;
@@ -242,11 +269,18 @@ module tnr_search #(
         end
     end
 
-    always @(posedge clk) begin
-        if (fetch_load) begin
-            fetch_column_q <= fetch_column;
-            fetch_row_q <= fetch_row;
-        end
+    wire       fetch_clock;
+
+    tnr_clock_gate u_gate_fetch (
+        .clk(clk),
+        .enable(fetch_load),
+        .test_enable(scan_en),
+        .gclk(fetch_clock)
+    );
+
+    always @(posedge fetch_clock) begin
+        fetch_column_q <= fetch_column;
+        fetch_row_q <= fetch_row;
     end
 
     assign entry_rd_valid = fetch_request_q;
@@ -278,7 +312,7 @@ module tnr_search #(
     wire       request_accept = request_valid_q & win_rd_ready;
 
     // window column and line of the candidate row
-    wire [8:0] issue_vector = (issue_rank_now == 3'd6) ? 9'd0 : vector_q[{issue_table, issue_rank_now}];
+    wire [8:0] issue_vector = candidate(issue_table ? table_odd : table_even, issue_rank_now);
     wire [6:0] issue_sum = slot_base_q + {2'b00, issue_table, 4'b0000} + 7'd16
                            + {{2{issue_vector[4]}}, issue_vector[4:0]};
     wire [6:0] issue_slot = (issue_sum >= 7'd96) ? issue_sum - 7'd96 : issue_sum;
@@ -293,12 +327,19 @@ module tnr_search #(
         end
     end
 
-    always @(posedge clk) begin
-        if (issue_load) begin
-            request_line_q <= issue_line;
-            request_slot_q <= issue_slot;
-            request_tag_q <= {1'b0, issue_block_q, issue_rank_now, issue_row_q};
-        end
+    wire       request_clock;
+
+    tnr_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(issue_load),
+        .test_enable(scan_en),
+        .gclk(request_clock)
+    );
+
+    always @(posedge request_clock) begin
+        request_line_q <= issue_line;
+        request_slot_q <= issue_slot;
+        request_tag_q <= {1'b0, issue_block_q, issue_rank_now, issue_row_q};
     end
 
     assign win_rd_valid = request_valid_q;
@@ -396,15 +437,31 @@ module tnr_search #(
         end
     end
 
-    always @(posedge clk) begin
-        if (row_pop) begin
-            current_q[0] <= current_q[1];
-            current_q[1] <= current_q[2];
+    // row queue: a push goes ahead of the shift into the same word
+    generate
+        for (word = 0; word < 3; word = word + 1) begin : gen_current_word
+            localparam [1:0] SLOT = word;
+            wire push_here = row_push & (push_slot == SLOT);
+            wire current_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(push_here | (row_pop & (SLOT != 2'd2))),
+                .test_enable(scan_en),
+                .gclk(current_clock)
+            );
+
+            if (word < 2) begin : gen_shift
+                always @(posedge current_clock) begin
+                    current_q[word] <= push_here ? cur_rd_data : current_q[word + 1];
+                end
+            end else begin : gen_last
+                always @(posedge current_clock) begin
+                    current_q[word] <= cur_rd_data;
+                end
+            end
         end
-        if (row_push) begin
-            current_q[push_slot] <= cur_rd_data;
-        end
-    end
+    endgenerate
 
     assign cur_rd_valid = cur_request_valid_q;
     assign cur_rd_row = cur_request_row_q;
@@ -430,9 +487,19 @@ module tnr_search #(
 
     always @(posedge clk) begin
         difference_half_q <= second_half_q;
-        if (run_take) begin
-            difference_tag_q <= win_run_tag[8:0];
-        end
+    end
+
+    wire       difference_tag_clock;
+
+    tnr_clock_gate u_gate_difference_tag (
+        .clk(clk),
+        .enable(run_take),
+        .test_enable(scan_en),
+        .gclk(difference_tag_clock)
+    );
+
+    always @(posedge difference_tag_clock) begin
+        difference_tag_q <= win_run_tag[8:0];
     end
 
     wire        lane_enable = run_take | second_half_q;
@@ -515,31 +582,75 @@ module tnr_search #(
         end
     end
 
+    wire        half_sum_clock;
+    wire        run_sum_clock;
+
+    tnr_clock_gate u_gate_half_sum (
+        .clk(clk),
+        .enable(difference_valid_q & ~difference_half_q),
+        .test_enable(scan_en),
+        .gclk(half_sum_clock)
+    );
+
+    always @(posedge half_sum_clock) begin
+        half_sum_q <= tree_total[12:0];
+    end
+
     // accumulators, preloaded with the penalty by the first row of a block
     reg  [18:0] accumulator_q [0:6];
+    reg  [18:0] accumulator_word;
 
-    always @(posedge clk) begin
-        if (difference_valid_q & ~difference_half_q) begin
-            half_sum_q <= tree_total[12:0];
-        end
-        if (run_sum_load) begin
-            run_sum_q <= tree_total;
-            run_sum_tag_q <= difference_tag_q;
-            operand_q <= (difference_tag_q[3:0] == 4'd0) ? {7'd0, rank_penalty(difference_tag_q[6:4], penalties)}
-                                                         : accumulator_q[difference_tag_q[6:4]];
-        end
+    // rank 7 never occurs, and reads as zero rather than past the array
+    always @(*) begin
+        case (difference_tag_q[6:4])
+            3'd0: accumulator_word = accumulator_q[0];
+            3'd1: accumulator_word = accumulator_q[1];
+            3'd2: accumulator_word = accumulator_q[2];
+            3'd3: accumulator_word = accumulator_q[3];
+            3'd4: accumulator_word = accumulator_q[4];
+            3'd5: accumulator_word = accumulator_q[5];
+            3'd6: accumulator_word = accumulator_q[6];
+            default: accumulator_word = 19'd0;
+        endcase
+    end
+
+    tnr_clock_gate u_gate_run_sum (
+        .clk(clk),
+        .enable(run_sum_load),
+        .test_enable(scan_en),
+        .gclk(run_sum_clock)
+    );
+
+    always @(posedge run_sum_clock) begin
+        run_sum_q <= tree_total;
+        run_sum_tag_q <= difference_tag_q;
+        operand_q <= (difference_tag_q[3:0] == 4'd0) ? {7'd0, rank_penalty(difference_tag_q[6:4], penalties)}
+                                                     : accumulator_word;
     end
 
     wire [1:0]  sum_block = run_sum_tag_q[8:7];
     wire [2:0]  sum_rank = run_sum_tag_q[6:4];
     wire        sum_final = run_sum_tag_q[3:0] == 4'd15;
     wire [18:0] sum_total = operand_q + {5'd0, run_sum_q} + {6'd0, first_half};
+    wire        accumulate = run_sum_valid_q & ~sum_final;
 
-    always @(posedge clk) begin
-        if (run_sum_valid_q & ~sum_final) begin
-            accumulator_q[sum_rank] <= sum_total;
+    generate
+        for (word = 0; word < 7; word = word + 1) begin : gen_accumulator_word
+            localparam [2:0] RANK = word;
+            wire accumulator_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(accumulate & (sum_rank == RANK)),
+                .test_enable(scan_en),
+                .gclk(accumulator_clock)
+            );
+
+            always @(posedge accumulator_clock) begin
+                accumulator_q[word] <= sum_total;
+            end
         end
-    end
+    endgenerate
 
     // score register
     reg         score_valid_q;
@@ -558,15 +669,22 @@ module tnr_search #(
         end
     end
 
-    always @(posedge clk) begin
-        if (run_sum_valid_q & sum_final) begin
-            score_q <= sum_total;
-            score_rank_q <= sum_rank;
-            score_block_q <= sum_block;
-            score_vector_q <= (sum_rank == 3'd6) ? 9'd0 : vector_q[{sum_block[0], sum_rank}];
-            score_first_q <= sum_rank == issue_rank(sum_block, 3'd0);
-            score_last_q <= sum_rank == issue_rank(sum_block, 3'd6);
-        end
+    wire        score_clock;
+
+    tnr_clock_gate u_gate_score (
+        .clk(clk),
+        .enable(run_sum_valid_q & sum_final),
+        .test_enable(scan_en),
+        .gclk(score_clock)
+    );
+
+    always @(posedge score_clock) begin
+        score_q <= sum_total;
+        score_rank_q <= sum_rank;
+        score_block_q <= sum_block;
+        score_vector_q <= candidate(sum_block[0] ? table_odd : table_even, sum_rank);
+        score_first_q <= sum_rank == issue_rank(sum_block, 3'd0);
+        score_last_q <= sum_rank == issue_rank(sum_block, 3'd6);
     end
 
     // compare {score, rank} and update the best in one cycle
@@ -577,7 +695,7 @@ module tnr_search #(
 
     // the best vector and penalty follow from the rank, since the block's
     // candidates stay in their table until the block ends
-    wire [8:0]  best_vector = (best_rank_q == 3'd6) ? 9'd0 : vector_q[{score_block_q[0], best_rank_q}];
+    wire [8:0]  best_vector = candidate(score_block_q[0] ? table_odd : table_even, best_rank_q);
     wire        score_last = score_last_q;
     wire        better = score_first_q | ({score_q, score_rank_q} < {best_score_q, best_rank_q});
     wire [8:0]  winner_vector = better ? score_vector_q : best_vector;
@@ -607,7 +725,7 @@ module tnr_search #(
     wire        finish_more = finish_block_q != last_block;
     wire [1:0]  finish_next = finish_block_q + 2'd1;
     wire [2:0]  finish_count = upd_index_q + {1'b0, finish_next} + ((finish_next == 2'd2) ? 3'd4 : 3'd0);
-    wire [8:0]  finish_vector = (best_rank_q == 3'd6) ? 9'd0 : vector_q[{finish_block_q[0], best_rank_q}];
+    wire [8:0]  finish_vector = candidate(finish_block_q[0] ? table_odd : table_even, best_rank_q);
     wire [8:0]  finish_step = upd_table[9*finish_count +: 9];
     wire [8:0]  finish_update = add_clamp(finish_vector, finish_step);
     wire [17:0] finish_sad = best_score_q[17:0] - {6'd0, rank_penalty(best_rank_q, penalties)};
@@ -629,24 +747,39 @@ module tnr_search #(
         end
     end
 
-    always @(posedge clk) begin
-        if (finish_q) begin
-            write_bx_q <= {tile_x_q, finish_block_q[0]};
-            write_by_q <= {tile_y_q, finish_block_q[1]};
-            write_vector_q <= finish_vector;
-        end
+    wire        write_clock;
+
+    tnr_clock_gate u_gate_write (
+        .clk(clk),
+        .enable(finish_q),
+        .test_enable(scan_en),
+        .gclk(write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        write_bx_q <= {tile_x_q, finish_block_q[0]};
+        write_by_q <= {tile_y_q, finish_block_q[1]};
+        write_vector_q <= finish_vector;
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            win_sad_q[0] <= 18'd0;
-            win_sad_q[1] <= 18'd0;
-            win_sad_q[2] <= 18'd0;
-            win_sad_q[3] <= 18'd0;
-        end else if (finish_q) begin
-            win_sad_q[finish_block_q] <= finish_sad;
+    // winning SADs, cleared at start
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : gen_win_sad_word
+            localparam [1:0] BLOCK = word;
+            wire win_sad_clock;
+
+            tnr_clock_gate u_gate (
+                .clk(clk),
+                .enable(start | (finish_q & (finish_block_q == BLOCK))),
+                .test_enable(scan_en),
+                .gclk(win_sad_clock)
+            );
+
+            always @(posedge win_sad_clock) begin
+                win_sad_q[word] <= start ? 18'd0 : finish_sad;
+            end
         end
-    end
+    endgenerate
 
     assign entry_wr_valid = write_valid_q;
     assign entry_wr_bx = write_bx_q;
@@ -719,25 +852,59 @@ module tnr_search #(
 
     // table writes: field entries and their updates, then the linked
     // candidates of the next block, which never share an entry
-    always @(posedge clk) begin
-        if (fetch_take && !fetch_skip) begin
-            vector_q[{fetch_block_q[0], 1'b0, fetch_got_q}] <= entry_data;
+    wire [3:0] fetch_word = {fetch_block_q[0], 1'b0, fetch_got_q};
+    wire [3:0] near_word = {fetch_block_q[0], 3'd4};
+    wire [3:0] far_word = {fetch_block_q[0], 3'd5};
+    wire [3:0] link_word = {link_block[0], 2'b00, link_block == 2'd2};
+    wire [3:0] update_word = {finish_next[0], 2'b10, finish_next == 2'd2};
+    wire       fetch_write = fetch_take & ~fetch_skip;
+    wire       near_write = fetch_last & ~fetch_linked_left;
+    wire       far_write = fetch_last & ~fetch_linked_above;
+    wire       update_write = finish_q & finish_more;
+    wire [8:0] near_update = add_clamp(fetch_block_q[0] ? vector_q[8] : vector_q[0], step_near);
+    wire [8:0] far_update = add_clamp(fetch_block_q[0] ? vector_q[9] : vector_q[1], step_far);
+
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : gen_vector_word
+            localparam [3:0] INDEX = word;
+
+            if (word % 8 < 6) begin : gen_entry
+                wire fetch_here = fetch_write & (fetch_word == INDEX);
+                wire near_here = near_write & (near_word == INDEX);
+                wire far_here = far_write & (far_word == INDEX);
+                wire link_here = link_plain & (link_word == INDEX);
+                wire update_here = update_write & (update_word == INDEX);
+                wire load = fetch_here | near_here | far_here | link_here | update_here;
+                wire [8:0] data = update_here ? finish_update :
+                                  link_here ? winner_vector :
+                                  far_here ? far_update :
+                                  near_here ? near_update : entry_data;
+
+                // entries 1 and 8 take the winner in the compare cycle, so they
+                // keep their selection like the best score and rank
+                if (word == 1 || word == 8) begin : gen_linked
+                    always @(posedge clk) begin
+                        if (load) begin
+                            vector_q[word] <= data;
+                        end
+                    end
+                end else begin : gen_gated
+                    wire vector_clock;
+
+                    tnr_clock_gate u_gate (
+                        .clk(clk),
+                        .enable(load),
+                        .test_enable(scan_en),
+                        .gclk(vector_clock)
+                    );
+
+                    always @(posedge vector_clock) begin
+                        vector_q[word] <= data;
+                    end
+                end
+            end
         end
-        if (fetch_last && !fetch_linked_left) begin
-            vector_q[{fetch_block_q[0], 3'd4}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd0}],
-                                                            step_near);
-        end
-        if (fetch_last && !fetch_linked_above) begin
-            vector_q[{fetch_block_q[0], 3'd5}] <= add_clamp(vector_q[{fetch_block_q[0], 3'd1}],
-                                                            step_far);
-        end
-        if (link_plain) begin
-            vector_q[{link_block[0], 2'b00, link_block == 2'd2}] <= winner_vector;
-        end
-        if (finish_q && finish_more) begin
-            vector_q[{finish_next[0], 2'b10, finish_next == 2'd2}] <= finish_update;
-        end
-    end
+    endgenerate
 
     // eleven-cycle bound from the last window read of a block to the first
     // read of a candidate linked to its winner, less the cycles that writes

@@ -1,6 +1,7 @@
 module tnr_seq (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        set_valid,
     input  wire        copy_pending,
@@ -196,24 +197,27 @@ module tnr_seq (
 
     // tile, strip and block counters advance when a tile's blend ends
     wire tile_end = (state_q == STATE_BLEND) & blend_finished;
+    wire counters_clock;
 
-    always @(posedge clk or negedge rst_n) begin
+    // open in reset, so that a two-state simulation also takes the reset values
+    tnr_clock_gate u_gate_counters (
+        .clk(clk),
+        .enable(tile_end | ~rst_n),
+        .test_enable(scan_en),
+        .gclk(counters_clock)
+    );
+
+    always @(posedge counters_clock or negedge rst_n) begin
         if (!rst_n) begin
             tile_x_q <= 6'd0;
-            tile_y_q <= 5'd0;
             strip_base_q <= 12'd0;
             slot_class_q <= 2'd0;
             block_count_q <= 3'd0;
-        end else if (tile_end) begin
+        end else begin
             if (last_column) begin
                 tile_x_q <= 6'd0;
                 strip_base_q <= strip_base_q + 12'd2;
                 slot_class_q <= (slot_class_q == 2'd0) ? 2'd2 : slot_class_q - 2'd1;
-                if (last_row) begin
-                    tile_y_q <= 5'd0;
-                end else begin
-                    tile_y_q <= tile_y_q + 5'd1;
-                end
             end else begin
                 tile_x_q <= tile_x_q + 6'd1;
                 strip_base_q <= strip_base_q + 12'd1;
@@ -225,6 +229,19 @@ module tnr_seq (
                 block_count_q <= block_count_q + 3'd2;
             end else begin
                 block_count_q <= block_count_q + 3'd4;
+            end
+        end
+    end
+
+    // tile row, at the last column only
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_y_q <= 5'd0;
+        end else if (tile_end & last_column) begin
+            if (last_row) begin
+                tile_y_q <= 5'd0;
+            end else begin
+                tile_y_q <= tile_y_q + 5'd1;
             end
         end
     end

@@ -1,6 +1,7 @@
 module tnr_sram (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [63:0] wmask,
@@ -38,10 +39,17 @@ module tnr_sram (
     end
 
     // capture the read word once, in the cycle after the read
-    always @(posedge clk) begin
-        if (capture_q) begin
-            rdata_q <= macro_dout;
-        end
+    wire read_data_clock;
+
+    tnr_clock_gate u_gate_read_data (
+        .clk(clk),
+        .enable(capture_q),
+        .test_enable(scan_en),
+        .gclk(read_data_clock)
+    );
+
+    always @(posedge read_data_clock) begin
+        rdata_q <= macro_dout;
     end
 
     assign rdata = rdata_q;

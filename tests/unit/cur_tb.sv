@@ -3,7 +3,7 @@
 module cur_tb;
 
     reg          clk = 1'b0;
-    reg          rst_n = 1'b0;
+    reg          rst_n = 1'b1;
     reg  [39:0]  isp_tdata = 40'd0;
     reg          isp_tvalid = 1'b0;
     wire         isp_tready;
@@ -42,6 +42,7 @@ module cur_tb;
     tnr_cur dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .isp_tdata(isp_tdata),
         .isp_tvalid(isp_tvalid),
         .isp_tready(isp_tready),
@@ -246,6 +247,10 @@ module cur_tb;
     integer start_cycle;
 
     initial begin
+        // the reset falls after time 0 because flops behind a clock gate see no clock edge in reset
+        #1;
+        rst_n = 1'b0;
+
         // a beat held across the end of the reset
         @(negedge clk);
         isp_tvalid = 1'b1;

@@ -32,6 +32,7 @@ module extract_tb;
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .rd_valid(rd_valid),
         .rd_ready(rd_ready),
         .rd_line(rd_line),

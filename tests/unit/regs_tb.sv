@@ -71,6 +71,7 @@ module regs_tb;
         .reg_rdata(reg_rdata),
         .clk(clk),
         .rst_n(core_reset_n),
+        .scan_en(1'b0),
         .copy_allow(copy_allow),
         .core_busy(core_busy),
         .tile_start(tile_start),
@@ -342,6 +343,7 @@ module regs_tb;
         // a commit that finds the core in a frame waits for copy_allow, and one
         // written meanwhile is ignored along with the registers written after it
         @(posedge clk);
+        #1;
         copy_allow = 1'b0;
         core_busy = 1'b1;
         write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
@@ -361,6 +363,7 @@ module regs_tb;
         write_register(ADDR_PEN_ST, 32'h00100000);
         write_register(ADDR_FLOOR, 32'd8);
         @(posedge clk);
+        #1;
         copy_allow = 1'b1;
         core_busy = 1'b0;
         expect_copied_not_acknowledged(SET_B, "commit B");
@@ -381,6 +384,7 @@ module regs_tb;
         // acknowledged: reg_ack holds through the first cfg_clk edge and falls at
         // the second, and the core keeps its set
         @(posedge clk);
+        #1;
         copy_allow = 1'b0;
         write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
         write_register(ADDR_COMMIT, 32'd1);
@@ -413,6 +417,7 @@ module regs_tb;
         reg_req = 1'b0;
         #40;
         @(posedge clk);
+        #1;
         copy_allow = 1'b1;
         wait_cfg(10);
         if (copies != copies_before || shadow !== SET_A) begin
@@ -505,6 +510,7 @@ module regs_tb;
 
         // core reset during a pending commit: completes after the reset
         @(posedge clk);
+        #1;
         copy_allow = 1'b0;
         write_register(ADDR_SIZE, 32'd256 | (32'd48 << 16));
         write_register(ADDR_PEN_ST, 32'h00100005);
@@ -515,6 +521,7 @@ module regs_tb;
         #50;
         rst_n = 1'b1;
         @(posedge clk);
+        #1;
         copy_allow = 1'b1;
         expect_copied_not_acknowledged(SET_B, "core reset during a commit");
         finish_commit(2'd2, 32'd0, "core reset during a commit");

@@ -1,5 +1,5 @@
 #!/bin/sh
-# SIMULATOR compiles and runs a testbench given --top NAME, -D and the source files.
+# SIMULATOR compiles and runs a testbench given --top NAME, -D, the source files and -v cell libraries.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,9 +15,11 @@ if [ -z "${PDK_ROOT:-}" ]; then
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for model in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+for model in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"; do
     if [ ! -f "$model" ]; then
-        echo "run_cur.sh: missing SRAM model $model" >&2
+        echo "run_cur.sh: missing model $model" >&2
         exit 2
     fi
 done
@@ -27,8 +29,9 @@ mkdir -p "$build"
 log=$build/cur_tb.log
 
 cd "$build"
-$SIMULATOR --top cur_tb -DFUNCTIONAL "$here/cur_tb.sv" "$root/rtl/tnr_cur.v" "$root/rtl/tnr_sram.v" \
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" >"$log" 2>&1
+$SIMULATOR --top cur_tb -DFUNCTIONAL "$here/cur_tb.sv" "$root/rtl/tnr_cur.v" "$root/rtl/tnr_sram.v" "$root/rtl/tnr_clock_gate.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" >"$log" 2>&1
 status=$?
 cat "$log"
 
