@@ -25,7 +25,7 @@ export REPORTS_DIR := $(BUILD)/reports
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci unit synth floorplan scan slices pdn place dplace cts groute route eco gds views equiv early check-floorplan \
+.PHONY: all ci unit synth floorplan scan slices pdn place ties dplace cts groute route eco gds views equiv early check-floorplan \
     picture routed-picture signoff signoff-front check-views pin-list clean FORCE
 
 all: gds views
@@ -37,6 +37,7 @@ scan: $(BUILD)/scan.def
 slices: $(BUILD)/slices.def
 pdn: $(BUILD)/pdn.def
 place: $(BUILD)/stitch.def
+ties: $(BUILD)/ties.def
 dplace: $(BUILD)/dplace.def
 cts: $(BUILD)/cts.def
 groute: $(BUILD)/groute.def
@@ -53,7 +54,8 @@ INPUTS_slices = $(BUILD)/scan.def flow/slices.tcl
 INPUTS_pdn = $(BUILD)/slices.def flow/pdn.tcl
 INPUTS_place = $(BUILD)/pdn.def flow/place.tcl
 INPUTS_stitch = $(BUILD)/place.def flow/stitch.tcl
-INPUTS_dplace = $(BUILD)/stitch.def flow/dplace.tcl
+INPUTS_ties = $(BUILD)/stitch.def flow/ties.tcl
+INPUTS_dplace = $(BUILD)/ties.def flow/dplace.tcl
 INPUTS_cts = $(BUILD)/dplace.def flow/cts.tcl $(FAST_LIB_FILES)
 INPUTS_groute = $(BUILD)/cts.def flow/groute.tcl $(FAST_LIB_FILES)
 INPUTS_route = $(BUILD)/groute.def flow/route.tcl $(FAST_LIB_FILES)
@@ -73,7 +75,8 @@ $(BUILD)/slices.stamp: $(BUILD)/scan.def
 $(BUILD)/pdn.stamp: $(BUILD)/slices.def
 $(BUILD)/place.stamp: $(BUILD)/pdn.def
 $(BUILD)/stitch.stamp: $(BUILD)/place.def
-$(BUILD)/dplace.stamp: $(BUILD)/stitch.def
+$(BUILD)/ties.stamp: $(BUILD)/stitch.def
+$(BUILD)/dplace.stamp: $(BUILD)/ties.def
 $(BUILD)/cts.stamp: $(BUILD)/dplace.def $(SRAM_FAST_LIB)
 $(BUILD)/groute.stamp: $(BUILD)/cts.def
 $(BUILD)/route.stamp: $(BUILD)/groute.def
@@ -115,8 +118,11 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 $(BUILD)/stitch.def: $(BUILD)/stitch.stamp
 	$(call stage,stitch,$(BUILD)/place.def)
 
+$(BUILD)/ties.def: $(BUILD)/ties.stamp
+	$(call stage,ties,$(BUILD)/stitch.def)
+
 $(BUILD)/dplace.def: $(BUILD)/dplace.stamp
-	$(call stage,dplace,$(BUILD)/stitch.def)
+	$(call stage,dplace,$(BUILD)/ties.def)
 
 # from the clock tree on, both corners are loaded, and behind it the port budgets follow the tree
 BOTH_CORNERS = FAST_LIB_FILES="$(FAST_LIB_FILES)"

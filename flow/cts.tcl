@@ -37,6 +37,22 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 
+# the SRAMs' shared ties keep their nets: the tree step's repair would give each pin of a block a tie of its own
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                $inst setDoNotTouch 1
+                $net setDoNotTouch 1
+                break
+            }
+        }
+    }
+}
+
 # register trees of clk and cfg_clk; the IHP cells drive at most eight loads, and the lane gates keep their slots
 clock_tree_synthesis -sink_clustering_size 8 -no_gate_clones
 

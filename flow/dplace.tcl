@@ -9,12 +9,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# one tie cell beside each tied pin: synthesis ties the SRAMs' test pins and the resets of flops without one in a few nets
-foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 1 -dont_touch_loads $library/$cell/$port
-}
-
 # limits, with the scan enable's tree although case analysis holds it, then setup on placement wires
 # pins keep their logic so that the equivalence proof stays short
 estimate_parasitics -placement

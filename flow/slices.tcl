@@ -23,8 +23,25 @@ proc bit_key {name} {
     return [list $vector 0]
 }
 
+# a clock gate sorts just ahead of the first register that it clocks
+proc order_key {inst} {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        return [bit_key [plain_name $inst]]
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads [bit_key [plain_name [$iterm getInst]]]
+        }
+    }
+    if {![llength $loads]} {
+        return [bit_key [plain_name $inst]]
+    }
+    return [list [lindex [lsort -index 0 [lsort -integer -index 1 $loads]] 0 0] -1]
+}
+
 proc sort_by_bit {insts} {
-    set keyed [lmap inst $insts { list {*}[bit_key [plain_name $inst]] $inst }]
+    set keyed [lmap inst $insts { list {*}[order_key $inst] $inst }]
     return [lmap entry [lsort -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
@@ -106,6 +123,29 @@ proc place_wrapper {prefix macro} {
             error "slices: no pin registers of $prefix in band [lindex $band 0]"
         }
         set first_row [expr {[pack $cells $wishes $macro $first_row 2] + 1}]
+    }
+
+    # clock gates of the pin registers in the free row behind the first band, each over the middle of its registers
+    set gates {}
+    set wishes {}
+    foreach inst $registers {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+        set xs {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load ne $inst && $load in $::slots} {
+                set box [$load getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} {
+            error "slices: clock gate [plain_name $inst] clocks none of the pin registers"
+        }
+        lappend gates $inst
+        lappend wishes [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    }
+    if {[llength $gates]} {
+        pack $gates $wishes $macro 2 1
     }
     return $first_row
 }

@@ -169,8 +169,34 @@ if {$tree_def eq "" || ![file exists $tree_def]} {
     }
 }
 
+# shared ties in the routed block: at most eight tied pins each, and no more than the release allows
+set tie_limit 2000
+set tie_fanout 8
+if {$tree_def ne "" && [file exists $tree_def]} {
+    set ties 0
+    set tied_pins 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {$name ni {sg13g2_tielo sg13g2_tiehi}} continue
+        incr ties
+        set net [[$inst findITerm [expr {$name eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        incr tied_pins $loads
+        if {$loads > $tie_fanout} {
+            fault "ties: [$inst getName] drives $loads pins, limit $tie_fanout"
+        }
+    }
+    say "== ties ([file tail $tree_def])"
+    say [format "tie cells         %12d (goal at most %d)" $ties $tie_limit]
+    say [format "tied pins         %12d (at most %d a tie)" $tied_pins $tie_fanout]
+    if {$ties > $tie_limit} {
+        fault "ties: $ties tie cells in [file tail $tree_def], goal at most $tie_limit"
+    }
+    lappend sections ties
+}
+
 # every section present, or the check fails
-foreach section {utilization "insertion delay" "clock skew"} {
+foreach section {utilization "insertion delay" "clock skew" ties} {
     if {$section ni $sections} {
         fault "report: section '$section' is missing"
     }

@@ -4,6 +4,19 @@ design = "design.json"
 # the kit's extra DRC rules run on one core over the whole 4.7 mm2 core, for well over an hour
 patience = 4
 
+# release 1.1: clock gates for load enables and shared ties; power at the same corner as release 1.0's 86.5 mW, less 15%
+[[goal]]
+figure = "synth_cells"
+max = 60000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1350000
+
+[[goal]]
+figure = "power_mw"
+max = 73.5
+
 # the flow's build; -D flow=FOLDER judges a copy of it
 [vars]
 flow = "build/flow"
@@ -134,3 +147,10 @@ command = "make check-views"
 says = "isp_tvalid at 0 600.14 0.72 600.34 is not on the north edge"
 needs = ["build/flow/final.def", "build/flow/views/tnr.gds", "build/flow/views/tnr.v", "build/flow/views/tnr_slow.spef", "build/flow/views/tnr_fast.spef"]
 release = true
+
+[[fault]]
+name = "tie_overloaded"
+build = "tclsh tests/faults/merge_ties.tcl build/flow/eco.def tie_1 tie_2"
+command = "make AS_BUILT=1 check-targets"
+says = "ties: tie_1 drives 16 pins, limit 8"
+needs = ["build/flow/floorplan.def", "build/flow/eco.def"]
