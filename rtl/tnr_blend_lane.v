@@ -55,10 +55,8 @@ module tnr_blend_lane #(
     end
 
     // accumulators, preloaded with the rounding constant
-    // each word loads on its own gated clock, which lint takes for several drivers
-    /* verilator lint_off MULTIDRIVEN */
-    reg  [17:0] acc_q [0:3];
-    /* verilator lint_on MULTIDRIVEN */
+    // each word is a register of its own on its own gated clock
+    wire [17:0] acc_q [0:3];
     wire [17:0] acc_base = acc_first ? 18'd128 : acc_q[acc_group];
 
     wire [17:0] acc_sum = acc_base + product_q;
@@ -75,17 +73,19 @@ module tnr_blend_lane #(
                 .gclk(accumulator_clock)
             );
 
+            reg  [17:0] value_q;
+
             always @(posedge accumulator_clock) begin
-                acc_q[word] <= acc_sum;
+                value_q <= acc_sum;
             end
+
+            assign acc_q[word] = value_q;
         end
     endgenerate
 
     // prediction and current samples of the row being mixed
     reg  [9:0]  pred_q [0:3];
-    /* verilator lint_off MULTIDRIVEN */
-    reg  [9:0]  cur_q [0:3];
-    /* verilator lint_on MULTIDRIVEN */
+    wire [9:0]  cur_q [0:3];
     integer     group;
     wire        prediction_clock;
 
@@ -115,10 +115,16 @@ module tnr_blend_lane #(
                 .gclk(half_clock)
             );
 
+            reg  [9:0]  low_q;
+            reg  [9:0]  high_q;
+
             always @(posedge half_clock) begin
-                cur_q[2 * half] <= cur_low;
-                cur_q[2 * half + 1] <= cur_high;
+                low_q <= cur_low;
+                high_q <= cur_high;
             end
+
+            assign cur_q[2 * half] = low_q;
+            assign cur_q[2 * half + 1] = high_q;
         end
     endgenerate
 
@@ -176,9 +182,7 @@ module tnr_blend_lane #(
     wire signed [11:0] sum = $signed({2'b00, pred_q[out_group]}) + step;
     wire [9:0]  clipped = sum[11] ? 10'd0 : sum[10] ? 10'd1023 : sum[9:0];
 
-    /* verilator lint_off MULTIDRIVEN */
-    reg  [9:0]  out_q [0:3];
-    /* verilator lint_on MULTIDRIVEN */
+    wire [9:0]  out_q [0:3];
 
     generate
         for (word = 0; word < 4; word = word + 1) begin : gen_output
@@ -191,9 +195,13 @@ module tnr_blend_lane #(
                 .gclk(output_clock)
             );
 
+            reg  [9:0]  value_q;
+
             always @(posedge output_clock) begin
-                out_q[word] <= clipped;
+                value_q <= clipped;
             end
+
+            assign out_q[word] = value_q;
         end
     endgenerate
 

@@ -274,7 +274,7 @@ module tnr_median (
 
     // neighbourhood grid, one row of six entries a register
     reg  [71:0] first_words_q;
-    reg  [53:0] grid_q [0:5];
+    wire [53:0] grid_q [0:5];
     wire [71:0] even_words = {row_data0, first_words_q[35:0]};
     wire [71:0] odd_words = {row_data1, first_words_q[71:36]};
     reg  [53:0] even_cells;
@@ -318,15 +318,19 @@ module tnr_median (
                 .gclk(grid_clock)
             );
 
+            reg  [53:0] row_q;
+
             if (word < 5) begin : gen_shift
                 always @(posedge grid_clock) begin
-                    grid_q[word] <= shift ? grid_q[word + 1] : cells;
+                    row_q <= shift ? grid_q[word + 1] : cells;
                 end
             end else begin : gen_last
                 always @(posedge grid_clock) begin
-                    grid_q[word] <= cells;
+                    row_q <= cells;
                 end
             end
+
+            assign grid_q[word] = row_q;
         end
     endgenerate
 
@@ -351,7 +355,7 @@ module tnr_median (
                       left_outside_q ? median[1] : median[0]};
     end
 
-    reg  [35:0] vectors_q [0:3];
+    wire [35:0] vectors_q [0:3];
 
     generate
         for (word = 0; word < 4; word = word + 1) begin : gen_vectors_word
@@ -364,9 +368,13 @@ module tnr_median (
                 .gclk(vectors_clock)
             );
 
+            reg  [35:0] row_q;
+
             always @(posedge vectors_clock) begin
-                vectors_q[word] <= median_row;
+                row_q <= median_row;
             end
+
+            assign vectors_q[word] = row_q;
         end
     endgenerate
 

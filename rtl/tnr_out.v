@@ -17,12 +17,10 @@ module tnr_out (
     output wire [2:0]   dma_out_tuser
 );
 
-    // two rows of both planes, each word written on its own gated clock
-    /* verilator lint_off MULTIDRIVEN */
-    reg  [319:0] luma_q [0:1];
-    reg  [319:0] chroma_q [0:1];
-    reg  [3:0]  tag_q [0:1];
-    /* verilator lint_on MULTIDRIVEN */
+    // two rows of both planes, each a register of its own on its own gated clock
+    wire [319:0] luma_q [0:1];
+    wire [319:0] chroma_q [0:1];
+    wire [3:0]  tag_q [0:1];
     reg  [1:0]  count_q;
     reg         write_index_q;
     reg         read_index_q;
@@ -68,11 +66,19 @@ module tnr_out (
                 .gclk(word_clock)
             );
 
+            reg  [319:0] luma_row_q;
+            reg  [319:0] chroma_row_q;
+            reg  [3:0]  tag_row_q;
+
             always @(posedge word_clock) begin
-                luma_q[word] <= luma_data;
-                chroma_q[word] <= chroma_data;
-                tag_q[word] <= luma_tag;
+                luma_row_q <= luma_data;
+                chroma_row_q <= chroma_data;
+                tag_row_q <= luma_tag;
             end
+
+            assign luma_q[word] = luma_row_q;
+            assign chroma_q[word] = chroma_row_q;
+            assign tag_q[word] = tag_row_q;
         end
     endgenerate
 

@@ -200,7 +200,7 @@ module tnr_search #(
     end
 
     // candidate vectors, two tables by block parity, rank 6 is zero
-    reg  [8:0] vector_q [0:15];
+    wire [8:0] vector_q [0:15];
     wire [53:0] table_even = {vector_q[5], vector_q[4], vector_q[3], vector_q[2], vector_q[1], vector_q[0]};
     wire [53:0] table_odd = {vector_q[13], vector_q[12], vector_q[11], vector_q[10], vector_q[9], vector_q[8]};
     reg  [1:0] table_ready_q;
@@ -382,7 +382,7 @@ module tnr_search #(
     reg          cur_request_valid_q;
     reg  [4:0]   cur_request_row_q;
     reg          cur_request_half_q;
-    reg  [159:0] current_q [0:2];
+    wire [159:0] current_q [0:2];
 
     wire [6:0] cur_rows = four_blocks_q ? 7'd64 : 7'd32;
     wire [6:0] cur_held = cur_sent_q - cur_popped_q;
@@ -451,15 +451,19 @@ module tnr_search #(
                 .gclk(current_clock)
             );
 
+            reg  [159:0] row_q;
+
             if (word < 2) begin : gen_shift
                 always @(posedge current_clock) begin
-                    current_q[word] <= push_here ? cur_rd_data : current_q[word + 1];
+                    row_q <= push_here ? cur_rd_data : current_q[word + 1];
                 end
             end else begin : gen_last
                 always @(posedge current_clock) begin
-                    current_q[word] <= cur_rd_data;
+                    row_q <= cur_rd_data;
                 end
             end
+
+            assign current_q[word] = row_q;
         end
     endgenerate
 
@@ -597,7 +601,7 @@ module tnr_search #(
     end
 
     // accumulators, preloaded with the penalty by the first row of a block
-    reg  [18:0] accumulator_q [0:6];
+    wire [18:0] accumulator_q [0:6];
     reg  [18:0] accumulator_word;
 
     // rank 7 never occurs, and reads as zero rather than past the array
@@ -646,9 +650,13 @@ module tnr_search #(
                 .gclk(accumulator_clock)
             );
 
+            reg  [18:0] value_q;
+
             always @(posedge accumulator_clock) begin
-                accumulator_q[word] <= sum_total;
+                value_q <= sum_total;
             end
+
+            assign accumulator_q[word] = value_q;
         end
     endgenerate
 
@@ -734,7 +742,7 @@ module tnr_search #(
     reg  [6:0]  write_bx_q;
     reg  [5:0]  write_by_q;
     reg  [8:0]  write_vector_q;
-    reg  [17:0] win_sad_q [0:3];
+    wire [17:0] win_sad_q [0:3];
     reg         done_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -775,9 +783,13 @@ module tnr_search #(
                 .gclk(win_sad_clock)
             );
 
+            reg  [17:0] value_q;
+
             always @(posedge win_sad_clock) begin
-                win_sad_q[word] <= start ? 18'd0 : finish_sad;
+                value_q <= start ? 18'd0 : finish_sad;
             end
+
+            assign win_sad_q[word] = value_q;
         end
     endgenerate
 
@@ -875,6 +887,7 @@ module tnr_search #(
                 wire link_here = link_plain & (link_word == INDEX);
                 wire update_here = update_write & (update_word == INDEX);
                 wire load = fetch_here | near_here | far_here | link_here | update_here;
+                reg  [8:0] value_q;
                 wire [8:0] data = update_here ? finish_update :
                                   link_here ? winner_vector :
                                   far_here ? far_update :
@@ -885,7 +898,7 @@ module tnr_search #(
                 if (word == 1 || word == 8) begin : gen_linked
                     always @(posedge clk) begin
                         if (load) begin
-                            vector_q[word] <= data;
+                            value_q <= data;
                         end
                     end
                 end else begin : gen_gated
@@ -899,9 +912,13 @@ module tnr_search #(
                     );
 
                     always @(posedge vector_clock) begin
-                        vector_q[word] <= data;
+                        value_q <= data;
                     end
                 end
+
+                assign vector_q[word] = value_q;
+            end else begin : gen_unused
+                assign vector_q[word] = 9'd0;
             end
         end
     endgenerate
