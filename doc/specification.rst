@@ -351,9 +351,33 @@ sit behind the wrappers ``tnr_sram``, ``tnr_clock_gate``, ``tnr_sync`` and
 ``tnr_reset_sync``. ``tnr_sram`` holds the registers at the macro pins: every
 macro input comes from a register and every output bit drives only a capture
 register, because the macro's clock-to-output (6.4 to 6.6 ns at the slow
-corner) leaves little of the 8.51 ns period. Each SAD lane and each blend lane
-has its own clock gate, enabled only while the lane works, and every gate takes
-``scan_en`` on its test enable.
+corner) leaves little of the 8.51 ns period.
+
+Load enables are clock gates. No flop of the kit has an enable pin, so every
+group of eight or more flops of one clock domain that loads under one enable is
+clocked through its own ``tnr_clock_gate``, whose enable is exactly the group's
+load condition and whose test enable is ``scan_en``. The group's flops then load
+on every edge of the gated clock, and no selection holds their value. A register
+array written by index has one gate a word. Each SAD lane and each blend lane
+holds one gate for each of its groups, all on the root clock. Groups of fewer
+than eight flops keep their selections, and so do the best score and rank of the
+one-cycle compare and the table entries that take the winning vector, because a
+gate's enable must be ready before its clock, which arrives earlier than the
+flops' clock. The block holds 341 gates.
+
+Some rules follow from the exact enables:
+
+* The commit set in ``cfg_clk`` loads only on a taken commit (a commit write
+  while no handshake runs), and the core's shadow only on the copy term (the
+  synchronized request, not yet copied, with the copy allowed). An ignored
+  commit therefore changes nothing, and the shadow loads once for each commit.
+* The gate of a group whose reset value is read also opens while its domain's
+  reset is asserted (the size, penalty, update and strength registers, the
+  sequencer's tile counters, the strip counter of the window fill, the beat
+  counters of the current-tile buffer and the output packer, the blend request
+  and the SAD lanes' sample select). The clear pins hold these flops in reset,
+  so nothing loads, but a two-state simulation that starts in reset sees no
+  reset edge and takes the reset value only at a clock edge.
 
 The lane count ``LANES`` is a parameter of the top. At 8, the SAD lanes take a
 16-sample row in two cycles, the same two cycles that the two window reads of
@@ -363,49 +387,54 @@ setting of the block.
 Size
 ----
 
-At ``LANES`` = 8 the synthesized block holds 71,209 cells: the eight SRAM
-macros and 71,201 standard cells, of which 12,030 are flops. The first
-estimate of the plan was about 31,000 cells (about 7,000 scan flops and 24,000
-other cells) and a cell area ``A`` of about 0.69 mm2 after scan. The measured
-size is now the planned size. The design is neither padded nor cut to meet the
-estimate, and the floorplan derives the outline from the measured ``A``.
+At ``LANES`` = 8 the synthesized block holds 49,091 cells: the eight SRAM
+macros and 49,083 standard cells, of which 12,008 are flops and 341 clock
+gates. The first estimate of the plan was about 31,000 cells (about 7,000 scan
+flops and 24,000 other cells) and a cell area ``A`` of about 0.69 mm2 after
+scan. Release 1.0 held 71,201 standard cells. Release 1.1 took out the two
+causes that the table of causes below names first, the selections that kept
+flops' values and the tie cell of every tied pin, and the floorplan derived
+the new outline from the new ``A``.
 
-====================================  ================  ========================
- Figure                               First estimate    Measured
-====================================  ================  ========================
- Standard cells after synthesis       about 31,000      71,201
- Flops                                about 7,000       12,030
- Other standard cells                 about 24,000      59,171
- ``A``, cell area with scan flops     about 0.69 mm2    1.30 mm2
- Core                                 3.27 x 1.09 mm    3,762.72 x 1,254.96 um
-====================================  ================  ========================
+====================================  ================  ================  ================
+ Figure                               First estimate    Release 1.0       Release 1.1
+====================================  ================  ================  ================
+ Standard cells after synthesis       about 31,000      71,201            49,083
+ Flops                                about 7,000       12,030            12,008
+ Clock gates                                            24                341
+ Other standard cells                 about 24,000      59,147            36,734
+ ``A``, cell area with scan flops     about 0.69 mm2    1.30 mm2          1.116 mm2
+ Core                                 3.27 x 1.09 mm    3,762.72 x        3,621.12 x
+                                                        1,254.96 um       1,205.82 um
+ Standard cells, routed block                           91,094            60,122
+ Standard-cell area, routed block                       1,472,428 um2     1,227,086 um2
+====================================  ================  ================  ================
 
-Each unit's share of the synthesized netlist is:
+Each unit's share of the synthesized netlist of release 1.1 is:
 
 ====================  ======  ======  ====  ==========
 Unit                   Cells   Flops  Ties  Area (um2)
 ====================  ======  ======  ====  ==========
-``u_regs``             3,003     754     0      55,779
-``u_seq``                310      44     0       4,401
-``u_cur``              2,571     804     0      54,437
-``u_fill``             2,591     577     0      45,450
-``u_luma_extract``     5,134     979     0      85,160
-``u_chroma_extract``   5,093     979     0      84,586
-``u_search``           7,125   1,193     0     112,478
-``u_field``            1,337     461     0      30,479
-``u_median``           4,593     719     0      70,024
-``u_luma_blend``      17,164   2,094     0     242,082
-``u_chroma_blend``    16,584   2,081     0     235,594
-``u_out``              5,572   1,341     0     103,568
-top level                 13       4     0         272
-between units            111       0     2         965
+``u_regs``             1,565     754     0      43,907
+``u_seq``                271      44     0       4,082
+``u_cur``              1,518     804     0      45,735
+``u_fill``             1,476     577     0      36,223
+``u_luma_extract``     3,762     979     0      72,878
+``u_chroma_extract``   3,718     979     0      72,649
+``u_search``           5,310   1,171     0      96,523
+``u_field``            1,039     461     0      27,927
+``u_median``           3,515     719     0      60,305
+``u_luma_blend``      12,531   2,094     0     204,465
+``u_chroma_blend``    11,803   2,081     0     197,778
+``u_out``              2,475   1,341     0      77,855
+top level                 14       4     0         290
+between units             86       0     2         736
 SRAM macros                8       0     0   1,200,819
-Total                 71,209  12,030     2   2,326,094
+Total                 49,091  12,008     2   2,142,174
 ====================  ======  ======  ====  ==========
 
 The table is printed by ``scripts/size_by_unit.py`` from the synthesized
-netlist of a build of commit e0ac97d, the commit of run
-``signoff_commit_reset``, with the slow-corner Liberty files for the areas:
+netlist, with the slow-corner Liberty files for the areas:
 
 .. code-block:: text
 
@@ -419,61 +448,111 @@ clock gates and macros keep their RTL instance names (for example
 begins the name. Logic cells have generated names. Each counts to the one unit
 whose registers its outputs reach, or else to the one unit whose registers
 drive its inputs. Logic that reaches several units both ways is listed between
-units. The top level holds the two reset synchronizers, the selection of the
-core reset and eight buffers that hold ``scan_out`` low until the chains are
-stitched. With a placed or routed DEF and the LEF files in place of the
-netlist and the Liberty files, the script counts the layout in the same way,
-leaving out fill cells. The script stops with an error when a cell or pin of
-the design is missing from the libraries.
+units. The top level holds the two reset synchronizers with their bypass
+multiplexers and eight buffers that hold ``scan_out`` low until the chains are
+stitched. With a placed or routed DEF and the LEF files in place of the netlist
+and the Liberty files, the script counts the layout in the same way, leaving
+out fill cells. The script stops with an error when a cell or pin of the design
+is missing from the libraries.
 
-The main causes of the size are the selections, the tie cells, the scan flops
-and the buffers. Figures after legalization and in the routed block are taken
-from the placed and routed DEFs of the same build. The script counts the ties
-there, and the buffers are counted by their instance names. The a22oi cells
-that keep a flop's value were found by tracing each one in the netlist to the
-flop that it feeds.
+The causes of the size, before and after release 1.1, are given below. Release
+1.0's figures are those of its own build. The figures of release 1.1 come from
+the synthesized netlist and the legalized and routed DEFs of one build of the
+release. ``scripts/hold_selections.py`` counts the a22oi cells that keep a
+flop's value, by tracing each flop's data pin, through at most one inverter, to
+an a22oi that takes the flop's own output. It gives 7,613 on release 1.0's
+netlist, where the first count by hand was 7,619. The size script counts the
+ties, and the buffers are counted by their instance names.
 
-==============================================================  ======  ==========
- Cause                                                           Cells  Area (um2)
-==============================================================  ======  ==========
- a22oi cells after synthesis                                    16,324     177,093
- a22oi cells that keep a flop's value under its load enable      7,619      82,655
- Flops replaced by scan flops                                   12,030    +174,748
- Tie cells after legalization                                   12,517      90,843
- Tie cells in the routed block                                   8,658      62,836
- Clock tree buffers and inverters, routed                        2,028      29,709
- Repair buffers and inverters (setup, slew, fan-out), routed     9,855      75,143
- Hold buffers, routed                                            1,239      18,931
- Port buffers, routed                                              223       1,784
-==============================================================  ======  ==========
+==============================================================  ===============  ===============
+ Cause                                                           Release 1.0      Release 1.1
+==============================================================  ===============  ===============
+ a22oi cells after synthesis                                    16,324           8,543
+ a22oi cells that keep a flop's value under its load enable      7,619            48
+ Clock gates                                                    24               341
+ Tie cells after legalization                                   12,517           1,649
+ Tie cells in the routed block                                   8,658            1,649
+ Clock tree buffers and inverters, routed                        2,028            2,709
+ Repair buffers and inverters (setup, slew, fan-out), routed     9,855            6,874
+ Hold buffers, routed                                            1,239            917
+ Port buffers, routed                                            223              223
+==============================================================  ===============  ===============
 
-Selections. Synthesis maps the wide selections of the block to a22oi cells,
-16,324 of them after synthesis and 16,127 in the routed block. The two blend
-units hold 7,041. The rest lie in the units with register arrays and wide
-reads, among them the output packer (1,951), the two extractors (2,750), the
-search (1,483) and the median filter (1,038). Of all a22oi cells, 7,619 choose
-between a flop's output and its new value, 7,502 of them with an inverter
-behind, because the library flop has no enable pin and 10,474 of the 12,030
-flops have a load enable.
+Selections. No flop of the library has an enable pin. In release 1.0, 10,474
+of the 12,030 flops loaded under an enable through an a22oi selection, most
+with an inverter behind it. Release 1.1 clocks every group of eight or more
+such flops through its own clock gate (see `Units`_), so the group loads on
+every edge of its gated clock and needs no selection. The 48 that remain keep
+groups of fewer than eight flops and the registers of the one-cycle compare.
+The other a22oi cells are the wide read selections of the register arrays and
+the blend lanes.
 
-Ties. Every flop of the library has a reset pin. The 11,149 flops without a
-reset have it tied high, and placement puts a tie cell beside each tied pin.
-With the 1,144 tied SRAM pins (the BIST inputs and ``A_DLY``) and the data
-inputs of 224 flops that hold constant write data and mask bits at the SRAM
-pins, legalization adds 12,517 tie cells, 2,040 of them in each blend unit.
-Repair at the clock tree stage removes the 3,859 ties whose loads a neighbour
-already serves, and 8,658 remain in the routed block.
+Clock gates. Each of the 341 gates (sg13g2_slgcp_1, 30.8 um2) replaces the
+selections of 8 to 644 flops. The gates add 10,518 um2 and remove about
+123,000 um2 of selections and inverters.
+
+Ties. Every flop of the library has a reset pin. The flops without a reset have
+it tied high, the SRAMs' BIST pins are tied low and ``A_DLY`` high, and 266
+flops at the SRAM pins hold constant write data and mask bits. Release 1.0 gave
+each of these 12,517 pins a tie cell of its own. Release 1.1 shares them in a
+stage of its own after stitching (``flow/ties.tcl``). A tie serves at most
+eight pins, the library's default fan-out limit, which the sign-off's
+electrical check holds for every net, so the 12,537 tied pins need at least
+1,568 ties. The tied pins of each SRAM share ties along its pin edge, eight
+pins in order, with the tie in the channel row beside the edge. The other pins
+are taken in strips one box high, swept along ``x`` in alternating directions,
+and a group closes at eight pins or when the next pin would take it out of a
+box of 60 x 60 um. The box follows from the density of tied pins: the channel
+of about 3.0 mm2 holds about 4.2 tied pins per 1,000 um2, so eight pins cover
+about 1,900 um2, a square of about 44 um, and a box a third wider lets most
+groups fill. The stage gives 1,649 ties, 1,501 of them with eight pins. A net
+in such a box carries at most a few hundred micrometres of wire, well within
+the tie's load limit. The tree step's repair would give each pin of a block a
+tie of its own, so the SRAMs' ties are kept under dont_touch from that step on.
 
 Scan. Every flop is replaced by its scan twin after the floorplan.
 sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for sg13g2_dfrbpq_1, so the
-12,030 flops grow by 174,748 um2 and ``A`` comes to 1.30 mm2 from 1.125 mm2
+12,008 flops grow by 174,236 um2 and ``A`` comes to 1.116 mm2 from 0.941 mm2
 after synthesis.
 
-Buffers. The routed block holds 2,028 clock tree buffers and inverters, 9,855
-buffers and inverters of setup, slew and fan-out repair, 1,239 hold buffers
-and 223 port buffers. Of the 5,049 buffers of synthesis (46,374 um2), 2,064
-remain. The routed block holds 91,094 cells besides fill, with 1,472,428 um2
-of standard cells.
+Buffers. The routed block holds 2,709 clock tree buffers and inverters, more
+than release 1.0's 2,028 because every gate drives a small branch of its own,
+6,874 buffers and inverters of setup, slew and fan-out repair, 917 hold cells
+and 223 port buffers. It holds 60,122 cells besides fill, with 1,227,086 um2 of
+standard cells.
+
+Synthesis warnings
+------------------
+
+Synthesis of release 1.0 warned of eight causes. Release 1.1 removed six of
+them and keeps two, each for the reason given here. The messages themselves
+are kept with the tool notes.
+
+* Reads past the end of the search accumulators and of the median filter's row
+  pairs. The accumulator read now selects ranks 0 to 6 and gives 0 for rank 7,
+  which never occurs. The row-pair index reached 3 only after the last read,
+  when nothing uses the data, and now stays at pair 2.
+* Never-written words of the search's vector table that could decide a
+  compare. The table is read through the ranks 0 to 5 only, and the unused
+  words are constant 0.
+* An unknown ``reg_rdata`` from power-up, through the hold selection of the
+  read data register. That register is now gated, so the selection is gone.
+* A choice built of gates ahead of a clear pin. This is the ``scan_mode``
+  bypass of each reset synchronizer. Its select is constant in each mode, so it
+  cannot turn twice in use, and it is now the library's multiplexer cell placed
+  in ``tnr_reset_sync``, which neither synthesis nor repair rebuilds from gates.
+* The clock-gate cell on the don't-use list. The library bars it so that
+  nothing infers a gate, and the RTL's wrapper places it on purpose, so the
+  synthesis script frees the cell.
+* Kept: the capacitance limit on the SRAMs' ``A_DOUT`` pins in the functional
+  constraints, which synthesis does not read on pins. Layout and sign-off read
+  it (see the macro's Liberty note in the constraints), and each of these pins
+  drives one capture register placed beside it, so synthesis loses nothing.
+* Kept: unknown values at the SRAM pins in a power-up run without reset, from
+  the blend units' ``done_q`` and 40 more registers. All of them have a reset,
+  which reaches them through the ``scan_mode`` bypass, and synthesis does not
+  follow a reset through that multiplexer. The unknowns exist only before the
+  first core reset, and the block must be reset before use.
 
 Floorplan
 ---------
@@ -529,8 +608,12 @@ Clocking
 
 ``clk`` enters at the south-centre pin. The macro clock pins have their own
 balanced branch ahead of the register tree, which gives the read path time and
-helps the macros' input hold. Each lane's clock gate is placed with its lane.
-``cfg_clk`` has a small tree on the west. ``cfg_clk`` and ``clk`` are
+helps the macros' input hold. The clock gates are sinks of the register trees
+of ``clk`` and ``cfg_clk``, each with a small branch of its own to its group, and
+the trees are balanced to the flops behind the gates. The gates of the lanes and
+of the registers at the macro pins stand in the slice bands beside their groups,
+the others where placement puts them, beside their loads. ``cfg_clk`` has a
+small tree on the west. ``cfg_clk`` and ``clk`` are
 asynchronous: every crossing goes through a two-stage synchronizer or is held
 stable and qualified by a synchronized handshake (the commit set), and each
 crossing path is bounded to one ``clk`` period in the constraints.
