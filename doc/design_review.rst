@@ -6,7 +6,9 @@ working concrete cases through it: once for ordinary operation, once at limits,
 errors and mode changes, and once against the area, pin and timing budgets.
 Each finding below was fixed in the plan, and each fix is held by a test or a
 run. Bench runs are named by their plusargs, as the sign-off command names
-them.
+them. The plan of release 1.1 (clock gates for load enables, shared ties and
+the outline of the new size) was reviewed the same way, by reading, and its
+findings are V1 to V3.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +169,35 @@ the copy itself, and the frame that a commit reaches is now reported.
        edge of their clock, with each reset asserted 0.1 ns before an edge in
        ``test=core_reset_gap``, ``test=core_reset_sof`` and
        ``test=cfg_reset``.
+   * - V1
+     - A tie serving 16 reset pins breaks the library's fan-out limit of 8,
+       which the sign-off's electrical check holds on every net, and at 8
+       loads the tied pins need at least 1,574 ties, more than the 1,500 that
+       the plan expected.
+     - high
+     - At most eight pins a tie, within a 60 um box that the specification
+       derives, and a goal of at most 2,000 ties in the routed block.
+     - The sign-off's electrical check (no fan-out violation); the target
+       script's tie count and fan-out per tie (1,649 ties, none over 8), with
+       its planted fault ``tie_overloaded``.
+   * - V2
+     - A commit set gated by every commit write loads a commit that is
+       ignored while another is pending, so the next frame takes the ignored
+       set. A shadow gated by the synchronized request loads in mid-tile and
+       on every edge while the request stays up, so a tile preloaded with the
+       old penalties ends with the new ones.
+     - high
+     - Every gate's enable is exactly its group's released load condition:
+       the taken commit for the commit set, the copy term for the shadow.
+     - Bench runs ``test=registers`` and ``test=cfg_reset`` on RTL and
+       netlists, bit for bit as in release 1.0; the register port's unit
+       bench, which fails with either wider enable.
+   * - V3
+     - Release 1.0's ``A`` is 1.30 mm2, not 1.28, so the expected ``A`` of
+       1.15 mm2 and the core of 3.67 x 1.22 mm follow from neither figure.
+     - low
+     - The expected ``A`` became about 1.19 mm2 and the core about 3.68 x
+       1.23 mm. The floorplan script derives the outline from the measured
+       ``A`` in any case.
+     - The first synthesis of the release: ``A`` of 1.116 mm2, core
+       3,621.12 x 1,205.82 um; the target check's 53.06% at the floorplan.

@@ -4,8 +4,40 @@ Integration notes
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
 level. ``make views`` writes the hand-off views to ``build/flow/views`` and
 checks them against each other and against the routed block. Every figure
-below comes from release run ``release_1_0`` (runs/) unless it names another
+below comes from release run ``release_1_1`` (runs/) unless it names another
 run.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 has the same ports as release 1.0, and every pin keeps its name,
+direction and edge. The block is smaller because groups of flops that load
+under one enable are now clocked through clock gates inside the block, and
+tied pins share their tie cells. For the top, the changes are:
+
+=======================================  ========================  ========================
+ Figure                                  Release 1.0               Release 1.1
+=======================================  ========================  ========================
+ Outline                                 3,769.44 x 1,262.52 um    3,627.84 x 1,213.38 um
+ Supply pins, ``VDD`` and ``VSS``        49 and 49                 47 and 48
+ Power, workload, typical corner         86.5 mW                   52.2 mW
+ Clock gates inside the block            24                        341
+ ``clk`` insertion delay, slow model     0.792 to 1.518 ns         0.820 to 2.269 ns
+ ``clk`` insertion delay, fast model     0.361 to 0.677 ns         0.379 to 0.979 ns
+ ``clk`` mean arrival, slow corner       about 1.37 ns             2.197 ns
+ ``scan_en`` setup to ``clk``, slow      19.0 ns                   10.5 ns
+=======================================  ========================  ========================
+
+The pins moved with the outline. The stream pins now lie between x 1,793.76
+and 1,833.12 um. Seventy of them and ``rst_n`` changed between Metal2 and
+Metal4, so a top that reuses its release 1.0 wiring must take the pin list of
+this release.
+
+The test enable of every clock gate is ``scan_en``, so ``scan_en`` at 1 opens
+them all. In functional mode ``scan_en`` is 0 and each gate follows its own
+enable, which needs nothing from the top. The registers behind the gates have
+a longer insertion delay than in release 1.0, and the top's flops at the
+stream ports must be balanced against the new arrival (see `Clocks`_).
 
 Views
 -----
@@ -53,40 +85,43 @@ on its planned edge and layer; obstructions on Metal1 to Metal5 and nothing on
 TopMetal2; every pin's antenna figures recomputed from the routed nets; each
 model's setup, hold and clock-to-output arcs within 2% or 10 ps of the routed
 block's own timing at that corner; and the scan order traced through the
-delivered netlist.
+delivered netlist. It passed at both corners, with 916 arcs compared at each.
+The widest difference of model and block was 8.0 ps at the slow corner and
+6.5 ps at the fast corner.
 
 Outline and placement
 ---------------------
 
-The block is 3,769.44 x 1,262.52 um, with its long edges north and south, and
-is placed R0: the ISP stream pins then face north, the DMA stream pins and
+The block is 3,627.84 x 1,213.38 um, with its long edges north and south, and
+is placed R0. The ISP stream pins then face north, the DMA stream pins and
 ``clk`` south, and the register port and scan pins west. The core stands 3.36
 um inside the outline on the west and east and 3.78 um on the north and
-south. The ISP front end's output flops should
-abut the north pins, since the ISP budget is 3.0 ns of the 8.51 ns period. The
-DMA streams allow 3.8 ns for a fabric channel.
+south. The ISP front end's output flops should abut the north pins, since the
+ISP budget is 3.0 ns of the 8.51 ns period. The DMA streams allow 3.8 ns for a
+fabric channel.
 
 The placement check (``make place-top``) places the block as delivered in an
-empty top, 3,870.24 x 1,363.32 um, with its origin at (50.40, 50.40) um, and
+empty top, 3,728.64 x 1,314.18 um, with its origin at (50.40, 50.40) um, and
 routes each signal pin to a top pin on the facing die edge. A channel of 50.4
-um on every side was enough for that: no global-route overflow and no router
-marker. The origin is a multiple of the 0.48 um and 0.42 um track pitches, so
-the block's pins fall on the top's Metal1 to Metal5 tracks. Any placement on
-those tracks keeps that property. The block's abstract obstructs Metal1 to
-Metal5 and TopMetal1 over its whole outline, so the top may route only
-TopMetal2 over it.
+um on every side was enough for that, with no global-route overflow, no router
+marker and no antenna violation. The 235 nets take 11,693 um of wire, the
+longest 49.8 um. The origin is a multiple of the 0.48 um and 0.42 um track
+pitches, so the block's pins fall on the top's Metal1 to Metal5 tracks. Any
+placement on those tracks keeps that property. The block's abstract obstructs
+Metal1 to Metal5 and TopMetal1 over its whole outline, so the top may route
+only TopMetal2 over it.
 
 The check then times the top at each corner, a corner a session, from the
 models and the block's own constraints on the top's pins, with ideal clocks
-at the top. Its worst slacks were +1.918 ns for setup and +0.415 ns for hold at
-the slow corner, and +0.128 ns for hold at the fast corner, with no buffer in
-the top. The worst setup path runs from ``dma_out_tready``. These figures show
-that the wires from the die edge to the block's pins cost little. They are
-not a tight check of the port budgets: the top's timer takes the models'
-clock-tree delay at the block's clock pin rather than the arrival at each
-port register, which left some ports up to 0.77 ns looser than the block's
-own timing in a trial with an earlier form of the models. The block's
-sign-off holds the port budgets.
+at the top. Its worst slacks were +2.069 ns for setup and +0.387 ns for hold
+at the slow corner, and +0.130 ns for hold at the fast corner, with no buffer
+in the top. The worst setup path is the 8.51 ns bound on ``rst_n``, and the
+worst clocked one ends at ``dma_out_tdata[39]`` (+2.655 ns). The worst hold
+paths end at the register port's outputs. These figures show that the wires
+from the die edge to the block's pins cost little. They are not a tight check
+of the port budgets, because the top's timer takes the models' clock-tree
+delay at the block's clock pin rather than the arrival at each port register.
+The block's sign-off holds the port budgets.
 
 Pins
 ----
@@ -97,12 +132,12 @@ stand on the outline.
 ==========================  ======  ================  =========================
  Interface                  Edge    Layers            Position (um)
 ==========================  ======  ================  =========================
- current-tile stream        north   Metal2, Metal4    x 1,864.80 to 1,904.16
- reference window stream    south   Metal2, Metal4    x 1,865.28 to 1,904.16
- denoised tile stream       south   Metal2, Metal4    x 1,882.56 to 1,894.56
- ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,864.80
- register port              west    Metal3            y 422.52 to 1,047.06
- scan                       west    Metal3            y 215.46 to 1,044.96
+ current-tile stream        north   Metal2, Metal4    x 1,793.76 to 1,833.12
+ reference window stream    south   Metal2, Metal4    x 1,795.20 to 1,826.88
+ denoised tile stream       south   Metal2, Metal4    x 1,793.76 to 1,833.12
+ ``clk``, ``rst_n``         south   Metal4            x 1,795.20, 1,794.72
+ register port              west    Metal3            y 218.82 to 486.78
+ scan                       west    Metal3            y 215.46 to 639.24
 ==========================  ======  ================  =========================
 
 The pin list gives every pin's edge, layer and centre. It is generated from
@@ -114,41 +149,63 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north to south over the
-whole core, 49 pin shapes each, 3.0 um wide and 75.6 um apart within a net,
-with each ``VSS`` strap 12 um west of its ``VDD`` strap. The top feeds them
-from TopMetal2, which the block leaves free. The placement check did so with
-east-west TopMetal2 straps 5.0 um wide, ``VDD`` and ``VSS`` alternating every
-37.8 um, each crossing joined by TopVia2 cuts of 0.9 um at a 1.96 um pitch
-(two cuts for a 5 um strap, three for a 7 um one). Every one of the 49 pins
-of each net was fed.
+whole core, 3.0 um wide and 75.6 um apart within a net. ``VDD`` has 47 pin
+shapes and ``VSS`` 48. Each ``VDD`` strap has a ``VSS`` strap 12 um to its
+west, and the extra ``VSS`` strap stands near the east edge, at x 3,622.28 um.
+The top feeds them from TopMetal2, which the block leaves free. The placement
+check did so with east-west TopMetal2 straps 5.0 um wide, ``VDD`` and ``VSS``
+alternating every 37.8 um, each crossing joined by two TopVia2 cuts of 0.9 um
+at a 1.96 um pitch (752 vias on ``VDD`` and 768 on ``VSS``). Every pin of
+both nets was fed.
 
-The block draws 86.5 mW on the workload at 117.5 MHz at the typical corner,
-about 72 mA on each rail at 1.2 V, or 1.5 mA for each TopMetal1 pin. Its own
-static drop is 0.159% of the supply on the worse rail with every TopMetal1 pin
-held at the supply, which leaves 2.84% of the 3% budget for the chip's grid
-down to the TopMetal1 pins.
+The block draws 52.2 mW on the workload at 117.5 MHz at the typical corner,
+about 43.5 mA on each rail at 1.2 V, or under 1 mA for each TopMetal1 pin.
+The activity comes from a simulation without cell delays, so glitch power is
+not included. The block's own static drop is 0.151% of the supply (1.81 mV) on
+the worse rail, ``VDD``, with every TopMetal1 pin held at the supply, and
+0.137% on ``VSS``. That leaves 2.85% of the 3% budget for the chip's grid down
+to the TopMetal1 pins.
 
 Clocks
 ------
 
 ``clk`` drives a tree to the registers, and the SRAM clock pins have their own
-branch, which reaches them about 0.6 ns ahead of the registers because the
-read path needs the time. ``cfg_clk`` has a small tree on the west. The
-models give the insertion delay of each clock (rising edge):
+branch, which reaches them ahead of the registers because the read path needs
+the time. ``cfg_clk`` has a small tree on the west. The block holds 341 clock
+gates (sg13g2_slgcp_1), one for each group of eight or more flops of one
+domain that loads under one enable. Each gate is a sink of its clock's tree
+and drives a small branch of its own, and the trees are balanced to the flops
+behind the gates. At the slow corner, with extracted parasitics and no
+derate, the trees give:
+
+=============  ===================  ======  ========================  ===========
+ Clock         Sinks                Count   Insertion delay (ns)      Skew (ns)
+=============  ===================  ======  ========================  ===========
+ ``clk``       registers            11,494  1.902 to 2.140            0.238
+ ``clk``       SRAM clock pins      8       0.780 to 0.798            0.019
+ ``cfg_clk``   registers            514     1.042 to 1.100            0.058
+=============  ===================  ======  ========================  ===========
+
+The models give the insertion delay of each clock (rising edge, with an ideal
+edge at the clock pin). They carry the delivered parasitics, whose slow
+capacitance is 1.12 times the nominal, so their slow figures lie above those
+of the table above.
 
 =============  ========================  ========================
  Clock         Slow, earliest to latest  Fast, earliest to latest
 =============  ========================  ========================
- ``clk``       0.792 to 1.518 ns         0.361 to 0.677 ns
- ``cfg_clk``   0.606 to 0.630 ns         0.307 to 0.322 ns
+ ``clk``       0.820 to 2.269 ns         0.379 to 0.979 ns
+ ``cfg_clk``   1.081 to 1.128 ns         0.480 to 0.509 ns
 =============  ========================  ========================
 
 The earliest ``clk`` sinks are the SRAM clock pins. The block's port budgets
-count from the mean clock arrival at the port registers (about 1.37 ns at the
-slow corner and 0.61 ns at the fast corner on ``clk``, 0.59 ns and 0.28 ns on
-``cfg_clk``), so the top should balance its own flops at the stream ports
-against that arrival, which the models carry. ``clk`` and ``cfg_clk`` are
-asynchronous, and neither tree needs balancing against the other.
+count from the mean clock arrival at its registers, which the sign-off command
+puts at 2.197 ns at the slow corner and 0.940 ns at the fast corner on
+``clk``, and at 1.131 ns and 0.507 ns on ``cfg_clk``. In functional mode every
+port register lies within 0.105 ns of that mean on ``clk`` and 0.033 ns on
+``cfg_clk`` at the slow corner. The top should balance its own flops at the
+stream ports against that arrival. ``clk`` and ``cfg_clk`` are asynchronous,
+and neither tree needs balancing against the other.
 
 Resets
 ------
@@ -165,7 +222,7 @@ Constraints and exceptions
 --------------------------
 
 ``tnr_func.sdc`` and ``tnr_shift.sdc`` are the block's constraints. They set
-the port delays from the mean clock arrival at the port registers with the
+the port delays from the mean clock arrival at the block's registers with the
 sign-off command's helper ``at_mean_arrival``, so a top that reads them flat
 needs the same helper. The models leave out the bounds on the crossings
 between ``clk`` and ``cfg_clk``, because those paths start and end inside the
@@ -182,6 +239,18 @@ The block's sign-off holds these bounds. A flat run of the top must read the
 block's constraints for these paths and must not put the two clocks in one
 clock group.
 
+The block's own worst slacks at sign-off, with its extracted parasitics and
+5% OCV, are:
+
+==============  ===========  ===========
+ Mode, corner    Setup (ns)   Hold (ns)
+==============  ===========  ===========
+ func, slow      +0.569       +0.265
+ func, fast      +3.276       +0.064
+ shift, slow     +20.611      +0.211
+ shift, fast     +26.200      +0.050
+==============  ===========  ===========
+
 Frame-buffer DMA
 ----------------
 
@@ -194,32 +263,35 @@ frame at every legal frame size. The interface description gives the rule.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 (1,644 to 1,646 flops) run on ``clk``,
+There are eight chains. Chains 0 to 6 (1,641 to 1,643 flops) run on ``clk``,
 chain 7 (514 flops) on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
-rising edge of the chain's clock. ``scan_en`` must settle 19.0 ns before
-``clk`` at the slow corner (7.2 ns at the fast corner), so it changes only in
-shift-speed cycles. The scan order is in ``tnr_scan.tsv``, and the views check
-traces every chain through the delivered netlist. Capture patterns were not
-generated.
+rising edge of the chain's clock. ``scan_en`` is the test enable of all 341
+clock gates as well as the shift select of the scan flops, so at 1 it opens
+every gate and each flop shifts on every edge. ``scan_en`` must settle 10.5 ns
+before ``clk`` at the slow corner (4.0 ns at the fast corner), the largest
+setup in the models, so it changes only in shift-speed cycles. The scan order
+is in ``tnr_scan.tsv``. The views check traces every chain through the
+delivered netlist, and a shift simulation passed through all eight. Capture
+patterns were not generated.
 
 Antennas
 --------
 
-The abstract gives every input the gate area behind it (0.18 to 0.73 um2) and
-every output its driver's diffusion area (0.7086 um2). It also gives the
-block's own metal on each pin's layers and the cumulative ratio that the
-block's wiring already reaches. The six inputs that nothing reads carry no
-gate area, and ``reg_wdata[6]`` already has a diode inside the block.
+The abstract gives every input the gate area behind it (0.11 to 0.73 um2) and
+every output its driver's diffusion area (0.7086 um2, and 0.6324 um2 on
+``scan_out[5]``). It also gives the block's own metal on each pin's layers and
+the cumulative ratio that the block's wiring already reaches. The six inputs
+that nothing reads carry no gate area. No input has a diode inside the block.
 
 The top's router must read the abstract as delivered and repair antennas on
-every net into the block. The block's own wiring brings ``reg_wdata[3]`` and
-``reg_wdata[4]`` to a cumulative ratio of 195.7 of the 200 allowed, and
-``reg_wdata[2]`` and ``scan_in[1]`` to 159. Fourteen inputs lie above 100.
-These inputs need a diode (``sg13g2_antennanp``) beside the pin on the top's
-side, or a change to a higher layer right at the pin. Outputs are protected by
-their drivers. The kit's antenna deck passes some faults that cross a block
-edge, so the top's GDS should also go through a stricter check.
+every net into the block. The block's own wiring brings ``reg_wdata[10]`` to a
+cumulative ratio of 195.6 of the 200 allowed. Every other input stays below
+93, the highest being ``dma_ref_tdata[31]`` at 92.4. ``reg_wdata[10]`` needs a
+diode (``sg13g2_antennanp``) beside the pin on the top's side, or a change to a
+higher layer right at the pin. Outputs are protected by their drivers. The
+kit's antenna deck passes some faults that cross a block edge, so the top's
+GDS should also go through a stricter check.
 
 Density
 -------
@@ -239,6 +311,7 @@ Not run
   straps but does not analyse their drop.
 * DRC and LVS of the placement check's top: only the router's markers were
   read there.
-* The sign-off command's equivalence of the routed netlist with the RTL rests,
-  for 437 of 38,456 compare points in the chroma blend lanes' products, on
-  20,000 random cycles rather than a proof.
+* The sign-off command's equivalence of the routed netlist with the
+  synthesized one is proved with ``scan_en`` at 0 only, and leaves out the
+  eight ``scan_out`` ports. The views check and the shift simulation cover
+  the chains.

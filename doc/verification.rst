@@ -122,14 +122,28 @@ edges.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check passes, with 99.8% of lines and 99.2% of
-branches in a coverage run on the RTL and testbench of this commit. The lines
-not reached at the top level are the core's withdrawal of a copy when a
-register reset drops the request between the copy and the first tile, which
-the register port's unit bench reaches, and one search branch. In a mutant run
-on the same RTL and testbench, its mutant check catches 29 of the 30 mutants
-drawn over all modules and 15 of the 20 drawn in control logic. Six survive,
-and no check of the specification's behaviour at the ports can catch them:
+The testbench and its cases are those of release 1.0: release 1.1 changed the
+RTL for area and power only, and no test was added or changed. The unit benches
+of the current-tile buffer and the register port now build the kit's clock-gate
+model, give ``scan_en`` a value, lower the current-tile buffer's reset at 1 ns
+rather than at time zero, and drive ``copy_allow`` and ``core_busy`` 1 ns after
+the ``clk`` edge, where they had raced the gate's latch. The register port's
+unit bench was seen to fail with the commit set gated by every commit write,
+and with the shadow gated by the synchronized request alone, the two wider
+enables of the design review's case V2.
+
+The sign-off command's coverage check passes, with 99.7% of lines (1,301 of
+1,305) and 99.1% of branches (690 of 696) in a coverage run on the RTL and
+testbench of release 1.1. The lines not reached at the top level are the core's
+withdrawal of a copy when a register reset drops the request between the copy
+and the first tile, which the register port's unit bench reaches, and two
+search lines. In a mutant run on the same RTL and testbench, its mutant check
+catches 27 of the 30 mutants drawn over all modules and 15 of the 20 drawn in
+control logic, one more proved equivalent and three more set aside by its rules
+(they change only an SRAM's idle pins or act only in scan mode). Eight survive.
+No check of the specification's behaviour at the ports caught them, and the
+testbench could not be extended in this release. The reasons for the last three
+come from reading the RTL and were not shown by a run:
 
 =====================================================  ==========================================
  Mutant                                                Why it survives
@@ -139,20 +153,30 @@ and no check of the specification's behaviour at the ports can catch them:
                                                        specification gives no restart latency
  frame drop after a core reset one state late          the ISP frame is dropped one cycle later;
                                                        output is identical
- update 2 of block 2 written at prefetch               block 1's finish overwrites the entry
-                                                       before block 2 may issue it
  search start no longer clears the issue position      the position returns to 0 at every tile end
  bit 2 of the current-row arrival count inverted       the count never matches while data is due
  copy flag kept at the acknowledge                     the flag clears a few cycles later when the
                                                        request falls, before a new request can
                                                        arrive
+ core reset bypass takes the inverted reset port       the bypass acts only with ``scan_mode`` at
+                                                       1, which no functional run sets, and the
+                                                       scan shift simulation resets nothing
+ a field entry read no longer waits for a winner       not analysed in full; the read and the
+ write                                                 write that meet are of entries the
+                                                       forwarding of the last winners serves
+ the luma row flag set by the last group alone         the output packer takes a row only when
+                                                       both planes offer one, and the chroma row
+                                                       is not ready earlier
 =====================================================  ==========================================
 
-The withdrawn commit of ``test=cfg_reset`` first let a seventh mutant survive,
-in which the shadow's penalties load from the commit set in every cycle but
-that of the copy, because the penalties of set B did not change frame 2. Set
-B's spatial penalty is now 3,000, which changes it, and the case generator
-checks that the penalties of set B alone change frame 2.
+Release 1.0's survivor in which update 2 of block 2 was written at the
+prefetch is no longer drawn, because its line changed. The mutant run first
+failed in release 1.1, at 25 of 30 and 13 of 20, while the words of the gated
+register arrays were written on several gated clocks of one array. The
+command's prover could then not model the design and tried no survivor, and
+its RTL check could not read it either. With each such word in a register of
+its own the prover ran again, and the figures above followed with the same
+testbench.
 
 The project's own checks
 ------------------------
@@ -215,3 +239,11 @@ Known weaknesses
 * The edge monitor compares change times with the clock edge exactly, which
   suits only zero-delay simulation.
 * The scan shift simulation checks shift only, not capture.
+* That each clock gate's enable equals its group's load condition is shown
+  only by the bit-exact output and the unit benches, not by an assertion on
+  each gate.
+* A clock gate's enable path is timed by static timing alone. No simulation
+  has delays.
+* The gates of groups whose reset value is read also open in reset. The
+  reason is the two-state simulators, which see no reset edge when a run starts
+  in reset. Hardware holds those flops by their clear pins.
