@@ -406,7 +406,7 @@ the new outline from the new ``A``.
  ``A``, cell area with scan flops     about 0.69 mm2    1.30 mm2          1.116 mm2
  Core                                 3.27 x 1.09 mm    3,762.72 x        3,621.12 x
                                                         1,254.96 um       1,205.82 um
- Standard cells, routed block                           91,094            60,122
+ Cells besides fill, routed block                       91,094            60,130
  Standard-cell area, routed block                       1,472,428 um2     1,227,086 um2
 ====================================  ================  ================  ================
 
@@ -518,8 +518,8 @@ after synthesis.
 Buffers. The routed block holds 2,709 clock tree buffers and inverters, more
 than release 1.0's 2,028 because every gate drives a small branch of its own,
 6,874 buffers and inverters of setup, slew and fan-out repair, 917 hold cells
-and 223 port buffers. It holds 60,122 cells besides fill, with 1,227,086 um2 of
-standard cells.
+and 223 port buffers. It holds 60,130 cells besides fill, the macros among
+them, with 1,227,086 um2 of standard cells.
 
 Synthesis warnings
 ------------------

@@ -55,7 +55,7 @@ On the first layout of the gated netlist, before the arrays were split:
  Figure                          release_1_0         gates_and_ties
 ==============================  ==================  ==================
  standard cells after synthesis  71,201              49,083
- routed standard cells           91,094              59,644
+ routed cells besides fill       91,094              59,652
  standard-cell area, routed      1,472,427 um2       1,224,379 um2
  die area                        4,758,993 um2       4,401,948 um2
  setup slack, func, slow         +0.386 ns           +0.588 ns
