@@ -34,7 +34,9 @@ set row_height 3.78
 set site_width 0.48
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($aspect * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+# an even number of rows: with the rows turned over below, the rows beside both macro rows then face the SRAMs
+# with their p-well; with an odd number the row under the north macros faces them with its n-well
+set core_height [expr {$row_height * 2 * round($core_width / $aspect / $row_height / 2)}]
 
 # columns west to east, with their spaces; the wide gap carries the streams
 set macro_master [[lindex $macros 0] getMaster]
@@ -81,6 +83,22 @@ foreach row [$block getRows] {
     set spacing [$row getSpacing]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $flipped HORIZONTAL $sites $spacing
+}
+
+# the rows beside the macro rows, turned as planned
+set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
+set core_box [$block getCoreArea]
+set south_edge [expr {[microns [$core_box yMin]] + $macro_height}]
+set north_edge [expr {[microns [$core_box yMax]] - $macro_height}]
+foreach row [$block getRows] {
+    set bottom [microns [[$row getBBox] yMin]]
+    set top [microns [[$row getBBox] yMax]]
+    if {$bottom >= $south_edge && $bottom - $south_edge < $row_height && [$row getOrient] ne "R0"} {
+        error "floorplan: the row above the south macros at y $bottom is [$row getOrient], so its n-well faces them"
+    }
+    if {$top <= $north_edge && $north_edge - $top < $row_height && [$row getOrient] ne "MX"} {
+        error "floorplan: the row below the north macros at y $bottom is [$row getOrient], so its n-well faces them"
+    }
 }
 
 # the core as the rows and sites made it
