@@ -32,8 +32,11 @@ proc violations {} {
 lassign [violations] setup hold limits
 puts "eco: before, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits limit violations"
 
+# hold is held to 0.05 ns at sign-off; the sign-off's fast corner takes the extraction's minimum RC, which read
+# 17 ps less hold than this nominal extraction on an SRAM mask input, so the repair aims 0.03 ns higher
+set hold_target 0.08
 set rounds 0
-while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
+while {($setup < 0 || $hold < $hold_target || $limits > 0) && $rounds < 2} {
     incr rounds
 
     # only new and resized cells move; everything else is locked for the round
@@ -57,7 +60,7 @@ while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_target
     foreach inst $placed {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
