@@ -200,4 +200,4 @@ the copy itself, and the frame that a commit reaches is now reported.
        1.23 mm. The floorplan script derives the outline from the measured
        ``A`` in any case.
      - The first synthesis of the release: ``A`` of 1.116 mm2, core
-       3,621.12 x 1,205.82 um; the target check's 53.06% at the floorplan.
+       3,621.12 x 1,209.60 um; the target check's 52.89% at the floorplan.

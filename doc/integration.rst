@@ -18,20 +18,19 @@ tied pins share their tie cells. For the top, the changes are:
 =======================================  ========================  ========================
  Figure                                  Release 1.0               Release 1.1
 =======================================  ========================  ========================
- Outline                                 3,769.44 x 1,262.52 um    3,627.84 x 1,213.38 um
+ Outline                                 3,769.44 x 1,262.52 um    3,627.84 x 1,217.16 um
  Supply pins, ``VDD`` and ``VSS``        49 and 49                 47 and 48
- Power, workload, typical corner         86.5 mW                   52.2 mW
+ Power, workload, typical corner         86.5 mW                   51.8 mW
  Clock gates inside the block            24                        341
- ``clk`` insertion delay, slow model     0.792 to 1.518 ns         0.820 to 2.269 ns
- ``clk`` insertion delay, fast model     0.361 to 0.677 ns         0.379 to 0.979 ns
- ``clk`` mean arrival, slow corner       about 1.37 ns             2.197 ns
- ``scan_en`` setup to ``clk``, slow      19.0 ns                   10.5 ns
+ ``clk`` insertion delay, slow model     0.792 to 1.518 ns         0.782 to 1.893 ns
+ ``clk`` insertion delay, fast model     0.361 to 0.677 ns         0.364 to 0.828 ns
+ ``clk`` mean arrival, slow corner       about 1.37 ns             1.821 ns
+ ``scan_en`` setup to ``clk``, slow      19.0 ns                   10.0 ns
 =======================================  ========================  ========================
 
 The pins moved with the outline. The stream pins now lie between x 1,793.76
-and 1,833.12 um. Seventy of them and ``rst_n`` changed between Metal2 and
-Metal4, so a top that reuses its release 1.0 wiring must take the pin list of
-this release.
+and 1,833.12 um. Sixty-eight of them changed between Metal2 and Metal4, so a
+top that reuses its release 1.0 wiring must take the pin list of this release.
 
 The test enable of every clock gate is ``scan_en``, so ``scan_en`` at 1 opens
 them all. In functional mode ``scan_en`` is 0 and each gate follows its own
@@ -86,13 +85,13 @@ TopMetal2; every pin's antenna figures recomputed from the routed nets; each
 model's setup, hold and clock-to-output arcs within 2% or 10 ps of the routed
 block's own timing at that corner; and the scan order traced through the
 delivered netlist. It passed at both corners, with 916 arcs compared at each.
-The widest difference of model and block was 8.0 ps at the slow corner and
-6.5 ps at the fast corner.
+The widest difference of model and block was 9.1 ps at the slow corner and
+3.6 ps at the fast corner.
 
 Outline and placement
 ---------------------
 
-The block is 3,627.84 x 1,213.38 um, with its long edges north and south, and
+The block is 3,627.84 x 1,217.16 um, with its long edges north and south, and
 is placed R0. The ISP stream pins then face north, the DMA stream pins and
 ``clk`` south, and the register port and scan pins west. The core stands 3.36
 um inside the outline on the west and east and 3.78 um on the north and
@@ -101,7 +100,7 @@ ISP budget is 3.0 ns of the 8.51 ns period. The DMA streams allow 3.8 ns for a
 fabric channel.
 
 The placement check (``make place-top``) places the block as delivered in an
-empty top, 3,728.64 x 1,314.18 um, with its origin at (50.40, 50.40) um, and
+empty top, 3,728.64 x 1,317.96 um, with its origin at (50.40, 50.40) um, and
 routes each signal pin to a top pin on the facing die edge. A channel of 50.4
 um on every side was enough for that, with no global-route overflow, no router
 marker and no antenna violation. The 235 nets take 11,693 um of wire, the
@@ -113,10 +112,10 @@ only TopMetal2 over it.
 
 The check then times the top at each corner, a corner a session, from the
 models and the block's own constraints on the top's pins, with ideal clocks
-at the top. Its worst slacks were +2.069 ns for setup and +0.387 ns for hold
-at the slow corner, and +0.130 ns for hold at the fast corner, with no buffer
+at the top. Its worst slacks were +1.857 ns for setup and +0.380 ns for hold
+at the slow corner, and +0.121 ns for hold at the fast corner, with no buffer
 in the top. The worst setup path is the 8.51 ns bound on ``rst_n``, and the
-worst clocked one ends at ``dma_out_tdata[39]`` (+2.655 ns). The worst hold
+worst clocked one starts at ``dma_out_tready`` (+2.305 ns). The worst hold
 paths end at the register port's outputs. These figures show that the wires
 from the die edge to the block's pins cost little. They are not a tight check
 of the port budgets, because the top's timer takes the models' clock-tree
@@ -133,11 +132,11 @@ stand on the outline.
  Interface                  Edge    Layers            Position (um)
 ==========================  ======  ================  =========================
  current-tile stream        north   Metal2, Metal4    x 1,793.76 to 1,833.12
- reference window stream    south   Metal2, Metal4    x 1,795.20 to 1,826.88
+ reference window stream    south   Metal2, Metal4    x 1,795.68 to 1,826.40
  denoised tile stream       south   Metal2, Metal4    x 1,793.76 to 1,833.12
- ``clk``, ``rst_n``         south   Metal4            x 1,795.20, 1,794.72
- register port              west    Metal3            y 218.82 to 486.78
- scan                       west    Metal3            y 215.46 to 639.24
+ ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,795.20
+ register port              west    Metal3            y 219.24 to 1,001.70
+ scan                       west    Metal3            y 215.88 to 640.92
 ==========================  ======  ================  =========================
 
 The pin list gives every pin's edge, layer and centre. It is generated from
@@ -158,12 +157,12 @@ alternating every 37.8 um, each crossing joined by two TopVia2 cuts of 0.9 um
 at a 1.96 um pitch (752 vias on ``VDD`` and 768 on ``VSS``). Every pin of
 both nets was fed.
 
-The block draws 52.2 mW on the workload at 117.5 MHz at the typical corner,
-about 43.5 mA on each rail at 1.2 V, or under 1 mA for each TopMetal1 pin.
+The block draws 51.8 mW on the workload at 117.5 MHz at the typical corner,
+about 43.2 mA on each rail at 1.2 V, or under 1 mA for each TopMetal1 pin.
 The activity comes from a simulation without cell delays, so glitch power is
-not included. The block's own static drop is 0.151% of the supply (1.81 mV) on
+not included. The block's own static drop is 0.150% of the supply (1.80 mV) on
 the worse rail, ``VDD``, with every TopMetal1 pin held at the supply, and
-0.137% on ``VSS``. That leaves 2.85% of the 3% budget for the chip's grid down
+0.141% on ``VSS``. That leaves 2.85% of the 3% budget for the chip's grid down
 to the TopMetal1 pins.
 
 Clocks
@@ -181,9 +180,9 @@ derate, the trees give:
 =============  ===================  ======  ========================  ===========
  Clock         Sinks                Count   Insertion delay (ns)      Skew (ns)
 =============  ===================  ======  ========================  ===========
- ``clk``       registers            11,494  1.902 to 2.140            0.238
- ``clk``       SRAM clock pins      8       0.780 to 0.798            0.019
- ``cfg_clk``   registers            514     1.042 to 1.100            0.058
+ ``clk``       registers            11,494  1.588 to 1.807            0.218
+ ``clk``       SRAM clock pins      8       0.753 to 0.776            0.022
+ ``cfg_clk``   registers            514     1.066 to 1.104            0.038
 =============  ===================  ======  ========================  ===========
 
 The models give the insertion delay of each clock (rising edge, with an ideal
@@ -194,15 +193,15 @@ of the table above.
 =============  ========================  ========================
  Clock         Slow, earliest to latest  Fast, earliest to latest
 =============  ========================  ========================
- ``clk``       0.820 to 2.269 ns         0.379 to 0.979 ns
- ``cfg_clk``   1.081 to 1.128 ns         0.480 to 0.509 ns
+ ``clk``       0.782 to 1.893 ns         0.364 to 0.828 ns
+ ``cfg_clk``   1.071 to 1.112 ns         0.471 to 0.493 ns
 =============  ========================  ========================
 
 The earliest ``clk`` sinks are the SRAM clock pins. The block's port budgets
 count from the mean clock arrival at its registers, which the sign-off command
-puts at 2.197 ns at the slow corner and 0.940 ns at the fast corner on
-``clk``, and at 1.131 ns and 0.507 ns on ``cfg_clk``. In functional mode every
-port register lies within 0.105 ns of that mean on ``clk`` and 0.033 ns on
+puts at 1.821 ns at the slow corner and 0.791 ns at the fast corner on
+``clk``, and at 1.126 ns and 0.495 ns on ``cfg_clk``. In functional mode every
+port register lies within 0.092 ns of that mean on ``clk`` and 0.023 ns on
 ``cfg_clk`` at the slow corner. The top should balance its own flops at the
 stream ports against that arrival. ``clk`` and ``cfg_clk`` are asynchronous,
 and neither tree needs balancing against the other.
@@ -245,10 +244,10 @@ The block's own worst slacks at sign-off, with its extracted parasitics and
 ==============  ===========  ===========
  Mode, corner    Setup (ns)   Hold (ns)
 ==============  ===========  ===========
- func, slow      +0.569       +0.265
- func, fast      +3.276       +0.064
- shift, slow     +20.611      +0.211
- shift, fast     +26.200      +0.050
+ func, slow      +0.363       +0.346
+ func, fast      +3.254       +0.109
+ shift, slow     +20.752      +0.205
+ shift, fast     +26.129      +0.054
 ==============  ===========  ===========
 
 Frame-buffer DMA
@@ -268,8 +267,8 @@ chain 7 (514 flops) on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
 rising edge of the chain's clock. ``scan_en`` is the test enable of all 341
 clock gates as well as the shift select of the scan flops, so at 1 it opens
-every gate and each flop shifts on every edge. ``scan_en`` must settle 10.5 ns
-before ``clk`` at the slow corner (4.0 ns at the fast corner), the largest
+every gate and each flop shifts on every edge. ``scan_en`` must settle 10.0 ns
+before ``clk`` at the slow corner (3.7 ns at the fast corner), the largest
 setup in the models, so it changes only in shift-speed cycles. The scan order
 is in ``tnr_scan.tsv``. The views check traces every chain through the
 delivered netlist, and a shift simulation passed through all eight. Capture
@@ -278,20 +277,23 @@ patterns were not generated.
 Antennas
 --------
 
-The abstract gives every input the gate area behind it (0.11 to 0.73 um2) and
-every output its driver's diffusion area (0.7086 um2, and 0.6324 um2 on
-``scan_out[5]``). It also gives the block's own metal on each pin's layers and
-the cumulative ratio that the block's wiring already reaches. The six inputs
-that nothing reads carry no gate area. No input has a diode inside the block.
+The abstract gives every input the gate area behind it (0.18 to 0.73 um2) and
+every output its driver's diffusion area (0.7086 um2). It also gives the
+block's own metal on each pin's layers and the cumulative ratio that the
+block's wiring already reaches. The six inputs that nothing reads carry no gate
+area. ``reg_wdata[20]`` and ``reg_wdata[21]`` have a diode
+(``sg13g2_antennanp``) inside the block, which the abstract gives as 2.0154
+um2 of diffusion area on each.
 
 The top's router must read the abstract as delivered and repair antennas on
-every net into the block. The block's own wiring brings ``reg_wdata[10]`` to a
-cumulative ratio of 195.6 of the 200 allowed. Every other input stays below
-93, the highest being ``dma_ref_tdata[31]`` at 92.4. ``reg_wdata[10]`` needs a
-diode (``sg13g2_antennanp``) beside the pin on the top's side, or a change to a
-higher layer right at the pin. Outputs are protected by their drivers. The
-kit's antenna deck passes some faults that cross a block edge, so the top's
-GDS should also go through a stricter check.
+every net into the block. The block's own wiring brings ``cfg_rst_n`` to a
+cumulative ratio of 188.2 of the 200 allowed. Seven more inputs without a
+diode lie above 100, the highest being ``reg_wdata[2]`` at 153.8, and every
+other input without one stays below 94. ``cfg_rst_n`` needs a diode beside
+the pin on the top's side, or a change to a higher layer right at the pin.
+Outputs are protected by their drivers. The kit's antenna deck passes some
+faults that cross a block edge, so the top's GDS should also go through a
+stricter check.
 
 Density
 -------

@@ -405,9 +405,9 @@ the new outline from the new ``A``.
  Other standard cells                 about 24,000      59,147            36,734
  ``A``, cell area with scan flops     about 0.69 mm2    1.30 mm2          1.116 mm2
  Core                                 3.27 x 1.09 mm    3,762.72 x        3,621.12 x
-                                                        1,254.96 um       1,205.82 um
- Cells besides fill, routed block                       91,094            60,130
- Standard-cell area, routed block                       1,472,428 um2     1,227,086 um2
+                                                        1,254.96 um       1,209.60 um
+ Cells besides fill, routed block                       91,094            63,307
+ Standard-cell area, routed block                       1,472,428 um2     1,245,413 um2
 ====================================  ================  ================  ================
 
 Each unit's share of the synthesized netlist of release 1.1 is:
@@ -472,10 +472,10 @@ ties, and the buffers are counted by their instance names.
  Clock gates                                                    24               341
  Tie cells after legalization                                   12,517           1,649
  Tie cells in the routed block                                   8,658            1,649
- Clock tree buffers and inverters, routed                        2,028            2,709
- Repair buffers and inverters (setup, slew, fan-out), routed     9,855            6,874
- Hold buffers, routed                                            1,239            917
- Port buffers, routed                                            223              223
+ Clock tree buffers and inverters, routed                        2,028            2,477
+ Repair buffers and inverters (setup, slew, fan-out), routed     9,855            6,823
+ Hold buffers, routed                                            1,239            4,320
+ Port buffers, routed                                            223              222
 ==============================================================  ===============  ===============
 
 Selections. No flop of the library has an enable pin. In release 1.0, 10,474
@@ -505,7 +505,8 @@ and a group closes at eight pins or when the next pin would take it out of a
 box of 60 x 60 um. The box follows from the density of tied pins: the channel
 of about 3.0 mm2 holds about 4.2 tied pins per 1,000 um2, so eight pins cover
 about 1,900 um2, a square of about 44 um, and a box a third wider lets most
-groups fill. The stage gives 1,649 ties, 1,501 of them with eight pins. A net
+groups fill. The stage gives 1,650 ties, 1,500 of them with eight pins, and 1,649 remain
+after legalization. A net
 in such a box carries at most a few hundred micrometres of wire, well within
 the tie's load limit. The tree step's repair would give each pin of a block a
 tie of its own, so the SRAMs' ties are kept under dont_touch from that step on.
@@ -515,11 +516,16 @@ sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for sg13g2_dfrbpq_1, so the
 12,008 flops grow by 174,236 um2 and ``A`` comes to 1.116 mm2 from 0.941 mm2
 after synthesis.
 
-Buffers. The routed block holds 2,709 clock tree buffers and inverters, more
+Buffers. The routed block holds 2,477 clock tree buffers and inverters, more
 than release 1.0's 2,028 because every gate drives a small branch of its own,
-6,874 buffers and inverters of setup, slew and fan-out repair, 917 hold cells
-and 223 port buffers. It holds 60,130 cells besides fill, the macros among
-them, with 1,227,086 um2 of standard cells.
+6,823 buffers and inverters of setup, slew and fan-out repair, 4,320 hold cells
+and 222 port buffers. Of the hold cells, 2,068 come from the routed ECO, which
+pads hold to 0.08 ns in the flow's extraction so that the sign-off's fast
+corner, with its minimum RC, keeps the 0.05 ns that the release asks for. The
+count before the ECO follows the placement more than the netlist: a build of
+the same netlist on an outline one row lower had 917. The block holds 63,307
+cells besides fill, the macros among them, with 1,245,413 um2 of standard
+cells.
 
 Synthesis warnings
 ------------------

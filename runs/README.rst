@@ -5,8 +5,8 @@ One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
 record of the same name. runs/signoff.csv holds the figures of run
-``release_1_0``, written by its whole run with ``--record``. They equal those
-of run ``signoff_commit_reset`` to the last digit.
+``release_1_1``, written with ``--record`` on its build. Those of release 1.0
+are in the file as committed at 3d3a44b.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
@@ -27,4 +27,8 @@ of run ``signoff_commit_reset`` to the last digit.
  release_1_0           GDS, whole sign-off with extra      +0.386    0.000     +0.060      none                           0, main and extra rules   1,472,427
                        rules: PASS; release run on the
                        same build: PASS
+ gates_and_ties        GDS, sign-off without drc, lvs,     +0.588    0.000     +0.063      none                           not run                   1,224,379
+                       faults and record: mutants FAIL
+ release_1_1           GDS, release run: PASS; whole      +0.363    0.000     +0.054      none                           0, main rules             1,245,413
+                       run with extra rules: running
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
