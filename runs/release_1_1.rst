@@ -84,10 +84,9 @@ those of this run (the whole run repeats them when its sign-off ends):
  cfg_clk insertion delay               1.066 to 1.104 ns, skew 0.038 ns
 =====================================  ================================================
 
-CI (``.ci/run``, the README's test command) passed in a fresh clone of commit
-a3fceea with an empty ``HOME`` in 550 s; the commits after it change the
-floorplan's row count and the ECO's hold margin, which CI's flow reaches only
-through the floorplan.
+CI (``.ci/run``, which calls ``make ci``, the README's test command) passed in
+a fresh clone of commit 7cc168b with an empty ``HOME`` in 528 s. Its floorplan
+check read the core of 3,621.12 x 1,209.60 um, 54.2% after placement.
 
 Three attempts before this one
 ------------------------------
