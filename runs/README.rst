@@ -29,6 +29,7 @@ are in the file as committed at 3d3a44b.
                        same build: PASS
  gates_and_ties        GDS, sign-off without drc, lvs,     +0.588    0.000     +0.063      none                           not run                   1,224,379
                        faults and record: mutants FAIL
- release_1_1           GDS, release run: PASS; whole      +0.363    0.000     +0.054      none                           0, main rules             1,245,413
-                       run with extra rules: running
+ release_1_1           GDS, whole sign-off with extra      +0.363    0.000     +0.054      none                           0, main and extra rules   1,245,413
+                       rules: PASS; release run on the
+                       same build: PASS
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============

@@ -15,12 +15,25 @@ section and of the integration notes are this run's.
 Whole run
 ---------
 
-When this record was written, the whole run had passed every check but the
-four that come last (``drc``, ``goals``, ``faults`` and ``record``), among
-them ``lvs``, ``gatesim``, ``mutants``, ``coverage``, ``equiv``, ``rtl``,
-``crossings``, ``slack``, ``power`` and ``ir``, and the slowest deck of the
-kit's extra DRC rules (extra0), started at 00:47 UTC, was still running. Its
-verdict is not part of this record yet.
+The make target ended with status 0 after 10,016 s. The whole run ended::
+
+    PASS  lvs          10 of 10 items passed, 1638 s
+    PASS  drc          3 of 3 items passed, 9547 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 74 s
+            note: 3 faults are planted only at a release
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Its ``drc`` item reads ``ran 862 KLayout rules``, the main and the extra ones,
+with no marker; the slowest extra deck (extra0) took 8,659 s, 2 hours 24 minutes.
+``lock`` is not applicable in a clone with no locked copy beside it. With
+``--record`` the run compares no figures and writes runs/signoff.csv instead.
+The file it wrote equals the one that the record run below wrote on the same
+build, which is the committed file.
 
 Release run
 -----------
@@ -61,9 +74,7 @@ figures it wrote to runs/signoff.csv.
 The project's checks
 --------------------
 
-The views check, the placement check and the project's own scripts ran on a
-build of the same commit in the working tree, whose DEF and abstract are
-those of this run (the whole run repeats them when its sign-off ends):
+Run by the make target after the sign-off command, on the same build:
 
 =====================================  ================================================
  Check                                 Result
@@ -168,7 +179,7 @@ Against release 1.0
                                                  SRAMs 18.0 mW            combinational 6.7,
                                                                           SRAMs 18.0 mW
  IR drop, worst rail                             0.159%                   0.150% (1.80 mV)
- DRC                                             0, main and extra        0, main rules (release run)
+ DRC                                             0, main and extra        0, main and extra
  coverage, lines / branches                      99.8% / 99.2%            99.7% / 99.1%
  mutants, all / control                          29 of 30, 15 of 20       27 of 30, 15 of 20
 ==============================================  =======================  =======================

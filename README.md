@@ -37,7 +37,7 @@ of run `release_1_0` on commit 3d3a44b.
 | Utilization | 53% at the floorplan | 52.89% at the floorplan, 55.8% routed | 52.97%, 56.6% |
 | Clock skew, registers on `clk` / insertion delay | reported | 0.218 ns / 1.59 to 1.81 ns; SRAM clock pins 0.75 to 0.78 ns | 0.140 ns / 1.30 to 1.43 ns |
 | Port skew on `clk` | at most 0.5 ns | 0.122 ns | 0.080 ns |
-| DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 590 main rules (release run); the extra rules: see Release 1.1 | 0 markers, 862 rules |
+| DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 862 rules | 0 markers, 862 rules |
 | LVS, antennas, router markers | clean | clean, 0, 0 | clean, 0, 0 |
 | Bench bit-exact on RTL and netlists (12 runs, random starts) | pass | pass | pass |
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.1% | 99.8% / 99.2% |
@@ -58,17 +58,15 @@ accounts for both causes before and after, and doc/design_review.rst gives the
 review of the release (V1 to V3). The testbench and its cases are those of
 release 1.0.
 
-On commit 7cc168b, from a clean checkout and an empty build folder,
-`signoff run signoff/tnr.toml --release` on the build of `make signoff` gave
+Release 1.1 is commit 7cc168b, and it is signed off. On that commit, from a
+clean checkout and an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave `SIGNOFF
+PASS tnr: 29 passed` with the kit's extra DRC rules in (862 rules, no marker)
+and wrote runs/signoff.csv, and the views check, the placement check and the
+project's own scripts passed; make ended with status 0 after 2 hours 47
+minutes. `signoff run signoff/tnr.toml --release` on the same build gave
 `SIGNOFF PASS tnr: 30 passed`, with all eight planted faults caught and the
-17 recorded figures of runs/signoff.csv matched, and the views check, the
-placement check and the project's own scripts passed on a build of the same
-commit with the same DEF. The whole run of `make signoff` with the kit's extra
-DRC rules had passed every check but `drc`, `goals`, `faults` and `record`
-when this README was written, and its slowest extra DRC deck was still
-running. The release run's `SIGNOFF PASS` leaves the extra rules out, so
-until the whole run gives its verdict release 1.1 is signed off without them
-(runs/release_1_1.rst).
+17 recorded figures matched (runs/release_1_1.rst). The commits after 7cc168b
+change documents and runs/ only.
 
 ## Release 1.0
 
@@ -123,7 +121,8 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
   `THREADS` (8 for the recorded runs): each stage's checkpoint records it, and
   a call with another count rebuilds the stages. The flow reaches the views in
   about 8 minutes, and the slowest deck of the kit's extra DRC rules, which runs
-  on one core, takes over 3 hours (3.5 hours in run `release_1_0`).
+  on one core, takes most of the time: 2 hours 24 minutes of the 2 hours 47
+  minutes of run `release_1_1`.
 - Release 1.0 is rebuilt from its own commit: `git checkout 3d3a44b`, then
   `make signoff THREADS=8` in an empty build folder.
 - `python3 model/generate.py` writes the bench's cases in tests/cases from the
