@@ -367,7 +367,8 @@ FRAME_SAD_RTL = $(addprefix $(FRAME_SAD_SRC)/,$(shell python3 -c 'import json; p
 INPUTS_frame_sad_src = $(FRAME_SAD_COPIED)
 INPUTS_frame_sad_synth = $(FRAME_SAD_RTL) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LEFS)
 INPUTS_frame_sad_eco = $(BUILD)/final.def $(BUILD)/stitch.tsv $(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
-    $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef flow/frame_sad.tcl $(FAST_LIB_FILES) $(COMMON_INPUTS)
+    $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef flow/frame_sad.tcl tools/frame_sad_checks.tcl \
+    $(FAST_LIB_FILES) $(COMMON_INPUTS)
 
 $(FRAME_SAD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -411,7 +412,8 @@ $(FRAME_SAD_FLOW)/frame_sad.def: $(FRAME_SAD)/eco.stamp
 	FLOW_STAGE=frame_sad FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ ECO_NETLIST=$(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
 	    CHAINS_IN=$(BUILD)/stitch.tsv CHAINS_OUT=$(FRAME_SAD_FLOW)/stitch.tsv \
 	    SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
-	    REPORTS_DIR=$(FRAME_SAD_FLOW)/reports $(BEHIND_TREE) $(LAYOUT) flow/frame_sad.tcl \
+	    REPORTS_DIR=$(FRAME_SAD_FLOW)/reports FLOW_HOOK=$(CURDIR)/tools/frame_sad_checks.tcl $(BEHIND_TREE) \
+	    $(LAYOUT) flow/frame_sad.tcl \
 	    > $(FRAME_SAD_FLOW)/logs/frame_sad.log 2>&1 || { tail -20 $(FRAME_SAD_FLOW)/logs/frame_sad.log; exit 1; }
 	@grep -h "^frame_sad:" $(FRAME_SAD_FLOW)/logs/frame_sad.log
 	cp $@ $(FRAME_SAD_FLOW)/final.def
