@@ -8,7 +8,10 @@ Each finding below was fixed in the plan, and each fix is held by a test or a
 run. Bench runs are named by their plusargs, as the sign-off command names
 them. The plan of release 1.1 (clock gates for load enables, shared ties and
 the outline of the new size) was reviewed the same way, by reading, and its
-findings are V1 to V3.
+findings are V1 to V3. The plan of release 1.2 (the frame SAD register, added
+as an ECO) was reviewed by reading too, against the released interface,
+specification and sign-off configuration as well, and its findings are W1 to
+W4.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,88 @@ the copy itself, and the frame that a commit reaches is now reported.
        ``A`` in any case.
      - The first synthesis of the release: ``A`` of 1.116 mm2, core
        3,621.12 x 1,209.60 um; the target check's 52.89% at the floorplan.
+
+The review of release 1.2 worked cases through the ECO and the new crossing.
+Each fix below is part of the release's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A new gate hung on the nearest leaf of the clock tree drives all of its
+       group's clock pins, 32 for the held word and ``FSAD``. That breaks the
+       fan-out limit of 8, and 32 pins alone put about 94 fF on
+       sg13g2_slgcp_1, a rise transition near 0.39 ns, against the clock slew
+       limit. Every released leaf already drives eight flops, so none has a
+       pin to spare. A gate below a leaf also clocks its flops late, and an ECO
+       stage that times only ``func`` would leave hold on the new scan
+       connections to be found in ``shift`` at sign-off.
+     - high
+     - Each gate stands with its group and drives a branch of leaf buffers of
+       at most eight flops each, hung one level above a leaf of its tree, so
+       the branch is balanced like release 1.1's gated branches. About 12
+       clock buffers join the cell budget, and the ECO repairs hold in both
+       modes.
+     - The whole sign-off of the ECO's configuration: electrical, clocks, and
+       setup and hold in ``func`` and ``shift`` at both corners. The target
+       script's skew at the new flops.
+   * - W2
+     - A read at 0x22 adds a source to every bit of the read data register, so
+       an ECO that replaces each cone ending at a changed register takes the
+       whole read cone. The address compares and the update and strength
+       selects in that cone are shared with the enables of the size, update
+       and strength gates, so removing it leaves those enables undriven. A
+       write to ``UPD3`` at 0x0B then never loads, and equivalence and the
+       testbench fail. The removed cells have
+       generated names, so no exception to the frozen check could list them
+       without excusing every logic cell.
+     - high
+     - The read cone is patched, not replaced. It gives 0 at 0x22, so each
+       read data bit takes one added term, the ``FSAD`` bit with a shared
+       decode of a read at 0x22, ORed with the old data input or in place of
+       its tie. Only the new registers and gates with their data and enable
+       cones are added, nothing is removed, and placement is kept with no
+       exception.
+     - The sign-off's frozen item with no exception. Its equivalence and RTL
+       checks against the patched copy. The patched testbench's register runs
+       on the ECO's netlist.
+   * - W3
+     - The deepest path from ``reg_addr`` runs through the read selects into
+       the read data register, and the added term lies on it. It adds 0.1 to
+       0.3 ns at the slow corner, more than 10 ps and more than 2% of an arc
+       of a few nanoseconds. The new decode can also become the shortest path
+       and move the hold arcs.
+     - medium
+     - The target of 2% or 10 ps against release 1.1's views holds for the
+       stream ports only. The register port's arcs are held to the port's
+       9 ns budget, which the sign-off times, and the integration notes tell
+       the top to time that port again with the new views.
+     - The views check against release 1.1's views, with the register port's
+       arcs reported apart. The sign-off's port budgets.
+   * - W4
+     - ``cfg_rst_n`` falls just before frame 10 ends and stays low for four
+       frame times. Frame 10's word, number 2, waits in the held word while
+       frames 11 to 14 are not reported. When the reset ends in frame 15,
+       ``FSAD`` takes frame 10 and then frame 15, number 3, and firmware
+       compares the sums of frames five apart as if they were successive.
+     - low
+     - A request that stands across a register reset is acknowledged after the
+       reset without loading ``FSAD``, so the first value after a register
+       reset comes from a frame that ended after it. The register side arms
+       only once it has seen the synchronized request low.
+     - A run of the patched testbench with a register reset held over several
+       frames, which checks the first ``FSAD`` value after it against the
+       model (@@TBD: name of the bench run@@).
+
+The same reading also worked through these cases and found no fault: the
+width of the 30-bit sum, the last searched block in a padded bottom tile row
+and at 128x16, the held word staying stable until ``FSAD`` takes it, a read
+meeting the load, a core reset at each step of the handshake, the existing
+bounds between the clocks covering the new crossing, and the abstract staying
+equal while no port net changes.

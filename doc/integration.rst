@@ -3,12 +3,50 @@ Integration notes
 
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
 level. ``make views`` writes the hand-off views to ``build/flow/views`` and
-checks them against each other and against the routed block. Every figure
-below comes from release run ``release_1_1`` (runs/) unless it names another
-run.
+checks them against each other and against the routed block. Figures of
+release 1.2 come from its sign-off run (@@TBD: name of the release 1.2 run@@)
+and are marked so. Every other figure comes from release run ``release_1_1``
+(runs/) and describes the part of the block that release 1.2 leaves in place.
 
-Changes since release 1.0
--------------------------
+Changes by release
+------------------
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the read-only register ``FSAD`` at 0x22, the sum of the
+winning SADs of the last complete frame (see the interface, section Frame SAD
+statistic). It is made as an ECO on release 1.1's routed block and moves,
+resizes or removes no existing cell (see the specification, section Release
+1.2: the frame SAD register as an ECO). Pins, outline, the abstract, clocks,
+supplies and the timing of the stream ports do not change. The constraints do
+not change either, because the new crossing between ``clk`` and ``cfg_clk``
+falls under the bounds that they already set.
+
+The top must take the new views and time the register port again with them.
+The added read term lies on the path from ``reg_addr`` through the read
+selection into the read data register, so the register port's arcs change.
+The block's sign-off holds them to the port's 9 ns budget, but not to release
+1.1's figures (see the design review, W3). The stream ports' arcs stay within
+2% or 10 ps of release 1.1's, which the views check compares, with the
+register port's arcs reported apart.
+
+=============================================  ========================  ==================================
+ Figure                                        Release 1.1               Release 1.2
+=============================================  ========================  ==================================
+ Flops / clock gates                           12,008 / 341              12,109 / 344
+ Cells besides fill, routed                    63,307                    @@TBD: cells besides fill@@
+ Standard-cell area, routed                    1,245,413 um2             @@TBD: area@@ um2
+ Power, workload, typical corner               51.8 mW                   @@TBD: power@@ mW
+ Stream ports' arcs, widest change                                       @@TBD: stream arcs, slow@@ ps slow,
+                                                                         @@TBD: stream arcs, fast@@ ps fast
+ Register port's arcs, widest change                                     @@TBD: register arcs, slow@@ ns slow,
+                                                                         @@TBD: register arcs, fast@@ ns fast
+ Scan chain lengths, chains 0 to 6 / chain 7   1,641 to 1,643 / 514      @@TBD: chains 0 to 6@@ / 550
+=============================================  ========================  ==================================
+
+Release 1.1
+~~~~~~~~~~~
 
 Release 1.1 has the same ports as release 1.0, and every pin keeps its name,
 direction and edge. The block is smaller because groups of flops that load
@@ -37,6 +75,14 @@ them all. In functional mode ``scan_en`` is 0 and each gate follows its own
 enable, which needs nothing from the top. The registers behind the gates have
 a longer insertion delay than in release 1.0, and the top's flops at the
 stream ports must be balanced against the new arrival (see `Clocks`_).
+
+Release 1.1's routed ECO repairs hold to 0.08 ns on every endpoint in the
+flow's nominal extraction. The margin covers a gap of 17 ps that was seen on
+one SRAM mask input (``A_BM[23]`` of a current-tile SRAM), where the sign-off's
+fast corner, with its minimum RC, read +0.043 ns and the flow's extraction
++0.060 ns. The repair added 2,068 hold cells, 4,320 in all, and the top
+inherits them in the block's area and power. Release 1.2 keeps them, because
+the ECO does not change the frozen layout.
 
 Views
 -----
@@ -170,12 +216,12 @@ Clocks
 
 ``clk`` drives a tree to the registers, and the SRAM clock pins have their own
 branch, which reaches them ahead of the registers because the read path needs
-the time. ``cfg_clk`` has a small tree on the west. The block holds 341 clock
-gates (sg13g2_slgcp_1), one for each group of eight or more flops of one
-domain that loads under one enable. Each gate is a sink of its clock's tree
-and drives a small branch of its own, and the trees are balanced to the flops
-behind the gates. At the slow corner, with extracted parasitics and no
-derate, the trees give:
+the time. ``cfg_clk`` has a small tree on the west. The block holds 344 clock
+gates (sg13g2_slgcp_1), 341 of them since release 1.1, one for each group of
+eight or more flops of one domain that loads under one enable. Each gate is a
+sink of its clock's tree and drives a small branch of its own, and the trees
+are balanced to the flops behind the gates. At the slow corner, with
+extracted parasitics and no derate, the trees give:
 
 =============  ===================  ======  ========================  ===========
  Clock         Sinks                Count   Insertion delay (ns)      Skew (ns)
@@ -184,6 +230,16 @@ derate, the trees give:
  ``clk``       SRAM clock pins      8       0.753 to 0.776            0.022
  ``cfg_clk``   registers            514     1.066 to 1.104            0.038
 =============  ===================  ======  ========================  ===========
+
+These are release 1.1's figures. Release 1.2 adds 65 registers on ``clk`` and
+36 on ``cfg_clk``, on branches of their own hung into the existing trees:
+
+=============  ======  ================================================  ==================================
+ Clock         Count   Insertion delay of the new registers (ns)         Skew, all registers (ns)
+=============  ======  ================================================  ==================================
+ ``clk``       65      @@TBD: insertion delay, new clk registers@@       @@TBD: clk skew, release 1.2@@
+ ``cfg_clk``   36      @@TBD: insertion delay, new cfg_clk registers@@   @@TBD: cfg_clk skew, release 1.2@@
+=============  ======  ================================================  ==================================
 
 The models give the insertion delay of each clock (rising edge, with an ideal
 edge at the clock pin). They carry the delivered parasitics, whose slow
@@ -239,16 +295,16 @@ block's constraints for these paths and must not put the two clocks in one
 clock group.
 
 The block's own worst slacks at sign-off, with its extracted parasitics and
-5% OCV, are:
+5% OCV, are given in ns for each release:
 
-==============  ===========  ===========
- Mode, corner    Setup (ns)   Hold (ns)
-==============  ===========  ===========
- func, slow      +0.363       +0.346
- func, fast      +3.254       +0.109
- shift, slow     +20.752      +0.205
- shift, fast     +26.129      +0.054
-==============  ===========  ===========
+==============  ===========  ===========  ==============================  ==============================
+ Mode, corner    Setup, 1.1   Hold, 1.1    Setup, 1.2                      Hold, 1.2
+==============  ===========  ===========  ==============================  ==============================
+ func, slow      +0.363       +0.346       @@TBD: setup, func, slow@@      @@TBD: hold, func, slow@@
+ func, fast      +3.254       +0.109       @@TBD: setup, func, fast@@      @@TBD: hold, func, fast@@
+ shift, slow     +20.752      +0.205       @@TBD: setup, shift, slow@@     @@TBD: hold, shift, slow@@
+ shift, fast     +26.129      +0.054       @@TBD: setup, shift, fast@@     @@TBD: hold, shift, fast@@
+==============  ===========  ===========  ==============================  ==============================
 
 Frame-buffer DMA
 ----------------
@@ -262,10 +318,13 @@ frame at every legal frame size. The interface description gives the rule.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 (1,641 to 1,643 flops) run on ``clk``,
-chain 7 (514 flops) on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
+There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on
+``cfg_clk``. In release 1.2 chains 0 to 6 hold
+@@TBD: chain lengths, chains 0 to 6@@ flops and chain 7 holds 550, which are
+release 1.1's 1,641 to 1,643 and 514 with the 65 and 36 new flops inserted
+near them. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
-rising edge of the chain's clock. ``scan_en`` is the test enable of all 341
+rising edge of the chain's clock. ``scan_en`` is the test enable of all 344
 clock gates as well as the shift select of the scan flops, so at 1 it opens
 every gate and each flop shifts on every edge. ``scan_en`` must settle 10.0 ns
 before ``clk`` at the slow corner (3.7 ns at the fast corner), the largest

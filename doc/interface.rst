@@ -3,8 +3,8 @@ Maipure-TNR interface
 
 The block has three AXI4-Stream links and a register port. The core runs on
 ``clk`` and the registers on ``cfg_clk``, which is asynchronous to it. Each
-domain has its own active-low reset, asserted asynchronously and released
-through a synchronizer in its own domain.
+domain has its own active-low reset, which passes a synchronizer in its own
+domain (see `Resets`_).
 
 Ports
 -----
@@ -117,6 +117,9 @@ zero.
                                    read: [0] busy, [1] ignored                  0
  0x21      ``STATUS``      RO      [0] core holds a set, [1] core busy,         0
                                    [3:2] first frame of the set
+ 0x22      ``FSAD``        RO      from release 1.2: [29:0] sum of the winning  0
+                                   SADs of the last complete frame, [31:30]
+                                   its frame number
 =========  ==============  ======  ===========================================  ==================
 
 ``SIZE`` holds the width in units of 32 and the height in units of 16, so that
@@ -125,6 +128,9 @@ to 1280 and a height outside 16 to 720 are stored clamped to the nearest legal
 value. The reset update table is (1, 0), (0, 1), (3, 0), (0, 2), (-1, 0),
 (0, -1), (-3, 0) and (0, -2). The reset strength table ``K[0]`` to ``K[15]`` is
 4, 6, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56 and 63.
+
+``FSAD`` is described under `Frame SAD statistic`_. Release 1.1 reads 0 at
+0x22, and ``ID`` is the same in both releases.
 
 Commit
 ------
@@ -168,6 +174,56 @@ when the acknowledge is seen.
 Until the first commit after power-up the core keeps ``isp_tready`` and
 ``dma_ref_tready`` low.
 
+Frame SAD statistic
+-------------------
+
+``FSAD`` tells firmware how well the last complete frame matched its
+reference. Bits 29:0 hold the sum of the winning SAD ``S(bx, by)`` of every
+searched block of the frame, which is the SAD of the winning candidate without
+its penalty (see the specification, section Motion estimation). Bits 31:30
+hold the frame's number, ``tuser[2:1]`` of its ISP frame. Blocks that lie
+wholly in padded lines are not searched and add nothing. The largest sum, 3,600
+blocks of 16 x 16 x 1,023, is 942,796,800, which is below 2^30, so the sum
+never saturates.
+
+The core adds each block's ``S`` to a 30-bit accumulator (``sum_q``) when the
+block's winner is written to the vector field, and starts again from 0 at block
+(0, 0). A frame is complete when the winner of its last searched block,
+``(BW-1, BH-1)``, is decided. At that block the core loads the new sum and the
+frame number into a 32-bit held word (``held_q``) and raises its request
+(``request_q``), but only while no handshake runs, that is while the request
+and the synchronized acknowledge are both low. The held word changes at no
+other time.
+
+The held word reaches ``FSAD`` through a four-phase handshake:
+
+1. The request passes a two-stage synchronizer into ``cfg_clk``.
+2. When the register side sees the request high while its acknowledge
+   (``ack_q``) is low, it loads all 32 bits of ``FSAD`` from the held word and
+   raises the acknowledge, both at the same edge.
+3. The acknowledge passes a two-stage synchronizer into ``clk``, and the core
+   drops the request when it sees the acknowledge.
+4. The register side drops the acknowledge when it sees the request low, and
+   the core may raise its next request once it sees the acknowledge low.
+
+``FSAD`` loads at most four ``cfg_clk`` cycles (80 ns) after the request
+rises, and the whole handshake ends within about 220 ns. A frame lasts far
+longer, so in normal operation every frame is reported, and ``FSAD`` holds
+frame ``n`` from well before the last output beat of frame ``n`` until frame
+``n + 1`` is reported.
+
+A frame that ends while a handshake still runs is not reported, and ``FSAD``
+keeps the older frame, whose number shows it. This happens while a register
+reset holds the register side (see `Register reset alone`_). A frame cut short
+by a core reset is never reported, because its last block is never decided.
+
+Firmware reads ``FSAD`` once a frame, for example after the last output beat
+of each frame, and compares the sums of successive frames. The frame numbers
+of two reads that it compares must differ by 1 modulo 4, and both frames must
+have the same size. A sharp rise of the sum marks a scene cut. The firmware
+then commits a strength table that filters less (larger ``K`` values) and
+commits the usual table again once the sums settle.
+
 Resets
 ------
 
@@ -207,6 +263,34 @@ frame start. The reference stream counts as behind when the difference is 2.
 Output starts with the first matched frame. Frame numbers are compared only
 after a core reset, and in normal operation the streams must stay in step.
 
+For the frame SAD statistic, ``rst_n`` clears the accumulator and the request
+and keeps the held word. ``FSAD`` and the register side of the handshake are
+not touched. The frame that the reset cuts short is never reported, and the
+sum starts again at block (0, 0) of the first matched frame. At each step of
+the handshake a core reset alone does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step when the core reset starts
+     - Outcome
+   * - Idle
+     - ``FSAD`` keeps the last frame reported.
+   * - Request raised, not yet seen by the register side
+     - The request falls. If the register side's synchronizer has already
+       caught it, ``FSAD`` loads the whole held word and the handshake ends
+       as usual. Otherwise ``FSAD`` keeps the older frame, and the frame that
+       raised the request is not reported.
+   * - Request seen and acknowledge raised
+     - ``FSAD`` already holds the frame. The request falls with the reset, and
+       the acknowledge falls when the register side sees it low.
+   * - Request dropped, acknowledge still high
+     - Nothing changes, and the acknowledge falls as usual.
+
+In every case the core raises no new request until it sees the acknowledge
+low, and the held word does not change before then.
+
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -218,6 +302,43 @@ whole new one. The register side raises no request until the core's
 acknowledge has fallen. After a register reset, a later core reset leaves the
 core idle until the next commit.
 
+For the frame SAD statistic, ``cfg_rst_n`` returns ``FSAD``, the acknowledge
+and the register side's armed flag (``armed_q``) to 0, and the core keeps its
+accumulator, held word and request. After the reset the register side arms in
+the first cycle in which it sees the synchronized request low, and ``FSAD``
+loads only while it is armed. A request that it sees high in the first cycle
+after the reset ends is acknowledged without loading ``FSAD``, so the first
+value after a register reset comes from a frame that ended after it, or in its
+last two ``cfg_clk`` cycles, before the request had passed the synchronizer.
+An older frame's number could otherwise alias with the frames that follow (see
+the design review, W4). At each step of the handshake a register reset alone
+does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step when the register reset starts
+     - Outcome
+   * - Idle
+     - ``FSAD`` reads 0 until the next frame is reported.
+   * - Request raised, not yet seen by the register side
+     - Nothing acknowledges the request during the reset, so it stands, and
+       frames that end meanwhile are not reported. After the reset it is
+       acknowledged without loading ``FSAD``, which reads 0 until the next
+       frame is reported.
+   * - Request seen and acknowledge raised
+     - ``FSAD`` and the acknowledge return to 0. If the core has seen the
+       acknowledge, it drops the request and the handshake ends. Otherwise the
+       request stands and is acknowledged after the reset without loading
+       ``FSAD``. Either way ``FSAD`` reads 0 until the next frame is
+       reported.
+   * - Request dropped, acknowledge still high
+     - The acknowledge falls with the reset, which ends the handshake.
+       ``FSAD`` reads 0 until the next frame is reported.
+
+A register reset held over several frames therefore reports none of them.
+
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,6 +346,12 @@ A request that is high in the first ``cfg_clk`` cycle after the register reset
 ends is taken as a new access. The stream ports accept beats only as described
 above, and a beat held valid across the end of a core reset is transferred when
 ``tready`` rises.
+
+A read of ``FSAD`` in the first ``cfg_clk`` cycle after the register reset
+ends returns 0, because ``FSAD`` cannot load before the register side has
+armed. A core reset does not reach ``FSAD``, so a read in the first
+``cfg_clk`` cycle after a core reset ends returns the whole value that
+``FSAD`` holds, as at any other time.
 
 Requests that meet
 ------------------
@@ -241,4 +368,15 @@ Requests that meet
  register write and commit load in one cycle       cannot meet: the port serves one access
  register reset during a commit                    the frame uses the whole old or new set
  core reset during a commit                        the set is offered again after the reset
+ ``FSAD`` read at the edge where ``FSAD`` loads    the whole old value, never a mix, because
+                                                   ``FSAD`` loads its 32 bits at one edge and
+                                                   the read data register (``rdata_q``) takes
+                                                   them at one edge. A read an edge later
+                                                   returns the whole new value.
+ frame ends while an ``FSAD`` handshake runs       the frame is not reported, and ``FSAD``
+                                                   keeps the older frame and its number
+ core reset during an ``FSAD`` request             the request is taken whole or not at all
+ register reset during an ``FSAD`` request         the request is acknowledged after the reset
+                                                   without loading ``FSAD`` (design review,
+                                                   W4)
 =================================================  ===========================================

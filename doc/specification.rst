@@ -102,6 +102,8 @@ least score. Among equal scores the lower rank wins, whatever the order in
 which the hardware computes them. The winner's vector is written to
 ``F[by * 80 + bx]`` before the next block reads the field, and its SAD (not the
 score) is kept as the block's winning SAD ``S(bx, by)`` for the tile's blend.
+From release 1.2 the winning SADs of each frame are also summed into the
+register ``FSAD`` (see the interface, section Frame SAD statistic).
 
 The left neighbour of blocks 1 and 3 and the above-right neighbour of block 2
 are the block just searched, so their winners feed the next block directly.
@@ -344,6 +346,7 @@ Units
  ``u_luma_blend``      ``tnr_blend``         ``LANES`` blend lanes, accumulation, k table, output mix
  ``u_chroma_blend``    ``tnr_blend``         the same for interleaved chroma
  ``u_out``             ``tnr_out``           pixel pairs to ``dma_out``
+ ``u_frame_sad``       ``tnr_frame_sad``     frame SAD statistic and ``FSAD`` (from release 1.2)
 =====================  ====================  ==========================================================
 
 Memories, clock gates (sg13g2_slgcp_1), synchronizers and reset synchronizers
@@ -352,6 +355,13 @@ sit behind the wrappers ``tnr_sram``, ``tnr_clock_gate``, ``tnr_sync`` and
 macro input comes from a register and every output bit drives only a capture
 register, because the macro's clock-to-output (6.4 to 6.6 ns at the slow
 corner) leaves little of the 8.51 ns period.
+
+``u_frame_sad`` holds the accumulator, the held word and the request in
+``clk``, and the acknowledge, the armed flag and ``FSAD`` in ``cfg_clk``. The
+request and the acknowledge each cross through a two-stage synchronizer without
+reset. The unit takes the search's field write strobe and block coordinates,
+the four winning SADs of the tile, the frame size in blocks and the frame
+number of the tile, and gives ``FSAD`` to the read selection of ``u_regs``.
 
 Load enables are clock gates. No flop of the kit has an enable pin, so every
 group of eight or more flops of one clock domain that loads under one enable is
@@ -363,7 +373,7 @@ holds one gate for each of its groups, all on the root clock. Groups of fewer
 than eight flops keep their selections, and so do the best score and rank of the
 one-cycle compare and the table entries that take the winning vector, because a
 gate's enable must be ready before its clock, which arrives earlier than the
-flops' clock. The block holds 341 gates.
+flops' clock. The block holds 344 gates, 341 of them since release 1.1.
 
 Some rules follow from the exact enables:
 
@@ -527,6 +537,38 @@ the same netlist on an outline one row lower had 917. The block holds 63,307
 cells besides fill, the macros among them, with 1,245,413 um2 of standard
 cells.
 
+Release 1.2 adds the cells of ``u_frame_sad`` and one term on each bit of the
+read data register, placed by the ECO on release 1.1's routed block (see
+`Release 1.2: the frame SAD register as an ECO`_). Synthesis of the patched
+copy with the release's settings gives
+@@TBD: standard cells after synthesis of the patched copy@@ standard cells
+against 49,083, and the ECO takes from it only the new registers and gates
+with their cones. The ECO adds:
+
+==============================================  ==============================================
+ Cells                                          Added
+==============================================  ==============================================
+ Scan flops                                     101: accumulator 30, held word 32, ``FSAD`` 32,
+                                                handshake 7
+ Clock gates                                    3
+ Logic                                          @@TBD: logic cells added@@ (30-bit adder,
+                                                frame-end compare, handshake, decode of
+                                                0x22 and 32 read terms)
+ Ties                                           @@TBD: tie cells added@@
+ Clock buffers of the new branches              @@TBD: clock buffers added@@ (about 12 planned)
+ Repair buffers and inverters                   @@TBD: repair cells added@@
+ Hold cells                                     @@TBD: hold cells added@@
+ Total                                          @@TBD: cells added in all@@ (at most 1,000)
+==============================================  ==============================================
+
+The seven flops of the handshake are the request, the acknowledge, the armed
+flag and the two stages of each synchronizer. The held word and the
+synchronizers have no reset, so their 36 reset pins are tied high and share
+ties as the release's tied pins do. The block then holds 12,109 flops and 344
+clock gates, and the routed block holds
+@@TBD: cells besides fill, release 1.2@@ cells besides fill with
+@@TBD: standard-cell area, release 1.2@@ um2 of standard cells.
+
 Synthesis warnings
 ------------------
 
@@ -624,8 +666,92 @@ asynchronous: every crossing goes through a two-stage synchronizer or is held
 stable and qualified by a synchronized handshake (the commit set), and each
 crossing path is bounded to one ``clk`` period in the constraints.
 
+Release 1.2 adds a crossing in each direction in ``u_frame_sad``. The request
+passes a two-stage synchronizer into ``cfg_clk`` and the acknowledge one into
+``clk``. Neither synchronizer has a reset, so each side sees the other's level
+as soon as its own reset ends. The held word is a qualified crossing like the
+commit set. It loads only at the edge that raises the request, while the
+request and the synchronized acknowledge are both low, and ``FSAD`` takes it
+only once the synchronized request is high, two ``cfg_clk`` periods or more
+after the held word was launched. The bound of one ``clk`` period between the
+two clocks, which the released constraints already set in both directions,
+covers these paths, so the constraints do not change.
+
+The gate of ``FSAD`` also opens while the register reset is asserted, like the
+gates of the other registers whose reset value is read (see `Units`_). The
+gates of the accumulator and the held word are exact: the accumulator's opens
+on the field write strobe, and the held word's only for the last block of a
+frame while no handshake runs.
+
 In scan shift (mode ``shift``) both clock ports run at 25 MHz from the tester,
 ``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
 clock gate. There are eight chains, stitched by location after global
 placement. The ``cfg_clk`` registers form a chain of their own, and no chain
 ends on a synchronizer's first stage.
+
+Release 1.2: the frame SAD register as an ECO
+---------------------------------------------
+
+Release 1.2 adds ``FSAD`` to a block whose release 1.1 is signed off and
+whose views the camera top is closed around. It is therefore built as an ECO
+on release 1.1's routed database, and the flow is not run again. Ports, pins,
+outline, the abstract, clocks, modes, cycle timing, every output beat and
+every target of the requirements stay as released.
+
+The frozen design is release 1.1. Its RTL, constraints and scripts stay as
+they are, and make rebuilds its routed database from them. The RTL change,
+with the reference model's and the testbench's, is a set of patches in
+``eco/frame_sad/``, which make applies to a copy of the checkout in the build
+folder. The copy is synthesized with the release's settings. The ECO stage
+then works on release 1.1's routed database:
+
+1. It takes from the copy's netlist the new registers and clock gates, found
+   by register name under ``u_frame_sad``, with the cones that drive their
+   data, enable and reset pins back to registers, ports and constants of the
+   released design. It removes no existing cell, because the released cones
+   share logic: the read decode also drives the enables of the size, update
+   and strength gates.
+2. Each bit of the read data register (``u_regs.rdata_q``) takes one added
+   term, the ``FSAD`` bit ANDed with a shared decode of a read at 0x22, ORed
+   with the bit's old data input. Where that input is tied, the term takes the
+   tie's place. The released read cone gives 0 at 0x22, so the result equals
+   the patched RTL.
+3. The new cells are placed beside the pins that they connect to, while every
+   existing cell stays locked.
+4. Each new gate stands with its group and drives a branch of leaf buffers,
+   each with at most eight flops, hung one level above a leaf of its clock's
+   tree so that the branch is balanced like the gated branches of release
+   1.1. The kit's fan-out limit of 8 holds on clock nets too, and 32 clock
+   pins on one gate would also break the clock slew limit. The new flops
+   without a gate get a leaf of their own, hung the same way.
+5. The new flops are stitched into the chains of their own domain, near them,
+   and the block keeps eight chains.
+6. Setup and hold are repaired in ``func`` and in ``shift`` at both corners,
+   with each corner's parasitics as the sign-off scales them, by new cells
+   only.
+7. Only the touched nets are routed again.
+
+The GDS and the views follow as for the release.
+
+The ECO has a sign-off configuration of its own, ``tnr_frame_sad``, which
+includes the locked limits unchanged and reads the patched copy's RTL and
+testbench and the ECO's layout. Its frozen table starts from release 1.1's
+routed DEF and keeps ports, pins, pin order, outline and placement, with no
+exception. Its own targets are:
+
+=================================================  ===================================
+ Target                                            Limit
+=================================================  ===================================
+ Cells added by the ECO                            at most 1,000
+ Abstract                                          equal to release 1.1's
+ Stream ports' arcs of the timing views            within 2% or 10 ps of release 1.1's
+ Power, workload at 117.5 MHz, typical corner      at most 52.8 mW (release 1.1's
+                                                   51.8 mW plus 1 mW)
+=================================================  ===================================
+
+The register port's arcs change, because the added term lies on its read
+path. They are held to the port's 9 ns budget, which the sign-off times (see
+the design review, W3). ``make signoff`` rebuilds release 1.1 to its routed
+database, applies the ECO and signs off the ECO's configuration, which is the
+delivered block. Release 1.1's own sign-off stands in its run record and is
+run again from its commit.

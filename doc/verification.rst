@@ -211,6 +211,26 @@ unreset flop before the first sample. The DMA of that testbench now keeps
 ``dma_out_tready`` low until the streams start, as an idle DMA does, and the
 fault is caught. The other checks caught their faults as they stood.
 
+Release 1.2
+-----------
+
+The testbench and the cases of release 1.1 stay as they are in the checkout.
+Release 1.2 changes the reference model and the testbench by patches, which
+make applies with the RTL change to a copy of the checkout, and the ECO's
+sign-off configuration runs the copy's testbench on the patched RTL and on the
+ECO's netlist. The model gives the expected ``FSAD`` of every frame of each
+case, and the testbench adds its checks of ``FSAD`` to these runs:
+
+=============================  ==================================================================
+ Run                           Checks added
+=============================  ==================================================================
+ @@TBD: run@@                  @@TBD: the patched bench's checks of FSAD, run by run@@
+=============================  ==================================================================
+
+@@TBD: new checks seen to fail on a broken copy, with the copy, run and first failure@@
+
+@@TBD: coverage and mutant figures of the patched copy, with any survivor in u_frame_sad or the read path@@
+
 Known weaknesses
 ----------------
 
