@@ -221,15 +221,59 @@ sign-off configuration runs the copy's testbench on the patched RTL and on the
 ECO's netlist. The model gives the expected ``FSAD`` of every frame of each
 case, and the testbench adds its checks of ``FSAD`` to these runs:
 
-=============================  ==================================================================
- Run                           Checks added
-=============================  ==================================================================
- @@TBD: run@@                  @@TBD: the patched bench's checks of FSAD, run by run@@
-=============================  ==================================================================
+=====================  ==========================================================================
+ Run                   Checks added
+=====================  ==========================================================================
+ ``workload``,         ``FSAD`` after the last output beat of every frame, against the model;
+ ``paced``,            ``size_128x48`` has a padded bottom tile row
+ ``backpressure``,
+ ``size_128x48``
+ ``registers``         reset value 0, a write to ``FSAD`` is ignored, 0x22 among the mapped
+                       addresses; at the end a core reset with the request low and the
+                       acknowledge high, then ``FSAD`` and ``ID`` read in the first ``cfg_clk``
+                       cycle after it
+ ``core_reset_gap``    a core reset in frame 0 (``FSAD`` stays 0), and one with the request
+                       high before the acknowledge (``FSAD`` keeps the older frame); frames 4 and
+                       5 are then reported
+ ``core_reset_sof``    a core reset in frame 0, and one with request and acknowledge both high
+                       (``FSAD`` holds frame 2 whole); frames 4 and 5 are then reported
+ ``cfg_reset``         ``FSAD`` around the three register resets of the run; frames 3 and 4
+                       against the register set that the output shows was used
+ ``ties``              a register reset at each step of the handshake (frames 1, 3 and 5),
+                       each followed by reads of ``FSAD``, ``ID`` and ``FSAD`` from the first
+                       ``cfg_clk`` cycle after it; frame 7 ends while frame 6's acknowledge is
+                       high and is not reported
+ ``vx_sweep``          a register reset held over three frame ends: ``FSAD`` reads 0 until
+                       frame 4, which ended after the reset, is reported (design review, W4)
+ ``size_wmin``         the smallest frame, 128x16: frame 2 ends while frame 1's request waits,
+                       so ``FSAD`` shows frame 1
+ ``size_1280x32``      a read of ``FSAD`` in the edge that loads it gives the whole old value,
+                       and the next read the new one
+=====================  ==========================================================================
 
-@@TBD: new checks seen to fail on a broken copy, with the copy, run and first failure@@
+To hold the handshake at one step, a run stops ``cfg_clk`` low and restarts it
+on chosen edges, and the step follows from counting edges. Each placement was
+confirmed once with a probe build that is not part of the testbench. The model
+writes ``fsad.hex`` beside each case's other files, and those files come out
+byte for byte as released.
 
-@@TBD: coverage and mutant figures of the patched copy, with any survivor in u_frame_sad or the read path@@
+Run on the patched copy (``--only design,bench`` and ``--only
+coverage,mutants``): every run passes, with ``FIGURE tile_cycles`` 1,754 and
+``tile_cycles_wmin`` 1,295; the runs take 22.2 s of processor time against
+20.5 s before. Coverage is 99.70% of lines and 99.16% of branches, and
+``tnr_frame_sad`` is covered in full. The sign-off's draw caught 28 of 30
+mutants and 15 of 20 in control logic; three of its mutants fell in
+``tnr_frame_sad``, and none survives there or in the read path. The seven
+survivors lie in release 1.1's logic.
+
+Copies of the RTL broken by hand, each run once: without the armed flag
+(caught in ``ties`` and ``vx_sweep``), with the request not cleared by a core
+reset (``core_reset_gap``), with the sum not restarted at a frame's first block
+(every run), and with ``FSAD`` not cleared by a register reset (``cfg_reset``,
+``ties`` and ``vx_sweep``). The four-state run reads ``FSAD`` after each reset
+and failed on a copy whose ``FSAD`` has no reset. Of 27 such changes to
+``tnr_frame_sad`` and the read path, 17 were caught; the ten others are listed
+below.
 
 Known weaknesses
 ----------------
@@ -267,3 +311,25 @@ Known weaknesses
 * The gates of groups whose reset value is read also open in reset. The
   reason is the two-state simulators, which see no reset edge when a run starts
   in reset. Hardware holds those flops by their clear pins.
+* Release 1.2: no case sums above 4,506,369, so bits 23 to 29 of the
+  accumulator and of ``FSAD`` are never above 0 in a run. Frames large enough
+  to reach them do not fit the testbench's time.
+* Release 1.2: the held word's load condition without its term ``~ack_seen``
+  passes every run. The difference shows at the ports only when a frame's last
+  block is decided in the one ``clk`` cycle before the synchronized
+  acknowledge falls, which the testbench cannot place from the ports.
+* Release 1.2: six more hand-made changes show nothing at the ports in any run
+  that was set up: the sum not cleared by a core reset, the take without
+  ``~ack_q``, the acknowledge falling early, the armed flag set at all times,
+  ``FSAD``'s gate without its reset term, and the gate keyed on the
+  synchronized request alone.
+* Release 1.2: the core reset with the request low and the acknowledge high
+  ends the ``registers`` run, so no later frame is checked after it.
+* Release 1.2: in both core reset runs the first reset comes while frame 0's
+  seventh tile is processed, so the last 1,024 (``core_reset_gap``) and 525
+  (``core_reset_sof``) output beats of frame 0 are never compared. The
+  testbench checks that this reset comes before frame 0's last tile is
+  searched and expects ``FSAD`` 0 there.
+* Release 1.2: placing a reset at a handshake step assumes two-stage
+  synchronizers, a 20 ns ``cfg_clk``, and three ``clk`` periods longer than a
+  ``cfg_clk`` period by more than 1 ns, which holds at 8.51 ns.
