@@ -368,7 +368,7 @@ INPUTS_frame_sad_src = $(FRAME_SAD_COPIED)
 INPUTS_frame_sad_synth = $(FRAME_SAD_RTL) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LEFS)
 INPUTS_frame_sad_eco = $(BUILD)/final.def $(BUILD)/stitch.tsv $(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
     $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef flow/frame_sad.tcl tools/frame_sad_checks.tcl \
-    $(FAST_LIB_FILES) $(COMMON_INPUTS)
+    constraints/$(DESIGN_NAME)_shift.sdc $(FAST_LIB_FILES) $(COMMON_INPUTS)
 
 $(FRAME_SAD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -412,6 +412,7 @@ $(FRAME_SAD_FLOW)/frame_sad.def: $(FRAME_SAD)/eco.stamp
 	FLOW_STAGE=frame_sad FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ ECO_NETLIST=$(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
 	    CHAINS_IN=$(BUILD)/stitch.tsv CHAINS_OUT=$(FRAME_SAD_FLOW)/stitch.tsv \
 	    SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	    SHIFT_SDC_FILE=constraints/$(DESIGN_NAME)_shift.sdc \
 	    REPORTS_DIR=$(FRAME_SAD_FLOW)/reports FLOW_HOOK=$(CURDIR)/tools/frame_sad_checks.tcl $(BEHIND_TREE) \
 	    $(LAYOUT) flow/frame_sad.tcl \
 	    > $(FRAME_SAD_FLOW)/logs/frame_sad.log 2>&1 || { tail -20 $(FRAME_SAD_FLOW)/logs/frame_sad.log; exit 1; }
@@ -435,18 +436,22 @@ frame-sad-%:
 
 # the ECO's own targets: the abstract and the stream ports' arcs as released, the register port's arcs within its
 # budget, and the clock at the new registers within the released registers' spread
-check-frame-sad:
+check-frame-sad: check-frame-sad-views check-frame-sad-clock
+
+check-frame-sad-views:
 	@mkdir -p $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
-	status=0; \
 	python3 scripts/check_frame_sad.py $(VIEWS) $(FRAME_SAD_FLOW)/views $(FRAME_SAD_FLOW)/reports/frame_sad_views.txt \
-	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log 2>&1 || status=1; \
-	grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log | head -20; \
-	grep -h "views check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log || { tail -5 $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log; status=1; }; \
+	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log 2>&1 || { grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log \
+	    | head -20; tail -3 $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log; exit 1; }
+	@grep -h "views check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log
+
+check-frame-sad-clock:
+	@mkdir -p $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
 	TREE_DEF=$(FRAME_SAD_FLOW)/final.def TREE_SPEF=$(FRAME_SAD_FLOW)/views/$(DESIGN_NAME)_slow.spef \
 	    REPORT=$(FRAME_SAD_FLOW)/reports/frame_sad_clock.txt $(PIN) openroad -no_splash -exit scripts/check_frame_sad.tcl \
-	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log 2>&1 || status=1; \
-	grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log | head -20; \
-	grep -h "clock check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log || { tail -5 $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log; status=1; }; \
-	exit $$status
+	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log 2>&1 || { grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log \
+	    | head -20; tail -3 $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log; exit 1; }
+	@grep -h "clock check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log
 
-.PHONY: frame-sad-src frame-sad frame-sad-views frame-sad-front signoff-base check-frame-sad
+.PHONY: frame-sad-src frame-sad frame-sad-views frame-sad-front signoff-base check-frame-sad check-frame-sad-views \
+    check-frame-sad-clock

@@ -86,18 +86,25 @@ for corner in ("slow", "fast"):
                   f"release 1.1 {len(old[key])}")
             continue
         for (old_index, old_values), (new_index, new_values) in zip(old[key], new[key]):
-            if old_index != new_index or len(old_values) != len(new_values):
-                fault(f"{corner}: arc {pin} from {related} ({kind} {table}) has other table indices")
-                continue
-            change, allowed = max((abs(a - b), max(ABSOLUTE, RELATIVE * abs(a))) for a, b in zip(old_values, new_values))
             name = f"{pin} from {related} ({kind} {table})"
+            same_index = old_index == new_index and len(old_values) == len(new_values)
+            if is_stream and not same_index:
+                fault(f"{corner}: stream arc {name} has other table indices")
+                continue
+            # the register port's model may take other slews and loads; its change is that of the largest value
+            if same_index:
+                change = max(abs(a - b) for a, b in zip(old_values, new_values))
+            else:
+                change = abs(max(new_values) - max(old_values))
             if is_stream:
                 stream["arcs"] += 1
                 if change > stream["worst"]:
                     stream["worst"], stream["name"] = change, name
-                if any(abs(a - b) > max(ABSOLUTE, RELATIVE * abs(a)) for a, b in zip(old_values, new_values)):
-                    fault(f"{corner}: stream arc {name} moved {change * 1000:.1f} ps, "
-                          f"allowed {allowed * 1000:.1f} ps")
+                beyond = [(abs(a - b), max(ABSOLUTE, RELATIVE * abs(a))) for a, b in zip(old_values, new_values)
+                          if abs(a - b) > max(ABSOLUTE, RELATIVE * abs(a))]
+                if beyond:
+                    moved, allowed = max(beyond)
+                    fault(f"{corner}: stream arc {name} moved {moved * 1000:.1f} ps, allowed {allowed * 1000:.1f} ps")
             else:
                 register["arcs"] += 1
                 if change > register["worst"]:

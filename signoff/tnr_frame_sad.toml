@@ -185,3 +185,11 @@ build = "tclsh tests/faults/merge_ties.tcl build/frame_sad/flow/frame_sad.def ti
 command = "make frame-sad-check-targets"
 says = "ties: tie_1 drives 16 pins, limit 8"
 needs = ["build/frame_sad/flow/floorplan.def", "build/frame_sad/flow/frame_sad.def"]
+
+[[fault]]
+name = "abstract_changed"
+build = "tclsh tests/faults/views_pin_edge.tcl build/frame_sad/flow/views/tnr.lef isp_tvalid 600.14"
+command = "make check-frame-sad-views"
+says = "abstract: differs from release 1.1's"
+needs = ["build/flow/views/tnr.lef", "build/flow/views/tnr_slow.lib", "build/flow/views/tnr_fast.lib", "build/frame_sad/flow/views/tnr_slow.lib", "build/frame_sad/flow/views/tnr_fast.lib"]
+release = true
