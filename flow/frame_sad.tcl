@@ -1177,9 +1177,10 @@ dict for {chain names} $chains {
 }
 close $table
 
-# a fresh extraction, scaled to each corner as for the views, for the closing figures
+# a fresh extraction, kept as the stage's parasitics for the clock figures and scaled to each corner as for the
+# views, for the closing figures
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set nominal [file rootname $::env(FLOW_OUTPUT)]_nominal.spef
+set nominal [file rootname $::env(FLOW_OUTPUT)].spef
 write_spef $nominal
 set stream [open $nominal]
 set text [read $stream]
@@ -1195,7 +1196,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     close $stream
 }
 unset text
-file delete $nominal
 read_parasitics $parasitics(slow) $parasitics(fast)
 
 print_slacks "release" $slacks_before

@@ -15,8 +15,8 @@ design["files"] = rebase(design["files"])
 design["inc"] = rebase(design["inc"])
 design["spec"] = f"{prefix}/{design['spec']}"
 design["model"] = f"{prefix}/{design['model']}"
-design["flow"]["config"] = f"{prefix}/{design['flow']['config']}"
-design["flow"]["sdc"] = rebase(design["flow"]["sdc"])
+
+# the flow and its constraints are the checkout's own, which the patches leave as they are
 
 bench = design["bench"]
 for key in ("files", "inc", "data"):
