@@ -169,7 +169,28 @@ foreach {delay limit} {min 0.1 max 0.45} {
         }
     }
 }
-puts "frame_sad: [dict size $narrow_nets] clock nets above narrowly met paths take no branch"
+
+# a stub on a net above every register of its clock delays launch and capture alike, and the port budgets follow
+# the mean arrival, so such a net stays open to branches even where a narrow path runs below it
+set clocked {}
+set root_of {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set path [clock_path $inst]
+    set root [lindex [dict keys $path] end]
+    dict for {net flag} $path {
+        dict incr clocked $net
+        dict set root_of $net $root
+    }
+}
+set shared_nets {}
+dict for {net flag} $narrow_nets {
+    if {[dict get $clocked $net] == [dict get $clocked [dict get $root_of $net]]} {
+        dict set shared_nets $net 1
+    }
+}
+puts "frame_sad: [expr {[dict size $narrow_nets] - [dict size $shared_nets]}] clock nets above narrowly met paths take no\
+    branch, and [dict size $shared_nets] more above every register of their clock stay open"
 
 # the patched synthesis, one standard cell at a time; no cone reaches into the SRAMs, whose bus pins are left out
 set output_pins {}
@@ -733,7 +754,8 @@ proc arrival_at {iterm} {
 # a branch hangs on the released tree net, with spare fanout, whose arrival plus the branch's own delay comes
 # nearest the released registers' mean; it joins the net directly within 50 um of one of its pins, or else
 # through a feed buffer of its own placed at that pin, so that the released net gains only a short stub; the
-# feed's size trims the delay, and 100 um of distance weigh as 50 ps
+# feed's size trims the delay, its wire to the branch counts by the feed's drive, and 100 um of distance weigh
+# as 10 ps more
 set hung {}
 set count(feed) 0
 proc hang {input clock branch feed_delays} {
@@ -750,20 +772,22 @@ proc hang {input clock branch feed_delays} {
     set best ""
     dict for {net parity} [clock_taps $clock] {
         if {$parity || ![dict exists $::released_nets [$net getName]] || [loads $net] >= $::fanout_limit} continue
-        if {[dict exists $::narrow_nets $net]} continue
+        if {[dict exists $::narrow_nets $net] && ![dict exists $::shared_nets $net]} continue
         set source [driver $net]
         if {$source eq ""} continue
         set arrival [arrival_at $source]
         lassign [nearest_tap $spot [dict create $net 1]] tap gap tap_spot
         set gap [microns $gap]
-        dict for {feed delay} $feed_delays {
+        dict for {feed model} $feed_delays {
             if {$feed eq "none" && $gap > 50.0} continue
-            set cost [expr {abs($arrival + $delay + $branch - $::target($clock)) + 0.0005 * $gap}]
+            lassign $model delay rate
+            set cost [expr {abs($arrival + $delay + $rate * $gap + $branch - $::target($clock)) + 0.0001 * $gap}]
             if {$best eq "" || $cost < $best_cost} {
                 set best $net
                 set best_feed $feed
                 set best_cost $cost
                 set best_spot $tap_spot
+                set best_gap $gap
             }
         }
     }
@@ -781,9 +805,11 @@ proc hang {input clock branch feed_delays} {
     } else {
         $input connect $best
     }
-    dict set ::hung $input [list $best $best_feed]
+    dict set ::hung $input [list $best $best_feed $best_gap]
 }
-set feed_estimates {none 0.0 sg13g2_buf_8 0.08 sg13g2_buf_4 0.11 sg13g2_buf_2 0.15}
+
+# feed delay in ns, and ns more per um of wire to the branch
+set feed_estimates {none {0.0 0.0} sg13g2_buf_8 {0.08 0.00006} sg13g2_buf_4 {0.11 0.00011} sg13g2_buf_2 {0.15 0.00022}}
 
 # each gate drives leaf buffers of at most eight registers; the ungated registers of a domain get leaves of
 # their own; gates and the leaves of ungated registers hang on the tree
@@ -851,9 +877,10 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {input branch} $branches {
         lassign [branch_report $input $branch] start feed first mean last
         lassign $branch clock estimate members label
-        set feed_cell [lindex [dict get $hung $input] 1]
+        lassign [dict get $hung $input] tap feed_cell gap
         if {$feed_cell ne "none"} {
-            dict set feed_delays $input $feed_cell [expr {$feed - $start}]
+            set rate [lindex [dict get $feed_delays $input $feed_cell] 1]
+            dict set feed_delays $input $feed_cell [list [expr {$feed - $start - $rate * $gap}] $rate]
         }
         hang $input $clock [expr {$mean - $feed}] [dict get $feed_delays $input]
     }
