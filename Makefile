@@ -231,7 +231,7 @@ pin-list: $(VIEWS)/$(DESIGN_NAME).lef
 # sign-off of the delivered block, release 1.2: release 1.1 rebuilt to its routed block from the checkout, the
 # frame SAD ECO on it, the whole sign-off of the ECO's configuration, then the project's own checks of the ECO's
 # routed block; any failing fails the target. SIGNOFF_FLAGS=--record writes runs/signoff.csv
-signoff: gds $(VIEW_FILES) frame-sad-views
+signoff: gds $(VIEW_FILES) frame-sad-views frame-sad-src
 	@mkdir -p $(FRAME_SAD_FLOW)/logs
 	signoff run signoff/$(DESIGN_NAME)_frame_sad.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(FRAME_SAD_FLOW)/logs/signoff.log 2>&1; \
 	    status=$$?; tail -60 $(FRAME_SAD_FLOW)/logs/signoff.log; \
