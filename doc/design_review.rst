@@ -281,7 +281,7 @@ Each fix below is part of the release's plan.
        only once it has seen the synchronized request low.
      - A run of the patched testbench with a register reset held over several
        frames, which checks the first ``FSAD`` value after it against the
-       model (@@TBD: name of the bench run@@).
+       model (``test=vx_sweep``).
 
 The same reading also worked through these cases and found no fault: the
 width of the 30-bit sum, the last searched block in a padded bottom tile row

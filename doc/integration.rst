@@ -2,9 +2,11 @@ Integration notes
 =================
 
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
-level. ``make views`` writes the hand-off views to ``build/flow/views`` and
-checks them against each other and against the routed block. Figures of
-release 1.2 come from its sign-off run (@@TBD: name of the release 1.2 run@@)
+level. The views of the delivered block, release 1.2, are written by ``make
+frame-sad-views`` to ``build/frame_sad/flow/views`` and checked against each
+other and against the ECO's routed block; ``make views`` writes release 1.1's
+to ``build/flow/views``. Figures of
+release 1.2 come from its sign-off run (``release_1_2``)
 and are marked so. Every other figure comes from release run ``release_1_1``
 (runs/) and describes the part of the block that release 1.2 leaves in place.
 
@@ -28,21 +30,21 @@ The added read term lies on the path from ``reg_addr`` through the read
 selection into the read data register, so the register port's arcs change.
 The block's sign-off holds them to the port's 9 ns budget, but not to release
 1.1's figures (see the design review, W3). The stream ports' arcs stay within
-2% or 10 ps of release 1.1's, which the views check compares, with the
-register port's arcs reported apart.
+2% or 10 ps of release 1.1's, which ``make check-frame-sad`` compares, with
+the register port's arcs reported apart and held to the port's budget.
 
 =============================================  ========================  ==================================
  Figure                                        Release 1.1               Release 1.2
 =============================================  ========================  ==================================
  Flops / clock gates                           12,008 / 341              12,109 / 344
- Cells besides fill, routed                    63,307                    @@TBD: cells besides fill@@
- Standard-cell area, routed                    1,245,413 um2             @@TBD: area@@ um2
- Power, workload, typical corner               51.8 mW                   @@TBD: power@@ mW
- Stream ports' arcs, widest change                                       @@TBD: stream arcs, slow@@ ps slow,
-                                                                         @@TBD: stream arcs, fast@@ ps fast
- Register port's arcs, widest change                                     @@TBD: register arcs, slow@@ ns slow,
-                                                                         @@TBD: register arcs, fast@@ ns fast
- Scan chain lengths, chains 0 to 6 / chain 7   1,641 to 1,643 / 514      @@TBD: chains 0 to 6@@ / 550
+ Cells besides fill, routed                    63,307                    64,106
+ Standard-cell area, routed                    1,245,413 um2             1,258,983 um2
+ Power, workload, typical corner               51.8 mW                   51.9 mW
+ Stream ports' arcs, widest change                                       0.4 ps slow,
+                                                                         0.1 ps fast
+ Register port's arcs, widest change                                     0.70 ns slow,
+                                                                         0.22 ns fast
+ Scan chain lengths, chains 0 to 6 / chain 7   1,641 to 1,643 / 514      1,642 to 1,666 / 550
 =============================================  ========================  ==================================
 
 Release 1.1
@@ -237,8 +239,8 @@ These are release 1.1's figures. Release 1.2 adds 65 registers on ``clk`` and
 =============  ======  ================================================  ==================================
  Clock         Count   Insertion delay of the new registers (ns)         Skew, all registers (ns)
 =============  ======  ================================================  ==================================
- ``clk``       65      @@TBD: insertion delay, new clk registers@@       @@TBD: clk skew, release 1.2@@
- ``cfg_clk``   36      @@TBD: insertion delay, new cfg_clk registers@@   @@TBD: cfg_clk skew, release 1.2@@
+ ``clk``       65      1.739 to 1.799                                     0.219
+ ``cfg_clk``   36      1.074 to 1.079                                     0.043
 =============  ======  ================================================  ==================================
 
 The models give the insertion delay of each clock (rising edge, with an ideal
@@ -300,10 +302,10 @@ The block's own worst slacks at sign-off, with its extracted parasitics and
 ==============  ===========  ===========  ==============================  ==============================
  Mode, corner    Setup, 1.1   Hold, 1.1    Setup, 1.2                      Hold, 1.2
 ==============  ===========  ===========  ==============================  ==============================
- func, slow      +0.363       +0.346       @@TBD: setup, func, slow@@      @@TBD: hold, func, slow@@
- func, fast      +3.254       +0.109       @@TBD: setup, func, fast@@      @@TBD: hold, func, fast@@
- shift, slow     +20.752      +0.205       @@TBD: setup, shift, slow@@     @@TBD: hold, shift, slow@@
- shift, fast     +26.129      +0.054       @@TBD: setup, shift, fast@@     @@TBD: hold, shift, fast@@
+ func, slow      +0.363       +0.346       +0.352                           +0.347
+ func, fast      +3.254       +0.109       +3.254                           +0.110
+ shift, slow     +20.752      +0.205       +20.677                          +0.207
+ shift, fast     +26.129      +0.054       +26.103                          +0.053
 ==============  ===========  ===========  ==============================  ==============================
 
 Frame-buffer DMA
@@ -320,7 +322,7 @@ Scan
 
 There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on
 ``cfg_clk``. In release 1.2 chains 0 to 6 hold
-@@TBD: chain lengths, chains 0 to 6@@ flops and chain 7 holds 550, which are
+1,642 to 1,666 flops and chain 7 holds 550, which are
 release 1.1's 1,641 to 1,643 and 514 with the 65 and 36 new flops inserted
 near them. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a

@@ -541,7 +541,7 @@ Release 1.2 adds the cells of ``u_frame_sad`` and one term on each bit of the
 read data register, placed by the ECO on release 1.1's routed block (see
 `Release 1.2: the frame SAD register as an ECO`_). Synthesis of the patched
 copy with the release's settings gives
-@@TBD: standard cells after synthesis of the patched copy@@ standard cells
+49,525 standard cells
 against 49,083, and the ECO takes from it only the new registers and gates
 with their cones. The ECO adds:
 
@@ -551,14 +551,15 @@ with their cones. The ECO adds:
  Scan flops                                     101: accumulator 30, held word 32, ``FSAD`` 32,
                                                 handshake 7
  Clock gates                                    3
- Logic                                          @@TBD: logic cells added@@ (30-bit adder,
+ Logic                                          298 (30-bit adder,
                                                 frame-end compare, handshake, decode of
                                                 0x22 and 32 read terms)
- Ties                                           @@TBD: tie cells added@@
- Clock buffers of the new branches              @@TBD: clock buffers added@@ (about 12 planned)
- Repair buffers and inverters                   @@TBD: repair cells added@@
- Hold cells                                     @@TBD: hold cells added@@
- Total                                          @@TBD: cells added in all@@ (at most 1,000)
+ Ties                                           6
+ Clock buffers of the new branches              19: 14 leaf buffers and 5 feed buffers (about 12 planned)
+ Repair buffers and inverters                   372: 89 that join new loads to released nets, 278 of setup
+                                                repair and 5 that split fanout
+ Hold cells                                     0
+ Total                                          799 (at most 1,000)
 ==============================================  ==============================================
 
 The seven flops of the handshake are the request, the acknowledge, the armed
@@ -566,8 +567,8 @@ flag and the two stages of each synchronizer. The held word and the
 synchronizers have no reset, so their 36 reset pins are tied high and share
 ties as the release's tied pins do. The block then holds 12,109 flops and 344
 clock gates, and the routed block holds
-@@TBD: cells besides fill, release 1.2@@ cells besides fill with
-@@TBD: standard-cell area, release 1.2@@ um2 of standard cells.
+64,106 cells besides fill with
+1,258,983 um2 of standard cells.
 
 Synthesis warnings
 ------------------
