@@ -724,7 +724,12 @@ then works on release 1.1's routed database:
    tree so that the branch is balanced like the gated branches of release
    1.1. The kit's fan-out limit of 8 holds on clock nets too, and 32 clock
    pins on one gate would also break the clock slew limit. The new flops
-   without a gate get a leaf of their own, hung the same way.
+   without a gate get a leaf of their own, hung the same way. A branch joins
+   the released net through a feed buffer at that net's nearest pin, so the
+   net gains only a short stub, and it takes the net whose arrival lands the
+   branch on the released registers' mean. Nets above a path that the release
+   meets narrowly take no branch, unless they clock every register of their
+   clock: a stub there delays launch and capture alike.
 5. The new flops are stitched into the chains of their own domain, near them,
    and the block keeps eight chains.
 6. Setup and hold are repaired in ``func`` and in ``shift`` at both corners,
@@ -748,11 +753,13 @@ exception. Its own targets are:
  Stream ports' arcs of the timing views            within 2% or 10 ps of release 1.1's
  Power, workload at 117.5 MHz, typical corner      at most 52.8 mW (release 1.1's
                                                    51.8 mW plus 1 mW)
+ Clock arrival at the new registers                within the released registers'
+                                                   spread on the same clock
 =================================================  ===================================
 
 The register port's arcs change, because the added term lies on its read
 path. They are held to the port's 9 ns budget, which the sign-off times (see
 the design review, W3). ``make signoff`` rebuilds release 1.1 to its routed
 database, applies the ECO and signs off the ECO's configuration, which is the
-delivered block. Release 1.1's own sign-off stands in its run record and is
-run again from its commit.
+delivered block. Release 1.1's own sign-off stands in its run record, and
+``make signoff-base`` runs it again on the same build.
