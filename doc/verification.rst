@@ -264,7 +264,8 @@ coverage,mutants``): every run passes, with ``FIGURE tile_cycles`` 1,754 and
 ``tnr_frame_sad`` is covered in full. The sign-off's draw caught 28 of 30
 mutants and 15 of 20 in control logic; three of its mutants fell in
 ``tnr_frame_sad``, and none survives there or in the read path. The seven
-survivors lie in release 1.1's logic.
+survivors lie in release 1.1's logic. The whole sign-off and the release run
+of release 1.2 (run ``release_1_2``) gave the same coverage and mutant figures.
 
 Copies of the RTL broken by hand, each run once: without the armed flag
 (caught in ``ties`` and ``vx_sweep``), with the request not cleared by a core

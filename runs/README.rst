@@ -5,8 +5,10 @@ One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner. Each run has a
 record of the same name. runs/signoff.csv holds the figures of run
-``release_1_1``, written with ``--record`` on its build. Those of release 1.0
-are in the file as committed at 3d3a44b.
+``release_1_2`` under the name ``tnr_frame_sad``, the delivered block's
+configuration, written with ``--record`` on its build, beside those of run
+``release_1_1`` under ``tnr``, which the record run of release 1.2 kept.
+Those of release 1.0 are in the file as committed at 3d3a44b.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
@@ -32,4 +34,8 @@ are in the file as committed at 3d3a44b.
  release_1_1           GDS, whole sign-off with extra      +0.363    0.000     +0.054      none                           0, main and extra rules   1,245,413
                        rules: PASS; release run on the
                        same build: PASS
+ release_1_2           ECO on release 1.1's routed         +0.352    0.000     +0.053      none                           0, main and extra rules   1,258,983
+                       block, GDS, whole sign-off with
+                       extra rules: PASS; release run on
+                       the same build: PASS
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============

@@ -14,3 +14,18 @@ tnr,setup_slack_ns,0.36286
 tnr,synth_cells,49083
 tnr,timed_endpoints,52362
 tnr,wire_length_um,5.0986e+06
+tnr_frame_sad,bench_tile_cycles,1754
+tnr_frame_sad,bench_tile_cycles_wmin,1295
+tnr_frame_sad,cell_area_um2,1.25898e+06
+tnr_frame_sad,core_area_um2,4.38011e+06
+tnr_frame_sad,die_area_um2,4.41566e+06
+tnr_frame_sad,excepted_endpoints,1100
+tnr_frame_sad,exceptions,14
+tnr_frame_sad,hold_slack_ns,0.052922
+tnr_frame_sad,max_delays_ns,48.51
+tnr_frame_sad,period_ns,8.51
+tnr_frame_sad,power_mw,51.8837
+tnr_frame_sad,setup_slack_ns,0.351856
+tnr_frame_sad,synth_cells,49525
+tnr_frame_sad,timed_endpoints,52906
+tnr_frame_sad,wire_length_um,5.18178e+06
