@@ -83,7 +83,9 @@ in (862 rules, no marker) and wrote runs/signoff.csv, and the views check, the p
 check, the project's own scripts and the ECO's target check passed; make
 ended with status 0 after 2 hours 29 minutes. `signoff run signoff/tnr_frame_sad.toml --release` on the same build gave
 `SIGNOFF PASS tnr_frame_sad: 32 passed`, with all nine planted faults
-caught and the 17 recorded figures matched (runs/release_1_2.rst).
+caught and the 17 recorded figures matched (runs/release_1_2.rst). The
+commits after 6c5adc7 change documents, the tools' notes, the picture and
+runs/ only.
 
 The register port's timing arcs changed, since the added read term lies on its
 read path, so the top must time that port again with the new views; the
