@@ -78,11 +78,13 @@ SAD register as an ECO" and the design review's W1 to W4 give the reasons.
 
 Release 1.2 is commit 6c5adc7, and it is signed off. On that commit, from a
 clean checkout and an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS tnr_frame_sad: 31 passed` with the kit's extra DRC rules
-in (862 rules, no marker) and wrote runs/signoff.csv, and the views check, the placement
-check, the project's own scripts and the ECO's target check passed; make
-ended with status 0 after 2 hours 29 minutes. `signoff run signoff/tnr_frame_sad.toml --release` on the same build gave
-`SIGNOFF PASS tnr_frame_sad: 32 passed`, with all nine planted faults
+SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS tnr_frame_sad: 31 passed` with
+the kit's extra DRC rules in (862 rules, no marker) and wrote
+runs/signoff.csv, and the views check, the placement check, the project's own
+scripts and the ECO's target check passed; make ended with status 0 after 2
+hours 29 minutes. `signoff run signoff/tnr_frame_sad.toml --release` on the
+same build gave `SIGNOFF PASS tnr_frame_sad: 32 passed`, with all nine planted
+faults
 caught and the 17 recorded figures matched (runs/release_1_2.rst). The
 commits after 6c5adc7 change documents, the tools' notes, the picture and
 runs/ only.
@@ -109,7 +111,8 @@ SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS tnr: 29 passed` with the kit's
 extra DRC rules in (862 rules, no marker), and the views check, the placement
 check and the project's own scripts passed. `signoff run signoff/tnr.toml
 --release` on the same build gave `SIGNOFF PASS tnr: 30 passed`
-(runs/release_1_1.rst). Its runs/signoff.csv is the one committed at 7cc168b.
+(runs/release_1_1.rst). Its recorded figures stand in runs/signoff.csv under
+the name `tnr`, as written at 7cc168b.
 Release 1.2 leaves its RTL, constraints, stage scripts, testbench and cases as
 they are, so every later commit rebuilds the same routed block, and `make
 signoff-base` signs it off with its own configuration.
@@ -168,10 +171,12 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
   design, bench, coverage and mutant checks, the same lock, design and bench
   checks of release 1.2's configuration on the patched copy, the flow through
   legal placement, equivalence of the placed netlist with the RTL, the early
-  sign-off run on the placed layout, and the floorplan check (584 s in a clean clone on commit af2010c).
-- `make gds` builds the block to GDS, and `make views` the hand-off views (GDS,
-  LEF, Liberty for the slow and fast corners, netlist with the scan order,
-  SPEF, SDC) and checks them.
+  sign-off run on the placed layout, and the floorplan check (584 s in a
+  clean clone on commit af2010c).
+- `make gds` builds release 1.1's block to GDS, and `make views` its hand-off
+  views (GDS, LEF, Liberty for the slow and fast corners, netlist with the
+  scan order, SPEF, SDC) and checks them; `make frame-sad-views` does the same
+  for the delivered block, release 1.2, in build/frame_sad/flow.
 - `make signoff` signs off the delivered block, release 1.2: it rebuilds
   release 1.1 from the RTL to its routed block and views, makes the patched
   copy (`make frame-sad-src`) and its synthesis, runs the ECO stage (`make
