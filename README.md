@@ -84,8 +84,7 @@ runs/signoff.csv, and the views check, the placement check, the project's own
 scripts and the ECO's target check passed; make ended with status 0 after 2
 hours 29 minutes. `signoff run signoff/tnr_frame_sad.toml --release` on the
 same build gave `SIGNOFF PASS tnr_frame_sad: 32 passed`, with all nine planted
-faults
-caught and the 17 recorded figures matched (runs/release_1_2.rst). The
+faults caught and the 17 recorded figures matched (runs/release_1_2.rst). The
 commits after 6c5adc7 change documents, the tools' notes, the picture and
 runs/ only.
 
