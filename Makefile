@@ -146,7 +146,7 @@ $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	$(call stage,eco,$(BUILD)/route.def,$(BEHIND_TREE))
 
 # the routed block with the cells' and the SRAMs' layouts; a build that is judged as it stands (AS_BUILT=1) keeps
-# the routed block it holds, which is how the frame SAD ECO's build gets its views and checks below
+# the routed block it holds
 $(BUILD)/final.def: $(call judged,$(BUILD)/eco.def)
 	cp $< $@
 
@@ -228,20 +228,9 @@ PIN_LIST_SOURCE ?= the views in $(VIEWS)
 pin-list: $(VIEWS)/$(DESIGN_NAME).lef
 	python3 scripts/pin_list.py $< doc/tnr_pins.rst --source "$(PIN_LIST_SOURCE)"
 
-# sign-off of the delivered block, release 1.2: release 1.1 rebuilt to its routed block from the checkout, the
-# frame SAD ECO on it, the whole sign-off of the ECO's configuration, then the project's own checks of the ECO's
-# routed block; any failing fails the target. SIGNOFF_FLAGS=--record writes runs/signoff.csv
-signoff: gds $(VIEW_FILES) frame-sad-views frame-sad-src
-	@mkdir -p $(FRAME_SAD_FLOW)/logs
-	signoff run signoff/$(DESIGN_NAME)_frame_sad.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(FRAME_SAD_FLOW)/logs/signoff.log 2>&1; \
-	    status=$$?; tail -60 $(FRAME_SAD_FLOW)/logs/signoff.log; \
-	    $(FRAME_SAD_MAKE) check-views || status=1; \
-	    $(FRAME_SAD_MAKE) place-top || status=1; \
-	    $(FRAME_SAD_MAKE) signoff-scripts || status=1; \
-	    $(MAKE) check-frame-sad || status=1; exit $$status
-
-# release 1.1's own sign-off on its rebuilt block, as in its record
-signoff-base: gds $(VIEW_FILES)
+# sign-off of the block: the whole run, then the project's own checks; any failing fails the target.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv
+signoff: gds $(VIEW_FILES)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    tail -60 $(BUILD)/logs/signoff.log; \
 	    $(MAKE) check-views || status=1; \
@@ -280,7 +269,7 @@ unit:
 	SIMULATOR="$(UNIT_SIMULATOR)" sh tests/unit/run_regs.sh
 
 # the landing checks
-ci: unit signoff-front frame-sad-front dplace equiv early check-floorplan
+ci: unit signoff-front dplace equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)
@@ -352,106 +341,3 @@ check-targets: $(call judged,$(BUILD)/floorplan.def $(SRAM_SLOW_LIB))
 	    $(PIN) openroad -no_splash -exit scripts/check_targets.tcl > $(BUILD)/logs/check_targets.log 2>&1 \
 	    || { grep -v '^\[INFO' $(BUILD)/logs/check_targets.log | tail -40; exit 1; }
 	@cat $(REPORTS_DIR)/targets.txt
-
-# release 1.2: the frame SAD register, a functional ECO on release 1.1's routed block
-# the patches in eco/frame_sad apply to a copy of the checkout; the copy's synthesis gives the new registers and
-# their cones, which the ECO stage adds to release 1.1's routed block while every cell of it stays in place
-FRAME_SAD := build/frame_sad
-FRAME_SAD_SRC := $(FRAME_SAD)/src
-FRAME_SAD_FLOW := $(FRAME_SAD)/flow
-FRAME_SAD_PATCHES := $(sort $(wildcard eco/frame_sad/*.patch))
-FRAME_SAD_COPIED = $(shell find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort)
-
-FRAME_SAD_RTL = $(addprefix $(FRAME_SAD_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FRAME_SAD_SRC)/design.json"))["files"]))'))
-
-INPUTS_frame_sad_src = $(FRAME_SAD_COPIED)
-INPUTS_frame_sad_synth = $(FRAME_SAD_RTL) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LEFS)
-INPUTS_frame_sad_eco = $(BUILD)/final.def $(BUILD)/stitch.tsv $(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
-    $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef flow/frame_sad.tcl tools/frame_sad_checks.tcl \
-    constraints/$(DESIGN_NAME)_shift.sdc $(FAST_LIB_FILES) $(COMMON_INPUTS)
-
-$(FRAME_SAD)/%.stamp: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_frame_sad_$*) > $@.new
-	@echo "THREADS=$(THREADS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the patched copy, and its design description as read from the project's root
-$(FRAME_SAD_SRC)/design.json: $(FRAME_SAD)/src.stamp
-	rm -rf $(FRAME_SAD_SRC) && mkdir -p $(FRAME_SAD_SRC)
-	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(FRAME_SAD_SRC)
-	for patch in $(FRAME_SAD_PATCHES); do patch -s -p1 -d $(FRAME_SAD_SRC) < $$patch || exit 1; done
-
-$(FRAME_SAD)/design.json: $(FRAME_SAD_SRC)/design.json scripts/rebase_design.py
-	python3 scripts/rebase_design.py $< $(FRAME_SAD_SRC) > $@
-
-frame-sad-src: $(FRAME_SAD)/design.json
-
-# the patched copy's bench and the ECO configuration's lock and design
-frame-sad-front: $(FRAME_SAD)/design.json
-	signoff run signoff/$(DESIGN_NAME)_frame_sad.toml --only lock,design,bench -j $(THREADS)
-
-# synthesis of the copy with the release's settings
-$(FRAME_SAD)/synth.stamp: $(FRAME_SAD_SRC)/design.json $(SRAM_SLOW_LIB)
-
-$(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v: RTL = $(FRAME_SAD_RTL)
-$(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v: $(FRAME_SAD)/synth.stamp
-	@mkdir -p $(@D) $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
-	@rm -rf $(FRAME_SAD_FLOW)/synth/stages
-	STAGES=$(FRAME_SAD_FLOW)/synth/stages REPORTS=$(FRAME_SAD_FLOW)/reports NETLIST=$@ $(SYNTHESIS) \
-	    > $(FRAME_SAD_FLOW)/logs/synth.log 2>&1 || { tail -20 $(FRAME_SAD_FLOW)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(FRAME_SAD_FLOW)/logs/synth.log
-
-# the ECO stage on release 1.1's routed block, with the parasitics of its views for each corner; the ECO's build
-# then holds the files that the project's checks read in a build (routed block, chains, slots, floorplan)
-$(FRAME_SAD)/eco.stamp: $(BUILD)/final.def $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef \
-    $(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v
-
-$(FRAME_SAD_FLOW)/frame_sad.def: $(FRAME_SAD)/eco.stamp
-	@mkdir -p $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
-	FLOW_STAGE=frame_sad FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ ECO_NETLIST=$(FRAME_SAD_FLOW)/synth/$(DESIGN_NAME).v \
-	    CHAINS_IN=$(BUILD)/stitch.tsv CHAINS_OUT=$(FRAME_SAD_FLOW)/stitch.tsv \
-	    SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
-	    SHIFT_SDC_FILE=constraints/$(DESIGN_NAME)_shift.sdc \
-	    REPORTS_DIR=$(FRAME_SAD_FLOW)/reports FLOW_HOOK=$(CURDIR)/tools/frame_sad_checks.tcl $(BEHIND_TREE) \
-	    $(LAYOUT) flow/frame_sad.tcl \
-	    > $(FRAME_SAD_FLOW)/logs/frame_sad.log 2>&1 || { tail -20 $(FRAME_SAD_FLOW)/logs/frame_sad.log; exit 1; }
-	@grep -h "^frame_sad:" $(FRAME_SAD_FLOW)/logs/frame_sad.log
-	cp $@ $(FRAME_SAD_FLOW)/final.def
-	cp $(BUILD)/floorplan.def $(BUILD)/slices.tsv $(FRAME_SAD_FLOW)/
-
-frame-sad: $(FRAME_SAD_FLOW)/frame_sad.def
-
-# the copy's own make judges the ECO's build as it stands: GDS, views, their check and the project's checks, with
-# the patched RTL and tests
-FRAME_SAD_MAKE = $(MAKE) --no-print-directory -C $(FRAME_SAD_SRC) BUILD=../flow AS_BUILT=1 THREADS=$(THREADS) \
-    CPUS=$(CPUS) CHECKED_STAGE=frame_sad TREE_STAGES=frame_sad
-
-frame-sad-views: frame-sad
-	$(FRAME_SAD_MAKE) gds views
-
-# any of the project's checks on the ECO's build: frame-sad-scan-shift, frame-sad-check-views and the others
-frame-sad-%:
-	$(FRAME_SAD_MAKE) $*
-
-# the ECO's own targets: the abstract and the stream ports' arcs as released, the register port's arcs within its
-# budget, and the clock at the new registers within the released registers' spread
-check-frame-sad: check-frame-sad-views check-frame-sad-clock
-
-check-frame-sad-views:
-	@mkdir -p $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
-	python3 scripts/check_frame_sad.py $(VIEWS) $(FRAME_SAD_FLOW)/views $(FRAME_SAD_FLOW)/reports/frame_sad_views.txt \
-	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log 2>&1 || { grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log \
-	    | head -20; tail -3 $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log; exit 1; }
-	@grep -h "views check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_views.log
-
-check-frame-sad-clock:
-	@mkdir -p $(FRAME_SAD_FLOW)/reports $(FRAME_SAD_FLOW)/logs
-	TREE_DEF=$(FRAME_SAD_FLOW)/final.def TREE_SPEF=$(FRAME_SAD_FLOW)/views/$(DESIGN_NAME)_slow.spef \
-	    REPORT=$(FRAME_SAD_FLOW)/reports/frame_sad_clock.txt $(PIN) openroad -no_splash -exit scripts/check_frame_sad.tcl \
-	    > $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log 2>&1 || { grep -h "^FAIL" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log \
-	    | head -20; tail -3 $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log; exit 1; }
-	@grep -h "clock check" $(FRAME_SAD_FLOW)/logs/check_frame_sad_clock.log
-
-.PHONY: frame-sad-src frame-sad frame-sad-views frame-sad-front signoff-base check-frame-sad check-frame-sad-views \
-    check-frame-sad-clock

@@ -9,6 +9,7 @@
     "rtl/tnr_extract.v",
     "rtl/tnr_search.v",
     "rtl/tnr_sad_lane.v",
+    "rtl/tnr_frame_sad.v",
     "rtl/tnr_field.v",
     "rtl/tnr_median.v",
     "rtl/tnr_blend.v",

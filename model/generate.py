@@ -28,6 +28,10 @@ META_FIELDS = (["width", "height", "frames", "isp_beats", "ref_beats", "out_beat
                 "second_resume_frame"]
                + ["out_start_%d" % frame for frame in range(FRAMES_MAX)])
 
+# fsad.hex: one block of FRAMES_MAX lines for each file of expected output
+FSAD_BLOCKS = {"out.hex": 0, "out_b.hex": FRAMES_MAX, "out_ab.hex": 2 * FRAMES_MAX}
+FSAD_SUM_MAX = (1 << 30) - 1
+
 
 def scene_textured(seed):
     scene = Scene(Texture(seed), Texture(seed + 1, coarse=120, fine=40),
@@ -55,6 +59,11 @@ def cumulative(steps):
         position = (position[0] + dx, position[1] + dy)
         result.append(position)
     return result
+
+
+def fsad_word(frame, number):
+    assert frame.frame_sad <= FSAD_SUM_MAX
+    return ((number & 3) << 30) | frame.frame_sad
 
 
 def denoise(currents, first_reference, regs, field=None, records=None):
@@ -145,7 +154,30 @@ class Case:
             handle.write("// %s\n" % HEADER)
             for field in META_FIELDS:
                 handle.write("%08x // %s\n" % (self.meta[field], field))
+        self.write_fsad(folder, per_frame)
         return schedule
+
+    def write_fsad(self, folder, per_frame):
+        words = [NONE] * (len(FSAD_BLOCKS) * FRAMES_MAX)
+        notes = [""] * len(words)
+        for position, entry in zip(self.positions, self.outputs):
+            frame, number = entry[:2]
+            notes[position] = "out.hex frame %d" % position
+
+            # a frame whose output stops before its last tile is cut before that tile's search
+            if len(entry) > 2:
+                assert entry[2] <= 512 * (per_frame - 2)
+                notes[position] += ", cut by a core reset"
+                continue
+            words[position] = fsad_word(frame, number)
+        for name, (frames, _) in self.extra_out.items():
+            for index, (frame, number) in enumerate(frames):
+                words[FSAD_BLOCKS[name] + index] = fsad_word(frame, number)
+                notes[FSAD_BLOCKS[name] + index] = "%s frame %d" % (name, index)
+        with open(os.path.join(folder, "fsad.hex"), "w") as handle:
+            handle.write("// %s\n" % HEADER)
+            for word, note in zip(words, notes):
+                handle.write("%08x%s\n" % (word, " // " + note if note else ""))
 
 
 # textured video
@@ -500,6 +532,14 @@ line from the top. The other cases hold the reference strip beats themselves
 (``ref.hex``). A case with a second register set holds its writes
 (``regs_b.hex``) and the outputs that it gives from its first frame on
 (``out_b.hex``, and ``out_ab.hex`` where the old set serves one more frame).
+
+Every case also holds the value that register FSAD must show once a frame has
+completed its search (``fsad.hex``, 8 hex digits a line): the frame number in
+bits 31:30 and the sum of the winning SADs of its searched blocks in bits 29:0.
+Lines 0 to 7 belong to the frame positions of ``out.hex``, lines 8 to 15 to
+the frames of ``out_b.hex`` and lines 16 to 23 to those of ``out_ab.hex``.
+Where no frame stands at a position, or a core reset cuts the frame before the
+search of its last tile, the line holds ffffffff, which no sum reaches.
 
 ==========  ========  ======  ==========  ==============================================
  Case       Frame     Frames  References  Content

@@ -266,17 +266,21 @@ def blend_tile(current, reference, geometry, regs, medians, sads_won, tx, ty, ou
 
 
 def process_frame(current, reference, regs, field, records=None, frame_index=0):
-    """Denoises one frame, updating the field in place. The output includes the padded lines."""
+    """Denoises one frame, updating the field in place. The output includes the padded lines,
+    and its frame_sad is the sum of the winning SADs of the searched blocks (register FSAD)."""
     geometry = Geometry(regs.width, regs.height)
     assert current.width == geometry.width and current.lines >= geometry.lines
     assert reference.width == geometry.width and reference.lines >= geometry.height
     extended = ExtendedReference(reference, geometry)
     output = Frame(geometry.width, geometry.lines)
     searched = 0
+    frame_sad = 0
     for ty in range(geometry.tiles_y):
         for tx in range(geometry.tiles_x):
             sads_won, searched = search_tile(current, extended, geometry, regs, field,
                                              tx, ty, searched, records, frame_index)
+            frame_sad += sum(sads_won)
             medians = tile_medians(geometry, field, tx, ty)
             blend_tile(current, extended, geometry, regs, medians, sads_won, tx, ty, output)
+    output.frame_sad = frame_sad
     return output

@@ -71,6 +71,7 @@ module tnr #(
     wire [95:0] ktab;
     wire [1:0]  tile_number;
     wire        tile_take;
+    wire [31:0] fsad;
 
     tnr_regs u_regs (
         .cfg_clk(cfg_clk),
@@ -88,6 +89,7 @@ module tnr #(
         .core_busy(core_busy),
         .tile_start(tile_take),
         .tile_number(tile_number),
+        .fsad(fsad),
         .set_valid(set_valid),
         .copy_pending(copy_pending),
         .width_units(width_units),
@@ -459,6 +461,23 @@ module tnr #(
         .entry_wr_bx(entry_wr_bx),
         .entry_wr_by(entry_wr_by),
         .entry_wr_vector(entry_wr_vector)
+    );
+
+    // frame SAD statistic
+    tnr_frame_sad u_frame_sad (
+        .clk(clk),
+        .rst_n(core_reset_n),
+        .cfg_clk(cfg_clk),
+        .cfg_rst_n(cfg_reset_n),
+        .scan_en(scan_en),
+        .block_valid(entry_wr_valid),
+        .block_x(entry_wr_bx),
+        .block_y(entry_wr_by),
+        .block_sads(win_sad),
+        .blocks_w(blocks_w),
+        .blocks_h(blocks_h),
+        .frame_number(row_tag[2:1]),
+        .fsad(fsad)
     );
 
     wire         row_rd_valid;

@@ -14,6 +14,7 @@ module tnr_regs (
     input  wire        core_busy,
     input  wire        tile_start,
     input  wire [1:0]  tile_number,
+    input  wire [31:0] fsad,
     output wire        set_valid,
     output wire        copy_pending,
     output wire [5:0]  width_units,
@@ -33,6 +34,7 @@ module tnr_regs (
     localparam [7:0] ADDR_FLOOR = 8'h04;
     localparam [7:0] ADDR_COMMIT = 8'h20;
     localparam [7:0] ADDR_STATUS = 8'h21;
+    localparam [7:0] ADDR_FSAD = 8'h22;
 
     localparam [5:0] WIDTH_MIN = 6'd4;
     localparam [5:0] WIDTH_MAX = 6'd40;
@@ -135,6 +137,9 @@ module tnr_regs (
             ADDR_STATUS: begin
                 read_value[1:0] = status_seen;
                 read_value[3:2] = first_frame_q;
+            end
+            ADDR_FSAD: begin
+                read_value = fsad;
             end
             default: begin
                 if (upd_select) begin

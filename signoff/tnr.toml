@@ -69,6 +69,22 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin of its domain"
 
+# frame SAD handshake from the core to the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_sad.request_q"]
+reason = "the frame SAD request, a level that stays high until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_sad.ack_q"]
+reason = "the frame SAD acknowledge, a level that stays high until the request is seen low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_sad.held_q"]
+reason = "the held word loads only while no handshake runs, and FSAD takes it on the synchronized request"
+
 # commit handshake and status between the register port and the core
 [[crossing]]
 scheme = "synchroniser"
