@@ -22,6 +22,13 @@ if {$::env(FLOW_STAGE) in {route eco}} {
     set stage_allow {DRT-9890}
 }
 
+# the routed repair times both modes in one session, whose first named mode takes over the default one
+# (STA-3451), and nets that it joins to new cells drop their read parasitics for estimates until the extraction
+# after routing (STA-3192)
+if {$::env(FLOW_STAGE) eq "eco"} {
+    lappend stage_allow STA-3451 STA-3192
+}
+
 # a timing model cannot hold exceptions that name -to or -through, which the tool reports as an error: the
 # crossing bounds between clk and cfg_clk stay out of the Liberty views and travel in the hand-off constraints
 if {$::env(FLOW_STAGE) eq "views"} {
