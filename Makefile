@@ -20,6 +20,8 @@ FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(abspa
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SDC_FILE := constraints/tnr_func.sdc
+# the core clock's period in the functional constraints, for every stage: the grade's 7.24 ns
+export CLK_PERIOD_NS ?= 7.24
 export REPORTS_DIR := $(BUILD)/reports
 
 include tools/tools.mk
@@ -70,7 +72,7 @@ COMMON_INPUTS = flow/load.tcl $(SDC_FILE) tools/stage_checks.tcl $(LIB_FILES) $(
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D) $(REPORTS_DIR) $(BUILD)/logs
 	@sha256sum $(INPUTS_$*) $(COMMON_INPUTS) > $@.new
-	@echo "THREADS=$(THREADS)" >> $@.new
+	@echo "THREADS=$(THREADS) CLK_PERIOD_NS=$(CLK_PERIOD_NS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.stamp: $(SRAM_SLOW_LIB)
@@ -228,21 +230,36 @@ PIN_LIST_SOURCE ?= the views in $(VIEWS)
 pin-list: $(VIEWS)/$(DESIGN_NAME).lef
 	python3 scripts/pin_list.py $< doc/tnr_pins.rst --source "$(PIN_LIST_SOURCE)"
 
-# sign-off of the block: the whole run, then the project's own checks; any failing fails the target.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv
-signoff: gds $(VIEW_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
-	    tail -60 $(BUILD)/logs/signoff.log; \
-	    $(MAKE) check-views || status=1; \
-	    $(MAKE) place-top || status=1; \
-	    $(MAKE) signoff-scripts || status=1; exit $$status
+# the same build judged at the grade's 7.24 ns (tnr_138) and at the requirements' 8.51 ns (tnr), whose design
+# description is design.json with that period, so that its bench and power workload run at 117.5 MHz
+REQUIRED_DESIGN = build/tnr_8p51.json
+$(REQUIRED_DESIGN): design.json scripts/design_at_period.py
+	@mkdir -p $(@D)
+	python3 scripts/design_at_period.py $< 8.51 > $@
+
+# sign-off: both configurations whole, side by side, on the rebuilt block, then the project's own checks; any
+# failing fails the target. SIGNOFF_FLAGS=--record writes both names into runs/signoff.csv
+SIGNOFF_CONFIGS = tnr_138 tnr
+SIGNOFF_JOBS ?= 4
+signoff: gds $(VIEW_FILES) $(REQUIRED_DESIGN)
+	@mkdir -p $(BUILD)/logs
+	status=0; runs=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$$config.log 2>&1 & \
+	    runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -40 $(BUILD)/logs/signoff_$$config.log; done; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) place-top || status=1; \
+	$(MAKE) signoff-scripts || status=1; exit $$status
 
 # checks of the placed block
 equiv: $(BUILD)/dplace.def
 	$(call equivalence,$(BUILD)/equiv,$(BUILD)/dplace.v,$(BUILD)/synth/stages)
 
 early: $(BUILD)/dplace.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/dplace.def
+	signoff run signoff/tnr_138.toml --early $(BUILD)/dplace.def
 
 check-floorplan: $(call judged,$(BUILD)/dplace.def)
 	CHECK_DEF=$(BUILD)/dplace.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -259,8 +276,10 @@ routed-picture: $(BUILD)/final.def
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/routed_picture.log; exit 1; }
 
-signoff-front:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+# the bench, coverage and mutants at 117.5 MHz, then the grade's lock and design description
+signoff-front: $(REQUIRED_DESIGN)
+	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/tnr_138.toml --only lock,design -j $(THREADS)
 
 # unit benches of the sample extractor, the current-tile buffer and the register port
 unit:

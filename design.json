@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.24,
+      "target_ns": 7.24
     },
     {
       "port": "cfg_clk",
