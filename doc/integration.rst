@@ -2,36 +2,50 @@ Integration notes
 =================
 
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
-level. The views of the delivered block, release 1.2, are written by ``make
-frame-sad-views`` to ``build/frame_sad/flow/views`` and checked against each
-other and against the ECO's routed block; ``make views`` writes release 1.1's
-to ``build/flow/views``. Figures of
-release 1.2 come from its sign-off run (``release_1_2``)
-and are marked so. Every other figure comes from release run ``release_1_1``
-(runs/) and describes the part of the block that release 1.2 leaves in place.
+level. ``make views`` writes its views to ``build/flow/views`` and checks them
+against each other and against the routed block. The measured figures in
+these notes describe release 1.2, the block as last released. Those that release 1.2
+changed come from its sign-off run (``release_1_2``) and are marked so. Every
+other figure comes from release run ``release_1_1`` (runs/) and describes the
+part of the block that release 1.2 left in place.
 
 Changes by release
 ------------------
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 implements the block again from its RTL, which now holds the frame
+SAD unit, with ``clk`` at 7.24 ns (138.1 MHz). The same build is signed off
+twice: at 7.24 ns under the configuration ``tnr_138``, and at 8.51 ns
+(117.5 MHz) under the configuration ``tnr``. The port budgets stay as released
+in nanoseconds (ISP 3.0 ns, DMA 3.8 ns, register port 9.0 ns), so the inner
+budget of each port on ``clk`` shrinks by 1.27 ns.
+
+The hand-off constraints take the ``clk`` period from one variable,
+``CLK_PERIOD_NS`` in the environment, which is 7.24 ns when it is not set. A
+top that builds the 117.5 MHz chip sets it to 8.51.
+
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 adds the read-only register ``FSAD`` at 0x22, the sum of the
+Release 1.2 added the read-only register ``FSAD`` at 0x22, the sum of the
 winning SADs of the last complete frame (see the interface, section Frame SAD
-statistic). It is made as an ECO on release 1.1's routed block and moves,
-resizes or removes no existing cell (see the specification, section Release
-1.2: the frame SAD register as an ECO). Pins, outline, the abstract, clocks,
-supplies and the timing of the stream ports do not change. The constraints do
-not change either, because the new crossing between ``clk`` and ``cfg_clk``
-falls under the bounds that they already set.
+statistic). It was made as an ECO on release 1.1's routed block and moved,
+resized or removed no existing cell (see the specification, section Release
+1.2). Pins, outline, the abstract, clocks, supplies and the timing of the
+stream ports did not change. The constraints did not change either, because
+the new crossing between ``clk`` and ``cfg_clk`` fell under the bounds that
+they already set.
 
-The top must take the new views and time the register port again with them.
-The added read term lies on the path from ``reg_addr`` through the read
-selection into the read data register, so the register port's arcs change.
-The block's sign-off holds them to the port's 9 ns budget, but not to release
-1.1's figures (see the design review, W3). The stream ports' arcs stay within
-2% or 10 ps of release 1.1's, which ``make check-frame-sad`` compares, with
-the register port's arcs reported apart and held to the port's budget.
+The top had to take the new views and time the register port again with them.
+The added read term lay on the path from ``reg_addr`` through the read
+selection into the read data register, so the register port's arcs changed.
+The block's sign-off held them to the port's 9 ns budget, but not to release
+1.1's figures (see the design review, W3). The stream ports' arcs stayed
+within 2% or 10 ps of release 1.1's, which the ECO's own target check
+compared in run ``release_1_2``, with the register port's arcs reported apart
+and held to the port's budget.
 
 =============================================  ========================  ==================================
  Figure                                        Release 1.1               Release 1.2
@@ -83,8 +97,8 @@ flow's nominal extraction. The margin covers a gap of 17 ps that was seen on
 one SRAM mask input (``A_BM[23]`` of a current-tile SRAM), where the sign-off's
 fast corner, with its minimum RC, read +0.043 ns and the flow's extraction
 +0.060 ns. The repair added 2,068 hold cells, 4,320 in all, and the top
-inherits them in the block's area and power. Release 1.2 keeps them, because
-the ECO does not change the frozen layout.
+inherits them in the block's area and power. Release 1.2 kept them, because
+its ECO did not change the frozen layout.
 
 Views
 -----
@@ -144,7 +158,7 @@ is placed R0. The ISP stream pins then face north, the DMA stream pins and
 ``clk`` south, and the register port and scan pins west. The core stands 3.36
 um inside the outline on the west and east and 3.78 um on the north and
 south. The ISP front end's output flops should abut the north pins, since the
-ISP budget is 3.0 ns of the 8.51 ns period. The DMA streams allow 3.8 ns for a
+ISP budget is 3.0 ns of the ``clk`` period. The DMA streams allow 3.8 ns for a
 fabric channel.
 
 The placement check (``make place-top``) places the block as delivered in an
@@ -233,7 +247,7 @@ extracted parasitics and no derate, the trees give:
  ``cfg_clk``   registers            514     1.066 to 1.104            0.038
 =============  ===================  ======  ========================  ===========
 
-These are release 1.1's figures. Release 1.2 adds 65 registers on ``clk`` and
+These are release 1.1's figures. Release 1.2 added 65 registers on ``clk`` and
 36 on ``cfg_clk``, on branches of their own hung into the existing trees:
 
 =============  ======  ================================================  ==================================
@@ -286,11 +300,11 @@ between ``clk`` and ``cfg_clk``, because those paths start and end inside the
 block. The top must keep them as the block's constraints state them:
 
 * in functional mode every path from one clock's registers to the other's is
-  bounded to 8.51 ns with clock latency ignored (``set_max_delay
+  bounded to one ``clk`` period with clock latency ignored (``set_max_delay
   -ignore_clock_latency``) and has no hold check;
 * in scan shift the same paths are bounded to the 40 ns period;
-* the same 8.51 ns bound, with no hold check, applies from ``rst_n`` and
-  ``cfg_rst_n`` to their synchronizers.
+* the same bound of one ``clk`` period, with no hold check, applies from
+  ``rst_n`` and ``cfg_rst_n`` to their synchronizers.
 
 The block's sign-off holds these bounds. A flat run of the top must read the
 block's constraints for these paths and must not put the two clocks in one

@@ -129,8 +129,8 @@ value. The reset update table is (1, 0), (0, 1), (3, 0), (0, 2), (-1, 0),
 (0, -1), (-3, 0) and (0, -2). The reset strength table ``K[0]`` to ``K[15]`` is
 4, 6, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56 and 63.
 
-``FSAD`` is described under `Frame SAD statistic`_. Release 1.1 reads 0 at
-0x22, and ``ID`` is the same in both releases.
+``FSAD`` is described under `Frame SAD statistic`_. Releases 1.0 and 1.1 read
+0 at 0x22, and ``ID`` does not tell the releases apart.
 
 Commit
 ------

@@ -356,12 +356,29 @@ macro input comes from a register and every output bit drives only a capture
 register, because the macro's clock-to-output (6.4 to 6.6 ns at the slow
 corner) leaves little of the 8.51 ns period.
 
-``u_frame_sad`` holds the accumulator, the held word and the request in
-``clk``, and the acknowledge, the armed flag and ``FSAD`` in ``cfg_clk``. The
-request and the acknowledge each cross through a two-stage synchronizer without
-reset. The unit takes the search's field write strobe and block coordinates,
-the four winning SADs of the tile, the frame size in blocks and the frame
-number of the tile, and gives ``FSAD`` to the read selection of ``u_regs``.
+``u_frame_sad`` sums the winning SADs of each frame in ``clk`` and carries
+the sum into ``cfg_clk``. It takes the search's field write strobe and block
+coordinates, the four winning SADs of the tile, the frame size in blocks and
+the frame number of the tile. A 30-bit accumulator adds the winning SAD of
+each block, selected from the four by the block's position in the tile, when
+the block's winner is written to the field, and block (0, 0) starts a new sum.
+When the winner of block ``(BW-1, BH-1)`` is written, the new sum and the
+frame number load a 32-bit held word, which has no reset, and the request
+rises. Both happen only while the request and the synchronized acknowledge
+are low, so the held word stays stable for as long as a handshake runs.
+
+The request and the acknowledge form a four-phase handshake like the commit's,
+and each crosses through a two-stage synchronizer without reset. In
+``cfg_clk``, a synchronized request that meets a low acknowledge raises the
+acknowledge, and at the same edge ``FSAD`` loads all 32 bits of the held word
+if the armed flag is set. The acknowledge falls once the synchronized request
+is low. A register reset clears the armed flag, which is set again in the
+first cycle that sees the synchronized request low, so a request that stands
+across a register reset is acknowledged without a load. ``FSAD`` goes to the
+read selection of ``u_regs`` at 0x22. The accumulator, the held word and
+``FSAD`` each have a clock gate of their own (see `Clocking`_). The interface,
+section Frame SAD statistic, gives the behaviour at the ports and at each
+reset.
 
 Load enables are clock gates. No flop of the kit has an enable pin, so every
 group of eight or more flops of one clock domain that loads under one enable is
@@ -397,11 +414,11 @@ setting of the block.
 Size
 ----
 
-At ``LANES`` = 8 the synthesized block holds 49,091 cells: the eight SRAM
-macros and 49,083 standard cells, of which 12,008 are flops and 341 clock
-gates. The first estimate of the plan was about 31,000 cells (about 7,000 scan
-flops and 24,000 other cells) and a cell area ``A`` of about 0.69 mm2 after
-scan. Release 1.0 held 71,201 standard cells. Release 1.1 took out the two
+At ``LANES`` = 8 the synthesized block of release 1.1 held 49,091 cells: the
+eight SRAM macros and 49,083 standard cells, of which 12,008 are flops and 341
+clock gates. The first estimate of the plan was about 31,000 cells (about 7,000
+scan flops and 24,000 other cells) and a cell area ``A`` of about 0.69 mm2
+after scan. Release 1.0 held 71,201 standard cells. Release 1.1 took out the two
 causes that the table of causes below names first, the selections that kept
 flops' values and the tie cell of every tied pin, and the floorplan derived
 the new outline from the new ``A``.
@@ -420,7 +437,8 @@ the new outline from the new ``A``.
  Standard-cell area, routed block                       1,472,428 um2     1,245,413 um2
 ====================================  ================  ================  ================
 
-Each unit's share of the synthesized netlist of release 1.1 is:
+Each unit's share of the synthesized netlist of release 1.1, which predates
+``u_frame_sad``, is:
 
 ====================  ======  ======  ====  ==========
 Unit                   Cells   Flops  Ties  Area (um2)
@@ -526,24 +544,22 @@ sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for sg13g2_dfrbpq_1, so the
 12,008 flops grow by 174,236 um2 and ``A`` comes to 1.116 mm2 from 0.941 mm2
 after synthesis.
 
-Buffers. The routed block holds 2,477 clock tree buffers and inverters, more
-than release 1.0's 2,028 because every gate drives a small branch of its own,
-6,823 buffers and inverters of setup, slew and fan-out repair, 4,320 hold cells
-and 222 port buffers. Of the hold cells, 2,068 come from the routed ECO, which
-pads hold to 0.08 ns in the flow's extraction so that the sign-off's fast
-corner, with its minimum RC, keeps the 0.05 ns that the release asks for. The
-count before the ECO follows the placement more than the netlist: a build of
-the same netlist on an outline one row lower had 917. The block holds 63,307
-cells besides fill, the macros among them, with 1,245,413 um2 of standard
-cells.
+Buffers. Release 1.1's routed block holds 2,477 clock tree buffers and
+inverters, more than release 1.0's 2,028 because every gate drives a small
+branch of its own, 6,823 buffers and inverters of setup, slew and fan-out
+repair, 4,320 hold cells and 222 port buffers. Of the hold cells, 2,068 come
+from the routed ECO, which pads hold to 0.08 ns in the flow's extraction so
+that the sign-off's fast corner, with its minimum RC, keeps the 0.05 ns that
+the release asks for. The count before the ECO follows the placement more
+than the netlist: a build of the same netlist on an outline one row lower
+had 917. It holds 63,307 cells besides fill, the macros among them, with
+1,245,413 um2 of standard cells.
 
-Release 1.2 adds the cells of ``u_frame_sad`` and one term on each bit of the
-read data register, placed by the ECO on release 1.1's routed block (see
-`Release 1.2: the frame SAD register as an ECO`_). Synthesis of the patched
-copy with the release's settings gives
-49,525 standard cells
-against 49,083, and the ECO takes from it only the new registers and gates
-with their cones. The ECO adds:
+In release 1.2 the cells of ``u_frame_sad`` and one term on each bit of the
+read data register were added to release 1.1's routed block by an ECO (see
+`Release 1.2`_). Synthesis of the RTL with ``u_frame_sad``, with release 1.1's
+settings, gave 49,525 standard cells against 49,083, and the ECO took from
+that netlist only the new registers and gates with their cones. It added:
 
 ==============================================  ==============================================
  Cells                                          Added
@@ -565,10 +581,9 @@ with their cones. The ECO adds:
 The seven flops of the handshake are the request, the acknowledge, the armed
 flag and the two stages of each synchronizer. The held word and the
 synchronizers have no reset, so their 36 reset pins are tied high and share
-ties as the release's tied pins do. The block then holds 12,109 flops and 344
-clock gates, and the routed block holds
-64,106 cells besides fill with
-1,258,983 um2 of standard cells.
+ties as the other tied pins do. Release 1.2's block held 12,109 flops and 344
+clock gates, and its routed block 64,106 cells besides fill with 1,258,983 um2
+of standard cells.
 
 Synthesis warnings
 ------------------
@@ -667,16 +682,16 @@ asynchronous: every crossing goes through a two-stage synchronizer or is held
 stable and qualified by a synchronized handshake (the commit set), and each
 crossing path is bounded to one ``clk`` period in the constraints.
 
-Release 1.2 adds a crossing in each direction in ``u_frame_sad``. The request
-passes a two-stage synchronizer into ``cfg_clk`` and the acknowledge one into
-``clk``. Neither synchronizer has a reset, so each side sees the other's level
-as soon as its own reset ends. The held word is a qualified crossing like the
+``u_frame_sad`` has a crossing in each direction. The request passes a
+two-stage synchronizer into ``cfg_clk`` and the acknowledge one into ``clk``.
+Neither synchronizer has a reset, so each side sees the other's level as soon
+as its own reset ends. The held word is a qualified crossing like the
 commit set. It loads only at the edge that raises the request, while the
 request and the synchronized acknowledge are both low, and ``FSAD`` takes it
 only once the synchronized request is high, two ``cfg_clk`` periods or more
-after the held word was launched. The bound of one ``clk`` period between the
-two clocks, which the released constraints already set in both directions,
-covers these paths, so the constraints do not change.
+after the held word was launched. The bound of one ``clk`` period that the
+constraints set between the two clocks in both directions covers these paths,
+so they need no constraint of their own.
 
 The gate of ``FSAD`` also opens while the register reset is asserted, like the
 gates of the other registers whose reset value is read (see `Units`_). The
@@ -690,76 +705,18 @@ clock gate. There are eight chains, stitched by location after global
 placement. The ``cfg_clk`` registers form a chain of their own, and no chain
 ends on a synchronizer's first stage.
 
-Release 1.2: the frame SAD register as an ECO
----------------------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds ``FSAD`` to a block whose release 1.1 is signed off and
-whose views the camera top is closed around. It is therefore built as an ECO
-on release 1.1's routed database, and the flow is not run again. Ports, pins,
-outline, the abstract, clocks, modes, cycle timing, every output beat and
-every target of the requirements stay as released.
+Release 1.2 added ``FSAD`` as a functional ECO on release 1.1's routed block,
+because the camera top was closed around release 1.1's views. Release 1.1's
+RTL and scripts stayed as they were, the RTL change was a patch applied to a
+copy of the checkout, and a scripted stage placed the new cells on the routed
+block with every existing cell locked, under a sign-off configuration of its
+own (``tnr_frame_sad``). Release 1.2 is rebuilt from its own commit, 6c5adc7,
+on which ``make signoff`` in an empty build folder rebuilds release 1.1,
+applies the ECO and signs off the result, as run ``release_1_2`` did.
 
-The frozen design is release 1.1. Its RTL, constraints and scripts stay as
-they are, and make rebuilds its routed database from them. The RTL change,
-with the reference model's and the testbench's, is a set of patches in
-``eco/frame_sad/``, which make applies to a copy of the checkout in the build
-folder. The copy is synthesized with the release's settings. The ECO stage
-then works on release 1.1's routed database:
-
-1. It takes from the copy's netlist the new registers and clock gates, found
-   by register name under ``u_frame_sad``, with the cones that drive their
-   data, enable and reset pins back to registers, ports and constants of the
-   released design. It removes no existing cell, because the released cones
-   share logic: the read decode also drives the enables of the size, update
-   and strength gates.
-2. Each bit of the read data register (``u_regs.rdata_q``) takes one added
-   term, the ``FSAD`` bit ANDed with a shared decode of a read at 0x22, ORed
-   with the bit's old data input. Where that input is tied, the term takes the
-   tie's place. The released read cone gives 0 at 0x22, so the result equals
-   the patched RTL.
-3. The new cells are placed beside the pins that they connect to, while every
-   existing cell stays locked.
-4. Each new gate stands with its group and drives a branch of leaf buffers,
-   each with at most eight flops, hung one level above a leaf of its clock's
-   tree so that the branch is balanced like the gated branches of release
-   1.1. The kit's fan-out limit of 8 holds on clock nets too, and 32 clock
-   pins on one gate would also break the clock slew limit. The new flops
-   without a gate get a leaf of their own, hung the same way. A branch joins
-   the released net through a feed buffer at that net's nearest pin, so the
-   net gains only a short stub, and it takes the net whose arrival lands the
-   branch on the released registers' mean. Nets above a path that the release
-   meets narrowly take no branch, unless they clock every register of their
-   clock: a stub there delays launch and capture alike.
-5. The new flops are stitched into the chains of their own domain, near them,
-   and the block keeps eight chains.
-6. Setup and hold are repaired in ``func`` and in ``shift`` at both corners,
-   with each corner's parasitics as the sign-off scales them, by new cells
-   only.
-7. Only the touched nets are routed again.
-
-The GDS and the views follow as for the release.
-
-The ECO has a sign-off configuration of its own, ``tnr_frame_sad``, which
-includes the locked limits unchanged and reads the patched copy's RTL and
-testbench and the ECO's layout. Its frozen table starts from release 1.1's
-routed DEF and keeps ports, pins, pin order, outline and placement, with no
-exception. Its own targets are:
-
-=================================================  ===================================
- Target                                            Limit
-=================================================  ===================================
- Cells added by the ECO                            at most 1,000
- Abstract                                          equal to release 1.1's
- Stream ports' arcs of the timing views            within 2% or 10 ps of release 1.1's
- Power, workload at 117.5 MHz, typical corner      at most 52.8 mW (release 1.1's
-                                                   51.8 mW plus 1 mW)
- Clock arrival at the new registers                within the released registers'
-                                                   spread on the same clock
-=================================================  ===================================
-
-The register port's arcs change, because the added term lies on its read
-path. They are held to the port's 9 ns budget, which the sign-off times (see
-the design review, W3). ``make signoff`` rebuilds release 1.1 to its routed
-database, applies the ECO and signs off the ECO's configuration, which is the
-delivered block. Release 1.1's own sign-off stands in its run record, and
-``make signoff-base`` runs it again on the same build.
+From release 2.0 the frame SAD unit (``u_frame_sad``, rtl/tnr_frame_sad.v) is
+part of the block's RTL, and it is synthesized, placed and routed with the
+rest of the block.

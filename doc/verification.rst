@@ -2,9 +2,11 @@ Verification
 ============
 
 The reference model in model/ computes the output tiles, the vector field and
-each tile's cycle count from the specification. Its generator writes the
-testbench's cases to tests/cases. The top-level testbench checks every output
-beat bit for bit against them and is written from the specification alone.
+each tile's cycle count from the specification, and the value of ``FSAD``
+after each frame. Its generator writes the testbench's cases to tests/cases.
+The top-level testbench checks every output beat bit for bit against them,
+and reads ``FSAD`` in every run (see `Frame SAD checks`_). It is written from
+the specification alone.
 
 Testbench runs
 --------------
@@ -122,12 +124,13 @@ edges.
 Coverage and mutants
 --------------------
 
-The testbench and its cases are those of release 1.0: release 1.1 changed the
-RTL for area and power only, and no test was added or changed. The unit benches
-of the current-tile buffer and the register port now build the kit's clock-gate
-model, give ``scan_en`` a value, lower the current-tile buffer's reset at 1 ns
-rather than at time zero, and drive ``copy_allow`` and ``core_busy`` 1 ns after
-the ``clk`` edge, where they had raced the gate's latch. The register port's
+In release 1.1 the testbench and its cases were those of release 1.0, because
+release 1.1 changed the RTL for area and power only, and no test was added or
+changed. The unit benches of the current-tile buffer and the register port now
+build the kit's clock-gate model, give ``scan_en`` a value, lower the
+current-tile buffer's reset at 1 ns rather than at time zero, and drive
+``copy_allow`` and ``core_busy`` 1 ns after the ``clk`` edge, where they had
+raced the gate's latch. The register port's
 unit bench was seen to fail with the commit set gated by every commit write,
 and with the shadow gated by the synchronized request alone, the two wider
 enables of the design review's case V2.
@@ -142,7 +145,7 @@ catches 27 of the 30 mutants drawn over all modules and 15 of the 20 drawn in
 control logic, one more proved equivalent and three more set aside by its rules
 (they change only an SRAM's idle pins or act only in scan mode). Eight survive.
 No check of the specification's behaviour at the ports caught them, and the
-testbench could not be extended in this release. The reasons for the last three
+testbench could not be extended in release 1.1. The reasons for the last three
 come from reading the RTL and were not shown by a run:
 
 =====================================================  ==========================================
@@ -211,18 +214,16 @@ unreset flop before the first sample. The DMA of that testbench now keeps
 ``dma_out_tready`` low until the streams start, as an idle DMA does, and the
 fault is caught. The other checks caught their faults as they stood.
 
-Release 1.2
------------
+Frame SAD checks
+----------------
 
-The testbench and the cases of release 1.1 stay as they are in the checkout.
-Release 1.2 changes the reference model and the testbench by patches, which
-make applies with the RTL change to a copy of the checkout, and the ECO's
-sign-off configuration runs the copy's testbench on the patched RTL and on the
-ECO's netlist. The model gives the expected ``FSAD`` of every frame of each
-case, and the testbench adds its checks of ``FSAD`` to these runs:
+The reference model gives the expected ``FSAD`` of every frame of each case,
+which the generator writes to ``fsad.hex`` beside the case's other files. The
+testbench reads ``FSAD`` through the register port and compares it with that
+value in these runs:
 
 =====================  ==========================================================================
- Run                   Checks added
+ Run                   ``FSAD`` checks
 =====================  ==========================================================================
  ``workload``,         ``FSAD`` after the last output beat of every frame, against the model;
  ``paced``,            ``size_128x48`` has a padded bottom tile row
@@ -253,28 +254,34 @@ case, and the testbench adds its checks of ``FSAD`` to these runs:
 
 To hold the handshake at one step, a run stops ``cfg_clk`` low and restarts it
 on chosen edges, and the step follows from counting edges. Each placement was
-confirmed once with a probe build that is not part of the testbench. The model
-writes ``fsad.hex`` beside each case's other files, and those files come out
-byte for byte as released.
+confirmed once with a probe build that is not part of the testbench. Adding
+``fsad.hex`` left the other files of every case byte for byte as they were.
+The four-state run also reads ``FSAD`` after each reset.
 
-Run on the patched copy (``--only design,bench`` and ``--only
-coverage,mutants``): every run passes, with ``FIGURE tile_cycles`` 1,754 and
-``tile_cycles_wmin`` 1,295; the runs take 22.2 s of processor time against
-20.5 s before. Coverage is 99.70% of lines and 99.16% of branches, and
-``tnr_frame_sad`` is covered in full. The sign-off's draw caught 28 of 30
-mutants and 15 of 20 in control logic; three of its mutants fell in
-``tnr_frame_sad``, and none survives there or in the read path. The seven
-survivors lie in release 1.1's logic. The whole sign-off and the release run
+These checks came with release 1.2. Its ECO left release 1.1's testbench and
+cases in the checkout, and make applied the changes of the model and the
+testbench to a copy of the checkout together with the RTL change. The ECO's
+sign-off configuration ran the copy's testbench on the patched RTL and on the
+ECO's netlist. From release 2.0 the checks and ``fsad.hex`` are part of the
+testbench and its cases.
+
+In release 1.2 the runs on the patched copy (``--only design,bench`` and
+``--only coverage,mutants``) all passed, with ``FIGURE tile_cycles`` 1,754 and
+``tile_cycles_wmin`` 1,295, and took 22.2 s of processor time against 20.5 s
+before. Coverage was 99.70% of lines and 99.16% of branches, and
+``tnr_frame_sad`` was covered in full. The sign-off's draw caught 28 of 30
+mutants and 15 of 20 in control logic. Three of its mutants fell in
+``tnr_frame_sad``, and none survived there or in the read path. The seven
+survivors lay in release 1.1's logic. The whole sign-off and the release run
 of release 1.2 (run ``release_1_2``) gave the same coverage and mutant figures.
 
-Copies of the RTL broken by hand, each run once: without the armed flag
-(caught in ``ties`` and ``vx_sweep``), with the request not cleared by a core
-reset (``core_reset_gap``), with the sum not restarted at a frame's first block
-(every run), and with ``FSAD`` not cleared by a register reset (``cfg_reset``,
-``ties`` and ``vx_sweep``). The four-state run reads ``FSAD`` after each reset
-and failed on a copy whose ``FSAD`` has no reset. Of 27 such changes to
-``tnr_frame_sad`` and the read path, 17 were caught; the ten others are listed
-below.
+Copies of the RTL broken by hand were each run once in release 1.2: without
+the armed flag (caught in ``ties`` and ``vx_sweep``), with the request not
+cleared by a core reset (``core_reset_gap``), with the sum not restarted at a
+frame's first block (every run), and with ``FSAD`` not cleared by a register
+reset (``cfg_reset``, ``ties`` and ``vx_sweep``). The four-state run failed on
+a copy whose ``FSAD`` has no reset. Of 27 such changes to ``tnr_frame_sad``
+and the read path, 17 were caught; the ten others are listed below.
 
 Known weaknesses
 ----------------
@@ -312,25 +319,26 @@ Known weaknesses
 * The gates of groups whose reset value is read also open in reset. The
   reason is the two-state simulators, which see no reset edge when a run starts
   in reset. Hardware holds those flops by their clear pins.
-* Release 1.2: no case sums above 4,506,369, so bits 23 to 29 of the
-  accumulator and of ``FSAD`` are never above 0 in a run. Frames large enough
-  to reach them do not fit the testbench's time.
-* Release 1.2: the held word's load condition without its term ``~ack_seen``
-  passes every run. The difference shows at the ports only when a frame's last
-  block is decided in the one ``clk`` cycle before the synchronized
-  acknowledge falls, which the testbench cannot place from the ports.
-* Release 1.2: six more hand-made changes show nothing at the ports in any run
-  that was set up: the sum not cleared by a core reset, the take without
-  ``~ack_q``, the acknowledge falling early, the armed flag set at all times,
-  ``FSAD``'s gate without its reset term, and the gate keyed on the
-  synchronized request alone.
-* Release 1.2: the core reset with the request low and the acknowledge high
-  ends the ``registers`` run, so no later frame is checked after it.
-* Release 1.2: in both core reset runs the first reset comes while frame 0's
-  seventh tile is processed, so the last 1,024 (``core_reset_gap``) and 525
+* No case sums above 4,506,369, so bits 23 to 29 of the accumulator and of
+  ``FSAD`` are never above 0 in a run. Frames large enough to reach them do
+  not fit the testbench's time.
+* The held word's load condition without its term ``~ack_seen`` passes every
+  run. The difference shows at the ports only when a frame's last block is
+  decided in the one ``clk`` cycle before the synchronized acknowledge falls,
+  which the testbench cannot place from the ports.
+* Six more hand-made changes to ``tnr_frame_sad`` show nothing at the ports in
+  any run that was set up: the sum not cleared by a core reset, the take
+  without ``~ack_q``, the acknowledge falling early, the armed flag set at
+  all times, ``FSAD``'s gate without its reset term, and the gate keyed on
+  the synchronized request alone.
+* The core reset with the request low and the acknowledge high ends the
+  ``registers`` run, so no later frame is checked after it.
+* In both core reset runs the first reset comes while frame 0's seventh tile
+  is processed, so the last 1,024 (``core_reset_gap``) and 525
   (``core_reset_sof``) output beats of frame 0 are never compared. The
   testbench checks that this reset comes before frame 0's last tile is
   searched and expects ``FSAD`` 0 there.
-* Release 1.2: placing a reset at a handshake step assumes two-stage
+* Placing a reset at a step of the ``FSAD`` handshake assumes two-stage
   synchronizers, a 20 ns ``cfg_clk``, and three ``clk`` periods longer than a
-  ``cfg_clk`` period by more than 1 ns, which holds at 8.51 ns.
+  ``cfg_clk`` period by more than 1 ns, which holds at 8.51 ns and, with
+  21.72 ns, at 7.24 ns.
