@@ -38,6 +38,17 @@ set core_width [expr {$site_width * round(sqrt($aspect * $core_area) / $site_wid
 # with their p-well; with an odd number the row under the north macros faces them with its n-well
 set core_height [expr {$row_height * 2 * round($core_width / $aspect / $row_height / 2)}]
 
+# release 1.2's core stays while the cells fill it within the floorplan check's half point of the starting
+# utilization, so that the outline, the pins and the abstract stay as released
+set released_width 3621.12
+set released_height 1209.60
+set released_utilization [expr {($cell_area + $macro_area) / ($released_width * $released_height)}]
+if {abs($released_utilization - $utilization) <= 0.005} {
+    set core_width $released_width
+    set core_height $released_height
+    puts [format "floorplan: release 1.2's core kept at %.2f %% utilization" [expr {100 * $released_utilization}]]
+}
+
 # columns west to east, with their spaces; the wide gap carries the streams
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [microns [$macro_master getWidth]]
