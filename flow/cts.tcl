@@ -53,8 +53,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# register trees of clk and cfg_clk; the IHP cells drive at most eight loads, and the lane gates keep their slots
-clock_tree_synthesis -sink_clustering_size 8 -no_gate_clones
+# register trees of clk and cfg_clk; the IHP cells drive at most eight loads, and the lane gates keep their slots;
+# the builder spends skew on timing unless bounded, and 0.15 ns is 2% of the grade's period, routing included
+clock_tree_synthesis -sink_clustering_size 8 -no_gate_clones -max_skew 0.1
 
 # macro branch: a root beside the clk pin drives its own balanced tree to the eight SRAM clock pins
 set clock_port [$block findBTerm clk]
@@ -79,6 +80,35 @@ foreach name {clk cfg_clk} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net [plain_name [$bterm getNet]] \
         -location [inside_core $bterm] -buffer_name ${name}_port -net_name ${name}_port
 }
+
+# the SRAM lead: the register tree of clk starts two buffers behind the macro branch, because its own depth leaves
+# the pin registers about 0.8 ns after the SRAM clock pins, and the SRAM inputs need 0.94 ns at the slow corner
+set clock_port [$block findBTerm clk]
+lassign [inside_core $clock_port] lead_x lead_y
+foreach step {1 2} {
+    set port_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+    set port_net [[$port_buffer findITerm X] getNet]
+    set register_root {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_macro_root"} {
+            lappend register_root $iterm
+        }
+    }
+    if {[llength $register_root] != 1} {
+        error "cts: the clk port buffer drives [llength $register_root] register roots, expected one"
+    }
+    set root_pin [lindex $register_root 0]
+    set lead [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_lead_$step]
+    set lead_net [odb::dbNet_create $block clk_lead_${step}_net]
+    $lead_net setSigType CLOCK
+    $root_pin disconnect
+    $root_pin connect $lead_net
+    [$lead findITerm A] connect $port_net
+    [$lead findITerm X] connect $lead_net
+    $lead setLocation [dbu [expr {$lead_x + 12.0 * $step}]] [dbu [expr {$lead_y + 4.0}]]
+    $lead setPlacementStatus PLACED
+}
+global_connect
 detailed_placement
 
 # port budgets again, now from the mean clock arrival
@@ -94,10 +124,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# setup at the slow corner, then hold at the fast one with room for the SRAM inputs' hold
+# setup at the slow corner, then hold at the fast one; placement wires have read hold up to 43 ps above the
+# sign-off's, so a margin of 20 ps stands until the routed repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 check_placement -verbose
 

@@ -33,4 +33,8 @@ report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# the worst path to each of the worst endpoints with its wires, read by unit and cause
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {input_pin fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/dplace_paths.txt
+
 save_stage

@@ -19,13 +19,14 @@ estimate_parasitics -global_routing
 
 report_stage_timing $::env(REPORTS_DIR)/groute_before_repair.txt
 
-# limits, setup at the slow corner and hold at the fast one on global-route wires
+# limits, setup at the slow corner and hold at the fast one on global-route wires, hold with 20 ps to spare
+# until the routed repair reads extracted wires
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.02
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
