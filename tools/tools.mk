@@ -11,6 +11,8 @@ SYNTHESIS = THREADS=$(THREADS) TOP=$(DESIGN_NAME) RTL="$(RTL)" SYNTH_LIBS="$(LIB
 # layout: each stage's script under laypnr, which stops at anything it would drop or guess
 LAYOUT = $(PIN) laypnr -threads $(THREADS) --no-guess -exit
 export FLOW_HOOK = $(CURDIR)/tools/stage_checks.tcl
+# the routed repair evens out the clock trees with the layout tool's own command
+CLOCK_REPAIR_HOOK = $(CURDIR)/tools/clock_repair.tcl
 
 # equivalence of a netlist with the RTL, in functional mode with the scan enable low and the scan outputs taken off;
 # eqcheck refuses links and inputs beside its job, so it runs in the real folder with the inputs one below;
