@@ -66,7 +66,7 @@ INPUTS_dplace = $(BUILD)/ties.def flow/dplace.tcl
 INPUTS_cts = $(BUILD)/dplace.def flow/cts.tcl $(FAST_LIB_FILES)
 INPUTS_groute = $(BUILD)/cts.def flow/groute.tcl $(FAST_LIB_FILES)
 INPUTS_route = $(BUILD)/groute.def flow/route.tcl $(FAST_LIB_FILES)
-INPUTS_eco = $(BUILD)/route.def flow/eco.tcl $(FAST_LIB_FILES)
+INPUTS_eco = $(BUILD)/route.def flow/eco.tcl constraints/tnr_shift.sdc $(CLOCK_REPAIR_HOOK) $(FAST_LIB_FILES)
 COMMON_INPUTS = flow/load.tcl $(SDC_FILE) tools/stage_checks.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 $(BUILD)/%.stamp: FORCE
@@ -145,7 +145,7 @@ $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call stage,route,$(BUILD)/groute.def,$(BEHIND_TREE))
 
 $(BUILD)/eco.def: $(BUILD)/eco.stamp
-	$(call stage,eco,$(BUILD)/route.def,$(BEHIND_TREE))
+	$(call stage,eco,$(BUILD)/route.def,$(BEHIND_TREE) SHIFT_SDC_FILE=constraints/tnr_shift.sdc CLOCK_REPAIR_HOOK=$(CLOCK_REPAIR_HOOK))
 
 # the routed block with the cells' and the SRAMs' layouts; a build that is judged as it stands (AS_BUILT=1) keeps
 # the routed block it holds
