@@ -78,6 +78,13 @@ if {$tree_def eq "" || ![file exists $tree_def]} {
     }
     read_def $tree_def
     set block [ord::get_db_block]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -87,9 +94,11 @@ if {$tree_def eq "" || ![file exists $tree_def]} {
     if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
         read_spef $::env(TREE_SPEF)
         set parasitics "extracted, [file tail $::env(TREE_SPEF)]"
+        set extracted 1
     } else {
         estimate_parasitics -placement
         set parasitics "estimated from placement"
+        set extracted 0
     }
 
     set macros {}
@@ -152,11 +161,28 @@ if {$tree_def eq "" || ![file exists $tree_def]} {
             say [format "%-8s %-16s %7d %8.3f %8.3f %8.3f" $clock $kind $count $shortest $mean $longest]
         }
     }
+
+    # the registers on clk within 2 % of the grade's 7.24 ns period; cfg_clk is reported only
+    set skew_target 0.150
     say "-- clock skew (ns, latest minus earliest arrival)"
-    say [format "%-8s %-16s %8s" clock sinks skew]
+    say [format "%-8s %-16s %8s %12s" clock sinks skew target]
     dict for {clock kinds} $figures {
         dict for {kind row} $kinds {
-            say [format "%-8s %-16s %8.3f" $clock $kind [lindex $row 4]]
+            set target [expr {$clock eq "clk" && $kind eq "registers" ? [format "at most %.3f" $skew_target] : ""}]
+            say [format "%-8s %-16s %8.3f %12s" $clock $kind [lindex $row 4] $target]
+        }
+    }
+
+    # the skew target is judged on the routed block with the router's parasitics, since estimates from placement
+    # read well above the extraction; a clock-tree layout is reported only
+    if {[dict exists $figures clk registers]} {
+        set skew [lindex [dict get $figures clk registers] 4]
+        if {$extracted && $skew > $skew_target} {
+            fault [format "clock skew: clk registers %.3f ns, target at most %.3f ns" $skew $skew_target]
+        } elseif {!$extracted && $routed} {
+            fault "clock skew: [file tail $tree_def] is routed but has no extracted parasitics, so the clk target cannot be judged"
+        } elseif {!$extracted} {
+            say [format "clk registers: the target of at most %.3f ns is not judged before routing" $skew_target]
         }
     }
     foreach clock {clk cfg_clk} {
@@ -195,8 +221,109 @@ if {$tree_def ne "" && [file exists $tree_def]} {
     lappend sections ties
 }
 
+# hold cells in the routed block, by the kind of pin that each one finally delays
+proc is_hold_cell {inst} {
+    return [regexp {^hold\d+$} [$inst getName]]
+}
+
+proc endpoint_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        return [expr {[regexp {^A_(DIN|BM)\[} $pin] ? "SRAM data or mask" : "SRAM address or control"}]
+    }
+    set cell [$master getName]
+    if {[regexp {^sg13g2_s?lgcp_} $cell] && $pin in {GATE SCE}} {
+        return "clock-gate enable"
+    }
+    if {[regexp {^sg13g2_s?df} $cell]} {
+        if {$pin eq "D"} {
+            return "flop data"
+        }
+        if {$pin in {SCD SCE}} {
+            return "flop scan input"
+        }
+    }
+    return other
+}
+
+# the pins that a hold cell reaches through any hold cells after it, as {kind pin} pairs
+proc hold_endpoints {inst} {
+    set name [$inst getName]
+    if {[dict exists $::hold_reach $name]} {
+        return [dict get $::hold_reach $name]
+    }
+    dict set ::hold_reach $name {}
+    set reached {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            lappend reached [list "output port" [$bterm getName]]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set next [$load getInst]
+            if {[is_hold_cell $next]} {
+                lappend reached {*}[hold_endpoints $next]
+            } else {
+                lappend reached [list [endpoint_kind $load] "[$next getName]/[[$load getMTerm] getName]"]
+            }
+        }
+    }
+    set reached [lsort -unique $reached]
+    dict set ::hold_reach $name $reached
+    return $reached
+}
+
+if {$tree_def ne "" && [file exists $tree_def]} {
+    # the resizer's hold repair names its buffers hold<N> at every stage; clock-tree, port, fanout and setup
+    # buffers carry other names
+    set hold_limit 2500
+    set hold_reach {}
+    set hold_cells 0
+    set kinds {"SRAM data or mask" "SRAM address or control" "flop data" "flop scan input" "clock-gate enable" "output port" other}
+    set cells_by_kind [dict create]
+    set endpoints_by_kind [dict create]
+    set mixed 0
+    foreach inst [$block getInsts] {
+        if {![is_hold_cell $inst]} continue
+        incr hold_cells
+        set reached [hold_endpoints $inst]
+        set reached_kinds [lsort -unique [lmap pair $reached {lindex $pair 0}]]
+        foreach kind $reached_kinds {
+            dict incr cells_by_kind $kind
+        }
+        if {[llength $reached_kinds] > 1} {
+            incr mixed
+        }
+        foreach pair $reached {
+            dict set endpoints_by_kind [lindex $pair 0] [lindex $pair 1] 1
+        }
+    }
+
+    say "== hold cells ([file tail $tree_def], [expr {$routed ? "routed" : "not routed"}])"
+    say [format "%-24s %10s %10s" "endpoint kind" "hold cells" endpoints]
+    set all_endpoints 0
+    foreach kind $kinds {
+        set cells [expr {[dict exists $cells_by_kind $kind] ? [dict get $cells_by_kind $kind] : 0}]
+        set pins [expr {[dict exists $endpoints_by_kind $kind] ? [dict size [dict get $endpoints_by_kind $kind]] : 0}]
+        incr all_endpoints $pins
+        say [format "%-24s %10d %10d" $kind $cells $pins]
+    }
+    say [format "%-24s %10d %10d" all $hold_cells $all_endpoints]
+    if {$mixed} {
+        say "$mixed hold cells reach more than one kind and are counted under each"
+    }
+    say [format "hold cells        %12d (target at most %d)" $hold_cells $hold_limit]
+    if {$hold_cells > $hold_limit} {
+        fault "hold cells: $hold_cells in [file tail $tree_def], target at most $hold_limit"
+    }
+    lappend sections "hold cells"
+}
+
 # every section present, or the check fails
-foreach section {utilization "insertion delay" "clock skew" ties} {
+foreach section {utilization "insertion delay" "clock skew" ties "hold cells"} {
     if {$section ni $sections} {
         fault "report: section '$section' is missing"
     }

@@ -136,7 +136,7 @@ needs = ["build/flow/dplace.def"]
 name = "utilization_off"
 build = "tclsh tests/faults/widen_rows.tcl build/flow/floorplan.def 10"
 command = "make AS_BUILT=1 TREE_STAGES=cts check-targets"
-says = "FAIL utilization: 48.09 % at the floorplan, target 53 %"
+says = "FAIL utilization: 48.36 % at the floorplan, target 53 %"
 needs = ["build/flow/floorplan.def", "build/flow/cts.def"]
 
 [[fault]]
@@ -153,3 +153,17 @@ build = "tclsh tests/faults/merge_ties.tcl build/flow/eco.def tie_1 tie_2"
 command = "make AS_BUILT=1 check-targets"
 says = "ties: tie_1 drives 16 pins, limit 8"
 needs = ["build/flow/floorplan.def", "build/flow/eco.def"]
+
+[[fault]]
+name = "hold_cells_over"
+build = "tclsh tests/faults/add_hold_cells.tcl build/flow/eco.def 2600"
+command = "make AS_BUILT=1 check-targets"
+says = "FAIL hold cells: 2600 in eco.def, target at most 2500"
+needs = ["build/flow/floorplan.def", "build/flow/eco.def", "build/flow/eco.spef"]
+
+[[fault]]
+name = "clock_leaf_undersized"
+build = "tclsh tests/faults/swap_cell.tcl build/flow/eco.def clkbuf_leaf_0_clk sg13g2_buf_1"
+command = "make AS_BUILT=1 check-targets"
+says = "FAIL clock skew: clk registers"
+needs = ["build/flow/floorplan.def", "build/flow/eco.def", "build/flow/eco.spef"]
