@@ -289,3 +289,117 @@ and at 128x16, the held word staying stable until ``FSAD`` takes it, a read
 meeting the load, a core reset at each step of the handshake, the existing
 bounds between the clocks covering the new crossing, and the abstract staying
 equal while no port net changes.
+
+The review of release 2.0 worked cases through the grade (the block
+implemented again with ``clk`` at 7.24 ns and signed off at 7.24 and 8.51 ns)
+by reading its plan against the released specification, constraints, run
+records, testbench and SRAM Liberty. Each fix below is part of the release's
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The plan's first draft took capture, the run shifter and the adder tree
+       as free to pipeline, but all three lie in the turnaround loop. In the
+       RTL a run reaches the lanes four cycles after its last read, since the
+       input registers, the macro and the capture registers each take a
+       cycle, and the linked candidate's read already falls in cycle 11, the
+       bound. A stage in the 780 um run shifter and one in the adder tree move
+       it to cycle 12, and the bound assertion in the search fires on every
+       block.
+     - high
+     - The specification counts the loop from the RTL: 10 cycles of
+       dependency, with the read in cycle 11 because the ten reads of the five
+       candidates that do not wait for the winner fill cycles 1 to 10. A stage
+       is added inside the loop only while the count stays at 11 or less,
+       which allows one. The compare of ``{score, rank}`` and the update of
+       the best stay one cycle. Other loop paths are closed by placement,
+       sizing and retiming.
+     - The bound assertion in ``tnr_search`` on every block of every bench
+       run: all twelve runs pass at 7.24 ns on the RTL before any change, and
+       a probe counted 1,189 turnarounds, none above 11. The specification's
+       stage count (Release 2.0, Turnaround loop). Not yet run on the RTL
+       changed for the grade.
+   * - X2
+     - The draft bounded the SRAM clock lead by setup at ``A_ADDR``,
+       ``A_WEN`` and ``A_MEN`` (0.85 ns). ``A_ADDR``'s setup is negative
+       (-0.81 to -0.59 ns at the slow corner) and 0.85 ns is its hold, and
+       input setup (at most 0.97 ns) binds only near a lead of 5.4 ns. A lead
+       shortened toward the draft's figure puts the 1.06 ns hold of every
+       ``A_DIN`` and ``A_BM`` pin on hold cells, about 1,100 of them at the
+       clock-tree stage of run ``cts_repair``, and breaks the hold-cell target.
+     - medium
+     - The lead is bounded below by the hold of the SRAM inputs (0.94 ns at
+       the slow corner, 0.39 ns at the fast) and above by the hold of the
+       capture registers (about 2.1 ns at the fast corner, where ``A_DOUT``
+       can change 2.2 ns after the clock with the early derate). It is never
+       shorter than release 1.1's 0.81 to 1.05 ns, and a longer lead is
+       preferred where the capture hold allows. The record measures it at
+       both corners.
+     - The sign-off's hold items at both corners in both modes. The target
+       script's count of hold cells by endpoint kind, against at most 2,500.
+       Not yet run: release 2.0 has no routed block.
+   * - X3
+     - The fallback to ``tnr`` covered only a setup miss. Both power goals are
+       the same energy a cycle (64.0 mW at 138.1 MHz and 54.5 mW at 117.5 MHz
+       are 0.463 nJ), so a build that draws 65 mW at 138.1 MHz draws about
+       55.3 mW at 117.5 MHz and fails ``tnr`` as well. Cells, area and hold
+       cells are likewise properties of the one build.
+     - medium
+     - If setup at 7.24 ns is missed after three well-founded attempts,
+       ``tnr_138`` lists its open items and ``tnr`` must pass whole on the
+       same build. A miss of any other figure holds for both, and ``tnr`` is
+       then signed off on a build made at 8.51 ns from the same RTL with the
+       flow's period variable. The README says which build each configuration
+       judged.
+     - The whole runs of both configurations in the release record. Not yet
+       run.
+   * - X4
+     - The locked testbench also holds each run, from its first checked tile,
+       to the model's sum plus 16. At 128x16 (``test=size_wmin``) the RTL runs
+       2 to 6 cycles over the model on 12 of the 15 checked tiles, and the run
+       leaves 8 cycles over tiles 1 to 3 and 34 at its end. A stage ahead of
+       the compare and one each at the end of the search and in the median
+       reads add 3 cycles a tile, and the run fails at tile 3. The workload
+       leaves 737 cycles over its run and would not show it.
+     - medium
+     - A stage outside the loop is added only where it adds no cycle to any
+       tile, and a stage ahead of the compare counts one cycle a tile. The
+       schedule is compared tile by tile on every case before and after each
+       RTL change, with ``scripts/tile_schedule.py``.
+     - The locked testbench's schedule check on every case, the 128x16 run
+       first. The room of every run on the RTL before any change stands in
+       the specification (Release 2.0, Tile schedule and its room). Not yet
+       run on the RTL changed for the grade.
+   * - X5
+     - With no margin before routing, a stage that stops at the 0.05 ns hold
+       uncertainty on its own estimate ends short at sign-off. The flow has
+       read hold 43 ps (run ``signoff_first``, clock-tree stage), 17 ps (run
+       ``release_1_1``, routed repair) and 9 ps (run ``release_1_2``, the ECO
+       stage after its route) above the sign-off's. A margin over the
+       uncertainty at the routed repair instead pads every endpoint: release
+       1.1's 0.08 ns added 2,068 hold cells.
+     - low
+     - About 20 ps of margin in the stages before routing. None over the
+       specification's 0.05 ns in the final repair on the routed block, which
+       reads each corner's parasitics in the form the sign-off uses and
+       extracts again after each repair route.
+     - The release record's table of hold by stage against the sign-off's
+       figure, and the sign-off's hold items. Not yet run.
+
+The same reading also worked through these cases and found no fault: the
+SRAM read path at 7.24 ns (about 0.5 ns of slack at release 1.1's lead), the
+``A_CLK`` pulse width, the DMA and ISP inner budgets of 3.44 and 4.24 ns and
+the port skew bar, the crossings (level handshakes whose one-period bound is
+shorter than the synchronizer latency), the second configuration at 8.51 ns
+relaxing only setup, the frequency and tile arithmetic, IR drop at the higher
+clock, and the inclusion rules of the two configurations. It also noted that
+the testbench runs at the period of the design description, so each
+configuration's testbench and power workload must run at its own clock.

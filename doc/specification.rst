@@ -10,7 +10,8 @@ that follows their difference. Each denoised tile returns to the frame buffer,
 where it becomes the reference of the next frame.
 
 The block is hardened as one level, ``tnr``, on IHP SG13G2 with a core clock
-``clk`` of 117.5 MHz (8.51 ns) and a register clock ``cfg_clk`` of 50 MHz. The
+``clk`` of 138.1 MHz (7.24 ns), which also serves the 117.5 MHz (8.51 ns) of the
+720p60 chip, and a register clock ``cfg_clk`` of 50 MHz. The
 ports, beat formats and registers are given in the interface description. This
 document gives the function exactly as the reference model computes it, the
 memory organization, the tile schedule with its cycle budget, the floorplan and
@@ -354,7 +355,7 @@ sit behind the wrappers ``tnr_sram``, ``tnr_clock_gate``, ``tnr_sync`` and
 ``tnr_reset_sync``. ``tnr_sram`` holds the registers at the macro pins: every
 macro input comes from a register and every output bit drives only a capture
 register, because the macro's clock-to-output (6.4 to 6.6 ns at the slow
-corner) leaves little of the 8.51 ns period.
+corner) leaves little of the 7.24 ns period.
 
 ``u_frame_sad`` sums the winning SADs of each frame in ``clk`` and carries
 the sum into ``cfg_clk``. It takes the search's field write strobe and block
@@ -720,3 +721,364 @@ applies the ECO and signs off the result, as run ``release_1_2`` did.
 From release 2.0 the frame SAD unit (``u_frame_sad``, rtl/tnr_frame_sad.v) is
 part of the block's RTL, and it is synthesized, placed and routed with the
 rest of the block.
+
+Release 2.0: the 138 MHz grade
+------------------------------
+
+Release 2.0 implements the block again from release 1.2's RTL, with the frame
+SAD unit as part of the sources, and a core clock of 7.24 ns. One routed block
+serves both the 720p60 camera processor and a 720p75 variant. The same build is
+signed off twice: at 7.24 ns under the configuration ``tnr_138``, and at the
+requirements' 8.51 ns under ``tnr``. Function, cycle timing, every output beat,
+ports, pins by edge, modes, the bit slices and the floorplan rules stay as in
+release 1.2.
+
+Period
+~~~~~~
+
+At 720p75 the block must take 920 tiles x 75 frames = 69,000 tiles a second.
+At the budget of 2,000 cycles a tile that is 138.0 MHz, a period of 7.246 ns.
+The period is set to 7.24 ns (138.1 MHz, 69,061 tiles a second), the longest
+in steps of 0.01 ns that keeps the rate, since 7.25 ns gives only 137.9 MHz.
+
+The neighbours do not get faster, so everything else that the constraints set
+stays in nanoseconds: ``cfg_clk`` at 20 ns, ``shift`` at 40 ns on both clock
+ports, the setup and hold uncertainties of 0.25 and 0.05 ns, 5% early and late
+derates on cells and nets, and the port delays. The functional constraints take
+the ``clk`` period from one variable, 7.24 ns unless the flow or the sign-off
+configuration sets another, and use the same variable for the one-period bound
+on the crossings between the clocks and on the reset inputs. Port budgets still
+count from the mean register arrival, so each inner budget on ``clk`` shrinks by
+the full 1.27 ns:
+
+================================  ================  ==========  ==========  ========================
+ Ports                            External delay    At 8.51 ns  At 7.24 ns  At 7.24 ns, less 0.25 ns
+================================  ================  ==========  ==========  ========================
+ ISP stream, scan chains 0 to 6   3.0 ns            5.51 ns     4.24 ns     3.99 ns
+ DMA streams                      3.8 ns            4.71 ns     3.44 ns     3.19 ns
+ Register port, scan chain 7      9.0 ns            11.0 ns     11.0 ns     10.75 ns
+                                  (``cfg_clk``)
+ Crossings, reset inputs          one ``clk``       8.51 ns     7.24 ns
+                                  period
+================================  ================  ==========  ==========  ========================
+
+Turnaround loop
+~~~~~~~~~~~~~~~
+
+A block's winner is a candidate of the next block, so the search holds one
+loop that no stage may lengthen beyond the bound of 11 cycles. The table counts
+the loop in the RTL as built (``tnr_extract``, ``tnr_sram``, ``tnr_sad_lane``
+and ``tnr_search``), with cycle 0 as the cycle in which the extractor takes the
+block's last window read. Each row names the register that ends the cycle.
+
+======  ============================================  ============================================
+ Cycle  Step                                          Register at the end of the cycle
+======  ============================================  ============================================
+ 0      last read of the block: request taken, bank   SRAM input registers (``addr_q``,
+        address formed                                ``enable_q``, ``write_q`` of ``tnr_sram``)
+ 1      address at the macro pins                     the macro, at its clock edge
+ 2      macro clock-to-output                         capture registers (``rdata_q``)
+ 3      word select and 0-to-5 sample shift           run register (``run_data_q``)
+ 4      absolute differences of samples 0 to 7        lane registers (``difference_q``)
+ 5      absolute differences of samples 8 to 15,      ``difference_q``, ``half_sum_q``
+        adder tree of samples 0 to 7
+ 6      adder tree of samples 8 to 15, penalty or     ``run_sum_q``, ``operand_q``
+        accumulator selected
+ 7      accumulation, which gives the score           ``score_q`` with its rank and vector
+ 8      compare of ``{score, rank}`` and update of    ``best_score_q``, ``best_rank_q``, the
+        the best                                      linked candidate's table entry,
+                                                      ``plain_ready_q``
+ 9      linked candidate's window slot and line       window request register (``request_line_q``,
+                                                      ``request_slot_q``, ``request_valid_q``)
+ 10     request waits while the window takes its
+        tenth read
+ 11     first read of the linked candidate            SRAM input registers
+======  ============================================  ============================================
+
+The run reaches the lanes in cycle 4, four cycles after its last read, since
+the input registers, the macro and the capture registers each take a cycle
+ahead of the word select. The dependency chain has 10
+cycles, so the linked read could be taken in cycle 10. Cycles 1 to 10 carry
+the ten reads of the five candidates that do not depend on the winner, which
+are issued first, so the linked read is taken in cycle 11 and the window never
+idles. The update candidate of the next block, which adds a table step to the
+winner, is loaded in cycle 9 (``finish_q``) and is read after the linked one,
+from cycle 13, so it does not bind.
+
+The bound is asserted in ``tnr_search`` on every block but a tile's last. The
+assertion loads a counter with 5 in the cycle after the block's last run has
+reached the lanes, which places the last read four cycles before that run, and
+counts up by one a cycle. When row 0 of the next block's linked candidate (left
+for blocks 1 and 3, above-right for block 2) is taken by the extractor, the
+count, less the cycles that window writes and closed issue gates took since the
+last read, must be 11 or less, or the simulation stops with ``tnr_search:
+linked candidate read N cycles after the last read of its block``. All twelve
+testbench runs at 7.24 ns pass with the assertion in place. A probe bound to
+``tnr_search`` outside the repository counted 1,189 turnarounds in those runs:
+917 without a lost cycle, each at exactly 11 with the compare in cycle 8, and
+the rest at 10 or 11 after their lost cycles.
+
+The loop therefore has one spare cycle. A stage may be added between cycle 0
+and cycle 9 only while the count stays at 11 or less, which allows one stage in
+all: the request then waits for its data instead of for the window, and the
+read stays in cycle 11. A second stage moves the read to cycle 12 and fails
+the assertion on every block. A stage ahead of the compare also delays the
+compare of each tile's last block, which ends the tile's search, so it adds a
+cycle to every tile's search and counts against the schedule's room below. The compare of
+``{score, rank}`` with the update of the best score, rank and linked entry
+stays one cycle. Paths in the loop are otherwise closed by placement, sizing
+and retiming within their cycles. The field write and the field prefetch
+follow the compare and lie outside the loop.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins have a branch of their own, which reaches them ahead of
+the registers. The lead is the clock arrival at a macro's pin registers less
+the arrival at its ``A_CLK``. It acts only on the paths between the macros and
+their pin registers, since every macro input comes from a register at its pins
+and ``A_DOUT`` drives only a capture register. A longer lead helps the read
+path and the hold of the macro inputs, and costs hold at the capture registers
+and setup at the macro inputs.
+
+The macro's Liberty gives these constraints in nanoseconds, at a clock slew of
+0.06 to 0.11 ns and a data slew of 0.03 to 0.06 ns:
+
+====================  ==============  ============  ==============  ============
+ Pin                  Setup, slow     Hold, slow    Setup, fast     Hold, fast
+====================  ==============  ============  ==============  ============
+ ``A_DIN``, ``A_BM``  -0.95 to -0.79  0.90 to 1.06  -0.30 to -0.24  0.35 to 0.41
+ ``A_ADDR``           -0.81 to -0.59  0.70 to 0.92  -0.27 to -0.18  0.28 to 0.38
+ ``A_WEN``            0.24 to 0.45    0.37 to 0.45  0.10 to 0.20    0.16 to 0.22
+ ``A_MEN``            0.25 to 0.45    0.37 to 0.45  0.10 to 0.20    0.17 to 0.22
+====================  ==============  ============  ==============  ============
+
+Over its whole tables, setup reaches 0.97 ns on ``A_WEN`` and ``A_MEN`` at the
+slow corner. ``A_DOUT`` follows the clock by 6.33 to 6.48 ns at the slow corner
+(6.31 to 6.73 ns over the table) and by 2.33 to 2.37 ns at the fast corner
+(2.32 ns at least). The pin registers (sg13g2_sdfrbpq_1) have a clock-to-output
+of 0.31 to 0.36 ns slow and 0.14 to 0.17 ns fast, setup of 0.31 to 0.35 ns slow,
+and hold of -0.25 to -0.21 ns slow and -0.11 to -0.08 ns fast.
+
+Each bound below takes the worst of these values, the 5% derates on data and
+clock paths and the clock uncertainty. The derates on the two clock paths cost
+0.05 times the sum of their insertion delays: about 0.12 ns at the slow corner
+with release 1.1's 1.59 ns to the registers and 0.78 ns to the macros, and
+about 0.06 ns at the fast corner, where the tree's cells take 0.45 to 0.5
+times their delay at the slow corner.
+
+=================================  ======  ===============================================  ========================
+ Bound                             Corner  Arithmetic (ns)                                  Lead
+=================================  ======  ===============================================  ========================
+ Hold at the macro inputs          slow    1.06 + 0.05 - 0.95 x 0.31 + 0.12                 at least 0.94 ns
+ Hold at the macro inputs          fast    0.41 + 0.05 - 0.95 x 0.14 + 0.06                 at least 0.39 ns, about
+                                                                                            0.8 to 0.9 ns at the
+                                                                                            slow corner
+ Read path at 7.24 ns              slow    1.05 x 6.48 + 0.35 + 0.25 - 7.24 + 0.12          at least 0.28 ns (0.42
+                                                                                            ns at 6.61 ns)
+ Hold at the capture registers     fast    0.95 x 2.32 - 0.05 - 0 - 0.06                    at most 2.1 ns, about 4
+                                                                                            ns at the slow corner
+ Setup at ``A_WEN`` and ``A_MEN``  slow    7.24 - 0.25 - 1.05 x (0.36 + 0.15) - 0.97 -      at most 5.4 ns
+                                           0.12
+=================================  ======  ===============================================  ========================
+
+The 0.15 ns in the last row is the AND gate in front of ``A_WEN``. The capture
+register's hold is taken as 0 where the Liberty gives -0.08 ns, so the upper
+bound keeps that much in hand. Leads at the fast corner are converted to the
+slow corner's by the cells' delay ratio, which is an estimate: the record must
+measure the lead at both corners.
+
+Release 1.1 built a lead of 0.81 to 1.05 ns at the slow corner (registers at
+1.588 to 1.807 ns, macro clock pins at 0.753 to 0.776 ns, run ``release_1_1``,
+target script on the extracted block without derates), and release 1.2 kept
+it. That lies below the 0.94 ns that the macro inputs' hold asks for without
+added delay. At a similar lead of about 0.9 ns the clock-tree stage of run
+``cts_repair`` needed about 1,100 hold buffers, nearly all on ``A_DIN`` and
+``A_BM``, and release 1.1's routed block holds 4,320 hold cells. The read path
+needs only 0.28 to 0.42 ns at 7.24 ns, so it is not the limit.
+
+The lead must therefore never be shorter than release 1.1's, 0.81 ns at the
+earliest pin register, and a longer lead is preferred up to where the capture
+registers' hold allows. A lead of 0.95 ns or more at every pin register meets
+the slow corner's input hold without hold cells, and up to about 2 ns at the
+slow corner (about 1 ns at the fast) leaves the capture hold more than 1 ns in
+hand.
+
+The clock-tree stage takes the eight ``A_CLK`` pins off the register net before
+the register trees are built, and drives them from a root buffer
+(sg13g2_buf_16) beside the ``clk`` pin through a tree of their own balanced to
+0.05 ns. At 7.24 ns the register tree alone reached the pin registers only 0.76
+to 0.97 ns after the macro clock pins, so two buffers (sg13g2_buf_8) stand
+between the port buffer and the register tree's root, which the macro branch
+does not pass. They set the lead at 1.03 to 1.19 ns at the slow corner (see
+`Targets`_ for the figures of the build).
+
+Tile schedule and its room
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench holds each tile to the model's count in the case's
+``tiles.hex`` plus 16 cycles, and each run, from its first checked tile, to the
+model's sum plus 16, and the workload's mean to 2,000. A stage outside the
+turnaround loop is therefore free only where it adds no cycle to any tile.
+``scripts/tile_schedule.py`` runs the testbench of a sign-off configuration
+with its tile messages on and prints the room that every run leaves, and
+``--tiles`` lists every tile, so the schedule can be compared tile by tile
+before and after an RTL change.
+
+On the RTL of release 1.2 with the frame SAD unit in its sources, the twelve
+runs of the testbench under Verilator, at 7.24 ns and again at 8.51 ns, give
+the figures below (the same at both periods). The workload's mean over frames
+2 to 4 is 1,754 cycles a tile and the 128x16 run's is 1,295, as in release
+1.2. Room is the model's count plus 16 less the RTL's cycles. The testbench
+holds only the runs marked as checked to the model. The others pace or stall
+the streams, reset a domain or access registers in mid-run. Between their
+resets the ``test=core_reset_*`` runs take 1,588 to 1,872 cycles a tile, and
+the paced run follows the ISP at 1,870 to 2,131.
+
+=============================  =========  ==========  =======  ==============  ==============  ================  =========
+ Run                           Case       Frame,      Checked  RTL - model, a  Least room, a   Least room, run   Room over
+                                          frames               tile            tile            so far            the run
+=============================  =========  ==========  =======  ==============  ==============  ================  =========
+ ``test=size_wmin``            narrow     128x16, 4   yes      -17 to +6       10 (tile 15)    8 (tiles 1 to 3)  34
+ ``test=size_128x48``          padded     128x48, 2   yes      -35 to +6       10 (tile 15)    36 (tile 1)       187
+ ``test=workload``             workload   128x64, 4   yes      -35 to -16      32 (tile 31)    36 (tile 1)       737
+ ``test=ties``                 ties       128x64, 8   yes      -35 to -16      32 (tile 63)    36 (tile 1)       1,497
+ ``test=vx_sweep``             vx_sweep   128x64, 5   yes      -35 to -16      32 (tile 39)    36 (tile 1)       927
+ ``test=size_1280x32``         wide       1280x32, 2  yes      -35 to -16      32 (tile 79)    36 (tile 1)       1,607
+ ``test=registers``            narrow     128x16, 4   no       -17 to +6       10 (tile 15)    8 (tiles 1 to 3)  33
+ ``test=cfg_reset``            cfg_reset  128x64, 5   no       -35 to -16      32 (tile 39)    36 (tile 1)       925
+ ``test=paced``                workload   128x64, 4   no       +122 to +396    not held (ISP
+                                                                               paced)
+ ``test=backpressure,seed=7``  workload   128x64, 2   no       +53 to +472     not held
+                                                                               (random ready)
+ ``test=core_reset_gap``       reset      128x64, 6   no       no model count  not held (cut
+                                                                               frames)
+ ``test=core_reset_sof``       reset      128x64, 6   no       no model count  not held (cut
+                                                                               frames)
+=============================  =========  ==========  =======  ==============  ==============  ================  =========
+
+At 128x16 the RTL is 2 to 6 cycles over the model on every tile but the first
+of each frame, which gives back 16:
+
+======  =====  =====  =====  =====  =====  =====  =========  =====  =====
+ Tile   1      2, 3   4      5      6, 7   8      9 to 13    14     15
+======  =====  =====  =====  =====  =====  =====  =========  =====  =====
+ RTL    1,309  1,280  1,391  1,307  1,280  1,390  as 5 to 8  1,187  1,140
+ Model  1,305  1,278  1,407  1,305  1,278  1,407  as 5 to 8  1,185  1,134
+======  =====  =====  =====  =====  =====  =====  =========  =====  =====
+
+The tightest figure is the 8 cycles left over tiles 1 to 3 of
+``test=size_wmin``, not the 34 at the end of the run. A change that adds
+2 cycles to every tile leaves 2 of them, and one that adds 3 fails the run at
+tile 3. Every RTL change is therefore judged by the tile schedule of every
+case, the 128x16 run first, and is taken only if no checked run loses its
+room.
+
+Hold margins by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Before routing the flow sees only estimated wires, and its hold figures have
+read above the sign-off's in every release:
+
+==============  ==============================  ================  ================  =====
+ Run            Stage                           Flow's hold       Sign-off's hold   Gap
+==============  ==============================  ================  ================  =====
+ signoff_first  clock tree, placement wires,    +0.100 ns         +0.057 ns         43 ps
+                before release 1.0              (margin 0.1 ns)   (``shift``,
+                                                                  fast)
+ release_1_1    routed repair, nominal          +0.060 ns         +0.043 ns (SRAM   17 ps
+                extraction (attempt on commit                     ``A_BM``, fast)
+                531f39c)
+ release_1_2    ECO stage, its own extraction   +0.062 ns         +0.053 ns         9 ps
+                after its route                 (``shift``,
+                                                fast)
+==============  ==============================  ================  ================  =====
+
+Release 1.2's ECO stage also shows the other side: reading each corner's
+parasitics from release 1.1's views, it read the released block's hold within
+1 ps of the sign-off's (+0.055 against +0.054 ns) and added no hold cell.
+Release 1.1's flow instead repaired every endpoint to 0.08 ns in its nominal
+extraction to cover the 17 ps on one mask input, and added 2,068 hold cells.
+
+The flow of releases 1.1 and 1.2 repairs hold with the margins below, on top
+of the 0.05 ns hold uncertainty in the constraints. Release 1.2's ECO stage
+repaired its new cells to 0.08 ns before its own route. Release 2.0 takes the
+policy in the last column:
+
+===============  ============================  ====================  ========================================
+ Stage           Wires                         Releases 1.1 and 1.2  Release 2.0
+===============  ============================  ====================  ========================================
+ Clock tree      estimated from placement      0.1 ns                0.02 ns
+ Global route    estimated from global routes  0.05 ns               0.02 ns
+ Detailed route  extracted, nominal            no repair             no repair
+ Routed repair   extracted                     0.08 ns, nominal      none, on each corner's own parasitics in
+                                               extraction at both    both modes, extracted again after every
+                                               corners, func only    repair route
+===============  ============================  ====================  ========================================
+
+The stages before routing keep about 20 ps, because their estimates have read
+up to 43 ps high and a repair that stops at the uncertainty on its own estimate
+would end short after routing. The final repair on the routed block adds no
+margin over the specification's 0.05 ns. It reads the parasitics of each corner
+in the form that the block's views carry, the nominal extraction with its
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast, which on
+release 1.1's block read within 1 ps of the sign-off. It extracts again after
+each route of its repairs, so each round is judged on the wires it leaves.
+Release 1.2's stage still read 9 ps high after its own route, so the release
+record compares the final repair's hold with the sign-off's, and a gap that
+recurs there is the case for a margin, not a figure chosen ahead of it. The
+hold-cell target is at most 2,500 in the routed block, against release 1.1's
+4,320.
+
+Before its hold repair the routed repair evens out the clock trees on the
+extracted wires. The tree builder balances on its own estimates, and its
+gated branches ended up to 0.1 ns from the rest, 0.197 ns of skew among the
+registers of ``clk``, against the specification's 0.15 ns. The repair holds the
+macro branch and takes the SRAM clock pins off the tree meanwhile, so that the
+lead is not taken for skew, and joins them again in its first round.
+
+Configurations and fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tnr_138`` judges the build at 7.24 ns with the grade's locked limits, and
+``tnr`` judges the same build at 8.51 ns, with a design description whose
+period is 8.51 ns, so that its testbench and power workload also run at
+117.5 MHz. Each configuration's power is measured at its own clock.
+
+Both configurations judge one build, so a miss splits in two ways:
+
+* If setup at 7.24 ns is still missed after three well-founded attempts,
+  ``tnr_138`` lists its open items with the best figures and their causes, and
+  ``tnr`` must still pass whole on the same build, since 8.51 ns only relaxes
+  setup.
+* A miss of any other figure (power, cells, area or hold cells) is a property
+  of the build and holds for both configurations. The power goals of
+  64.0 mW at 138.1 MHz and 54.5 mW at 117.5 MHz are the same 0.463 nJ a cycle,
+  release 1.2's 0.4415 nJ plus 5%, so a build that draws 65 mW at 138.1 MHz
+  draws about 55.3 mW at 117.5 MHz and fails both. ``tnr`` is then signed off on
+  a build made at 8.51 ns from the same RTL with the flow's period variable,
+  and the README says which build each configuration judged.
+
+Targets
+~~~~~~~
+
+Each figure comes from a whole run of both configurations on a clean checkout.
+
+=====================================  ========================================  ======================
+ Figure                                Release 2.0 target                        Release 1.2
+=====================================  ========================================  ======================
+ Setup, ``func``, slow corner, 5% OCV  met at 7.24 ns (``tnr_138``) and at 8.51  +0.352 ns at 8.51 ns
+                                       ns (``tnr``)
+ Hold, every mode, both corners        met with the 0.05 ns hold uncertainty     +0.053 ns
+ Workload power, typical corner        at most 64.0 mW at 138.1 MHz and 54.5 mW  51.88 mW at 117.5 MHz
+                                       at 117.5 MHz
+ Standard cells after synthesis        at most 60,000                            49,525
+ Standard-cell area, routed            at most 1,350,000 um2                     1,258,983 um2
+ Hold cells, routed                    at most 2,500                             4,320
+ ``clk`` register skew                 at most 0.15 ns                           0.219 ns
+ Cycles a tile, ``workload``           reported against release 1.2              1,754
+ Cycles a tile, 128x16                 reported against release 1.2              1,295
+=====================================  ========================================  ======================
+
+The RTL before any change for the grade gives 1,754 and 1,295 cycles a tile in
+the testbench at both periods.
