@@ -17,6 +17,8 @@ define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 
+restore_cut_resistance
+
 # parasitics as the sign-off takes them: one nominal extraction, its capacitance scaled by the spread of the kit's
 # max and min rule sets for the slow and the fast corner
 set nominal [file rootname $::env(FLOW_OUTPUT)].spef

@@ -10,6 +10,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 
+# the cut layers' resistance as the technology LEF gives it, before the platform's estimate figures replace it
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
+
 # the slow corner alone, or slow and fast from the clock tree on
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
     define_corners slow fast
@@ -42,6 +50,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# estimates and extraction take the vias' resistance from the technology LEF, as sign-off does: the platform's
+# figures above are a tenth of it, and with them the routed block read a fifth of sign-off's wire resistance and
+# setup 0.17 ns better than sign-off's extraction
+proc restore_cut_resistance {} {
+    dict for {name ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+}
+restore_cut_resistance
 
 # behind a built tree the port budgets count from the registers' mean clock arrival, which needs the wires
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {

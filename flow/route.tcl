@@ -40,6 +40,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
 save_stage
 
 set parasitics [file rootname $::env(FLOW_OUTPUT)].spef
+restore_cut_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $parasitics
 read_spef $parasitics
