@@ -325,8 +325,9 @@ plan.
      - The bound assertion in ``tnr_search`` on every block of every bench
        run: all twelve runs pass at 7.24 ns on the RTL before any change, and
        a probe counted 1,189 turnarounds, none above 11. The specification's
-       stage count (Release 2.0, Turnaround loop). Not yet run on the RTL
-       changed for the grade.
+       stage count (Release 2.0, Turnaround loop). The grade needed no RTL
+       change, so every bench run of both configurations in run
+       ``release_2_0`` runs the same RTL with the assertion in place.
    * - X2
      - The draft bounded the SRAM clock lead by setup at ``A_ADDR``,
        ``A_WEN`` and ``A_MEN`` (0.85 ns). ``A_ADDR``'s setup is negative
@@ -343,9 +344,11 @@ plan.
        shorter than release 1.1's 0.81 to 1.05 ns, and a longer lead is
        preferred where the capture hold allows. The record measures it at
        both corners.
-     - The sign-off's hold items at both corners in both modes. The target
-       script's count of hold cells by endpoint kind, against at most 2,500.
-       Not yet run: release 2.0 has no routed block.
+     - The sign-off's hold items at both corners in both modes (worst
+       +0.053 ns, run ``release_2_0``). The target script's count of hold
+       cells by endpoint kind: 194, of them 5 on SRAM data and mask pins, at
+       a lead of 1.03 to 1.16 ns at the slow corner and 0.40 to 0.51 ns at
+       the fast.
    * - X3
      - The fallback to ``tnr`` covered only a setup miss. Both power goals are
        the same energy a cycle (64.0 mW at 138.1 MHz and 54.5 mW at 117.5 MHz
@@ -359,8 +362,8 @@ plan.
        then signed off on a build made at 8.51 ns from the same RTL with the
        flow's period variable. The README says which build each configuration
        judged.
-     - The whole runs of both configurations in the release record. Not yet
-       run.
+     - The whole runs of both configurations in run ``release_2_0``, on one
+       build made at 7.24 ns; no fallback build was needed.
    * - X4
      - The locked testbench also holds each run, from its first checked tile,
        to the model's sum plus 16. At 128x16 (``test=size_wmin``) the RTL runs
@@ -376,8 +379,9 @@ plan.
        RTL change, with ``scripts/tile_schedule.py``.
      - The locked testbench's schedule check on every case, the 128x16 run
        first. The room of every run on the RTL before any change stands in
-       the specification (Release 2.0, Tile schedule and its room). Not yet
-       run on the RTL changed for the grade.
+       the specification (Release 2.0, Tile schedule and its room). The grade
+       needed no RTL change, so the schedule is unchanged: 1,754 and 1,295
+       cycles a tile in run ``release_2_0``.
    * - X5
      - With no margin before routing, a stage that stops at the 0.05 ns hold
        uncertainty on its own estimate ends short at sign-off. The flow has
@@ -392,7 +396,8 @@ plan.
        reads each corner's parasitics in the form the sign-off uses and
        extracts again after each repair route.
      - The release record's table of hold by stage against the sign-off's
-       figure, and the sign-off's hold items. Not yet run.
+       figure (run ``release_2_0``: the routed repair's last extraction within
+       2 ps of the sign-off in both modes), and the sign-off's hold items.
 
 The same reading also worked through these cases and found no fault: the
 SRAM read path at 7.24 ns (about 0.5 ns of slack at release 1.1's lead), the

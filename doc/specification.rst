@@ -910,8 +910,9 @@ the register trees are built, and drives them from a root buffer
 0.05 ns. At 7.24 ns the register tree alone reached the pin registers only 0.76
 to 0.97 ns after the macro clock pins, so two buffers (sg13g2_buf_8) stand
 between the port buffer and the register tree's root, which the macro branch
-does not pass. They set the lead at 1.03 to 1.19 ns at the slow corner (see
-`Targets`_ for the figures of the build).
+does not pass. In the routed block the lead is 1.03 to 1.16 ns at the slow
+corner with nominal wires (1.06 to 1.21 ns with the slow corner's) and 0.40 to
+0.51 ns at the fast corner, within the window at both.
 
 Tile schedule and its room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1033,9 +1034,29 @@ hold-cell target is at most 2,500 in the routed block, against release 1.1's
 Before its hold repair the routed repair evens out the clock trees on the
 extracted wires. The tree builder balances on its own estimates, and its
 gated branches ended up to 0.1 ns from the rest, 0.197 ns of skew among the
-registers of ``clk``, against the specification's 0.15 ns. The repair holds the
-macro branch and takes the SRAM clock pins off the tree meanwhile, so that the
-lead is not taken for skew, and joins them again in its first round.
+registers of ``clk``, against the specification's 0.15 ns; after the repair it
+is 0.112 ns. The repair holds the macro branch and takes the SRAM clock pins
+off the tree meanwhile, so that the lead is not taken for skew, and joins them
+again in its first round.
+
+Every stage's estimates and the routed stages' extraction take the vias'
+resistance from the technology LEF, as the sign-off's extraction does. The
+platform's RC settings give each cut a tenth of it, and with them the routed
+stages read a fifth of the sign-off's wire resistance, which left their skew
+and hold figures off the sign-off's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the new cell area at 53% as
+before, and keeps release 1.2's core of 3,621.12 x 1,209.60 um while the cells
+fill it within the floorplan check's half point. Release 2.0's 1.129 mm2 of
+cells with scan fill it to 53.19%, so the die, the columns, the spaces, the gap
+and the rows are release 1.2's. The pins are placed on their released edge
+segments by the placer of the floorplan stage, in an order that follows the
+netlist, so the abstract is not pin-compatible with release 1.2. A build that
+placed every pin at its release 1.2 place closed setup and skew worse (run
+``release_2_0``, Attempts that failed).
 
 Configurations and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

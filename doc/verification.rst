@@ -283,6 +283,25 @@ reset (``cfg_reset``, ``ties`` and ``vx_sweep``). The four-state run failed on
 a copy whose ``FSAD`` has no reset. Of 27 such changes to ``tnr_frame_sad``
 and the read path, 17 were caught; the ten others are listed below.
 
+Release 2.0
+-----------
+
+Release 2.0 builds the block at 7.24 ns from release 1.2's RTL, with the frame
+SAD unit in the sources, and changes no RTL: the testbench and its cases are
+release 1.2's patched testbench and cases, which are now the checkout's own.
+Each configuration runs the testbench at its own ``clk`` period, ``tnr_138``
+at 7.24 ns and ``tnr`` at 8.51 ns, and each passes all twelve runs on the RTL
+and on the netlists, with the bound assertion of the turnaround loop in place
+(run ``release_2_0``). The tile schedule is the same at both periods: 1,754
+cycles a tile on the workload and 1,295 at 128x16, as in release 1.2.
+
+Coverage and mutants, in CI on commit 9ef8765 and in run ``release_2_0``, are
+release 1.2's: 99.70% of lines (1,333 of 1,337) and 99.16% of branches (706 of
+712); 28 of 30 mutants and 15 of 20 in control logic caught. The draw and
+every verdict equal release 1.2's: the seven mutants that survive are seven of
+the eight in the table in Coverage and mutants (all but the request
+synchronizer's lost reset), and the grade brought no new survivor.
+
 Known weaknesses
 ----------------
 
