@@ -3,11 +3,12 @@ Integration notes
 
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
 level. ``make views`` writes its views to ``build/flow/views`` and checks them
-against each other and against the routed block. The measured figures in
-these notes describe release 1.2, the block as last released. Those that release 1.2
-changed come from its sign-off run (``release_1_2``) and are marked so. Every
-other figure comes from release run ``release_1_1`` (runs/) and describes the
-part of the block that release 1.2 left in place.
+against each other and against the routed block. These notes describe release
+2.0 (commit 9ef8765), the block as now delivered. Its measured figures come
+from run ``release_2_0``, ``make signoff`` on that commit in a clean clone
+with an empty build folder. Where release 2.0's figure is not given, the older
+one still stands and is marked with its release and run, as for the
+TopMetal2 feed of the placement check.
 
 Changes by release
 ------------------
@@ -16,15 +17,77 @@ Release 2.0
 ~~~~~~~~~~~
 
 Release 2.0 implements the block again from its RTL, which now holds the frame
-SAD unit, with ``clk`` at 7.24 ns (138.1 MHz). The same build is signed off
-twice: at 7.24 ns under the configuration ``tnr_138``, and at 8.51 ns
-(117.5 MHz) under the configuration ``tnr``. The port budgets stay as released
-in nanoseconds (ISP 3.0 ns, DMA 3.8 ns, register port 9.0 ns), so the inner
-budget of each port on ``clk`` shrinks by 1.27 ns.
+SAD unit, with ``clk`` at 7.24 ns. One layout serves two chips: the 720p75
+chip with ``clk`` at 138.1 MHz (7.24 ns) and the 720p60 chip at 117.5 MHz
+(8.51 ns). The same build is judged by the sign-off twice, at 7.24 ns under
+the configuration ``tnr_138`` and at 8.51 ns under the configuration ``tnr``.
+Function, cycle timing, ports and modes are release 1.2's. The register port
+and the ``cfg_clk`` domain keep their period of 20 ns.
 
-The hand-off constraints take the ``clk`` period from one variable,
-``CLK_PERIOD_NS`` in the environment, which is 7.24 ns when it is not set. A
-top that builds the 117.5 MHz chip sets it to 8.51.
+One set of views serves both chips. The Liberty models carry the block's own
+timing and hold no period. The hand-off constraints ``tnr_func.sdc`` take the
+``clk`` period from ``CLK_PERIOD_NS`` in the environment, which is 7.24 ns
+when it is not set. A top that builds the 117.5 MHz chip sets it to 8.51.
+
+The external delays of the ports stay as released in nanoseconds. Because
+the port budgets count from the mean register arrival, the inner budget of
+each port on ``clk`` shrinks by the full 1.27 ns at 7.24 ns, and at 8.51 ns it
+is as released. The budgets below are given before the 0.25 ns setup
+uncertainty:
+
+================================  ==============  =============  =============
+ Ports                            External delay  Inner budget,  Inner budget,
+                                                  8.51 ns        7.24 ns
+================================  ==============  =============  =============
+ ISP stream                       3.0 ns          5.51 ns        4.24 ns
+ DMA streams                      3.8 ns          4.71 ns        3.44 ns
+ Register port (``cfg_clk``)      9.0 ns          11.0 ns        11.0 ns
+================================  ==============  =============  =============
+
+The outline is release 1.2's (die 3,627.84 x 1,217.16 um, core 3,621.12 x
+1,209.60 um). The new netlist fills the core to 53.19% at the floorplan,
+within the floorplan check's half point of the starting utilization, so the
+outline was kept. Every pin keeps its edge and its set of layers, but the
+abstract is not pin-compatible with release 1.2. The pins are placed anew
+along the same edge segments (the ISP pins north above the stream gap, the DMA
+pins with ``clk`` and ``rst_n`` south below it, and the register port and scan
+pins west at the channel's height), in an order that follows the new
+netlist. Of the 235 signal pins, 219 moved along their edge, and 62 stream
+pins changed between Metal2 and Metal4. The top must route to the block's
+pins again from the new abstract. The pin list of this release is given under
+`Pins`_, regenerated from the abstract of run ``release_2_0``. A build that
+kept release 1.2's pin places missed setup at 7.24 ns and the clock skew
+target, so the pins were not kept (run ``release_2_0``, Attempts that failed).
+
+For the top, the figures change as follows. The insertion delays and the
+register skews are the target script's, at the slow corner with nominal
+extraction and no derate.
+
+==========================================  ========================  ========================
+ Figure                                     Release 1.2               Release 2.0
+==========================================  ========================  ========================
+ ``clk`` period                             8.51 ns                   7.24 ns and 8.51 ns
+ Utilization at the floorplan               52.89%                    53.19%
+ Flops / clock gates                        12,109 / 344              12,109 / 344
+ Scan chains                                eight, 12,109 flops       eight, 12,109 flops
+ Placed cells, sign-off count               64,098                    62,700
+ Standard-cell area, routed                 1,258,983 um2             1,250,252 um2
+ Hold cells, routed                         4,320                     194
+ Power, workload, typical corner            51.9 mW at 117.5 MHz      60.7 mW at 138.1 MHz,
+                                                                      51.7 mW at 117.5 MHz
+ ``clk`` insertion delay, registers         1.588 to 1.807 ns         1.857 to 1.969 ns
+ ``clk`` skew, registers                    0.219 ns                  0.112 ns
+ ``clk`` insertion delay, SRAM clock pins   0.753 to 0.776 ns         0.812 to 0.831 ns
+                                            (release 1.1)
+ ``cfg_clk`` insertion delay, registers     1.067 to 1.110 ns         1.003 to 1.044 ns
+ ``cfg_clk`` skew, registers                0.043 ns                  0.040 ns
+ ``clk`` mean register arrival, sign-off    1.821 ns (release 1.1)    1.988 ns
+ ``clk`` port skew, sign-off                0.124 ns                  0.062 ns
+==========================================  ========================  ========================
+
+The hold cells fell because hold is now repaired on each corner's own
+parasitics without a margin over the 0.05 ns uncertainty, and because the
+longer SRAM clock lead (see `Clocks`_) meets the hold of the SRAM inputs.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -115,15 +178,16 @@ Views
  ``tnr_fast.lib``      timing model at 1.32 V, -40 C
  ``tnr_slow.spef``,    parasitics of the routed block at the slow and fast corners
  ``tnr_fast.spef``
- ``tnr_func.sdc``,     the block's constraints in functional and scan-shift mode
- ``tnr_shift.sdc``
+ ``tnr_func.sdc``,     the block's constraints in functional and scan-shift mode, with the
+ ``tnr_shift.sdc``     ``clk`` period of ``tnr_func.sdc`` taken from ``CLK_PERIOD_NS``
 =====================  ====================================================================
 
 Each timing model is written in a session of its own, with that corner's
 parasitics loaded, so that the fast model carries the fast corner's
 clock-to-output. A model holds the block's own timing at its corner without
-derates, clock uncertainty or driving cells, which the top adds with its own
-constraints. Each model covers both modes: ``scan_en``, ``scan_mode``,
+a clock period, derates, clock uncertainty or driving cells, which the top
+adds with its own constraints, so the same models serve the 138.1 MHz and the
+117.5 MHz chip. Each model covers both modes: ``scan_en``, ``scan_mode``,
 ``rst_n`` and ``cfg_rst_n`` have setup and hold arcs, and the top's case
 analysis switches off those that a mode does not use. The area of each model
 is the outline.
@@ -133,8 +197,7 @@ technology LEF's via resistance. The slow file states its capacitance in units
 of 1.12 pF and the fast file in units of 0.88 pF, with resistance nominal.
 These are the parasitics with which the sign-off command times the block. Its
 own extraction uses the same rules and via resistance and writes the same
-capacitance units for the two corners, and its log of the release run says
-why::
+capacitance units for the two corners, and its log says why::
 
     note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
 
@@ -146,63 +209,67 @@ on its planned edge and layer; obstructions on Metal1 to Metal5 and nothing on
 TopMetal2; every pin's antenna figures recomputed from the routed nets; each
 model's setup, hold and clock-to-output arcs within 2% or 10 ps of the routed
 block's own timing at that corner; and the scan order traced through the
-delivered netlist. It passed at both corners, with 916 arcs compared at each.
-The widest difference of model and block was 9.1 ps at the slow corner and
-3.6 ps at the fast corner.
+delivered netlist. In run ``release_2_0`` it passed at both corners, with
+916 arcs compared at each (67,936 checks in all at the slow corner and 68,027
+at the fast).
 
 Outline and placement
 ---------------------
 
-The block is 3,627.84 x 1,217.16 um, with its long edges north and south, and
-is placed R0. The ISP stream pins then face north, the DMA stream pins and
-``clk`` south, and the register port and scan pins west. The core stands 3.36
-um inside the outline on the west and east and 3.78 um on the north and
-south. The ISP front end's output flops should abut the north pins, since the
-ISP budget is 3.0 ns of the ``clk`` period. The DMA streams allow 3.8 ns for a
-fabric channel.
+The block is 3,627.84 x 1,217.16 um, release 1.2's outline, with its long
+edges north and south, and is placed R0. The ISP stream pins then face north,
+the DMA stream pins and ``clk`` south, and the register port and scan pins
+west. The core stands 3.36 um inside the outline on the west and east and
+3.78 um on the north and south. The ISP front end's output flops should abut
+the north pins, since the ISP budget is 3.0 ns of the ``clk`` period and the
+block's share of the period shrank at 7.24 ns. The DMA streams allow 3.8 ns
+for a fabric channel.
 
 The placement check (``make place-top``) places the block as delivered in an
 empty top, 3,728.64 x 1,317.96 um, with its origin at (50.40, 50.40) um, and
-routes each signal pin to a top pin on the facing die edge. A channel of 50.4
-um on every side was enough for that, with no global-route overflow, no router
-marker and no antenna violation. The 235 nets take 11,693 um of wire, the
-longest 49.8 um. The origin is a multiple of the 0.48 um and 0.42 um track
-pitches, so the block's pins fall on the top's Metal1 to Metal5 tracks. Any
-placement on those tracks keeps that property. The block's abstract obstructs
-Metal1 to Metal5 and TopMetal1 over its whole outline, so the top may route
-only TopMetal2 over it.
+routes each signal pin to a top pin on the facing die edge. The origin is a
+multiple of the 0.48 um and 0.42 um track pitches, so the block's pins fall on
+the top's Metal1 to Metal5 tracks. Any placement on those tracks keeps that
+property. The block's abstract obstructs Metal1 to Metal5 and TopMetal1 over
+its whole outline, so the top may route only TopMetal2 over it.
 
 The check then times the top at each corner, a corner a session, from the
 models and the block's own constraints on the top's pins, with ideal clocks
-at the top. Its worst slacks were +1.857 ns for setup and +0.380 ns for hold
-at the slow corner, and +0.121 ns for hold at the fast corner, with no buffer
-in the top. The worst setup path is the 8.51 ns bound on ``rst_n``, and the
-worst clocked one starts at ``dma_out_tready`` (+2.305 ns). The worst hold
-paths end at the register port's outputs. These figures show that the wires
-from the die edge to the block's pins cost little. They are not a tight check
-of the port budgets, because the top's timer takes the models' clock-tree
-delay at the block's clock pin rather than the arrival at each port register.
-The block's sign-off holds the port budgets.
+at the top. In run ``release_2_0``, with release 2.0's views and pins, a
+channel of 50.4 um on every side was enough, with no global-route overflow, no
+router marker and no antenna violation, and the 235 nets took 11,693 um of
+wire, the longest 49.8 um. At 7.24 ns the worst slacks were +1.469 ns for
+setup and +0.409 ns for hold at the slow corner, and +2.597 ns for setup and
++0.147 ns for hold at the fast corner, with no buffer in the top. With release
+1.2's models at 8.51 ns they had been +1.787 ns, +0.402 ns and, for hold at
+the fast corner, +0.143 ns (run ``release_1_2``).
+These figures show that the wires from the die edge to the block's pins cost
+little. They are not a tight check of the port budgets, because the top's
+timer takes the models' clock-tree delay at the block's clock pin rather than
+the arrival at each port register. The block's sign-off holds the port
+budgets.
 
 Pins
 ----
 
 All 235 signal pins are 0.2 x 0.72 um (0.72 x 0.2 um on the west edge) and
-stand on the outline.
+stand on the outline. Their places are release 2.0's, placed anew since
+release 1.2 (see `Release 2.0`_).
 
-==========================  ======  ================  =========================
+==========================  ======  ================  ==============================
  Interface                  Edge    Layers            Position (um)
-==========================  ======  ================  =========================
+==========================  ======  ================  ==============================
  current-tile stream        north   Metal2, Metal4    x 1,793.76 to 1,833.12
- reference window stream    south   Metal2, Metal4    x 1,795.68 to 1,826.40
+ reference window stream    south   Metal2, Metal4    x 1,794.72 to 1,828.32
  denoised tile stream       south   Metal2, Metal4    x 1,793.76 to 1,833.12
- ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,795.20
+ ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,794.72 and 1,793.76
  register port              west    Metal3            y 219.24 to 1,001.70
- scan                       west    Metal3            y 215.88 to 640.92
-==========================  ======  ================  =========================
+ scan                       west    Metal3            y 215.88 to 643.86
+==========================  ======  ================  ==============================
 
 The pin list gives every pin's edge, layer and centre. It is generated from
-the abstract by ``scripts/pin_list.py`` (``make pin-list``):
+the abstract of run ``release_2_0`` by ``scripts/pin_list.py`` (``make
+pin-list``):
 
 .. include:: tnr_pins.rst
 
@@ -213,70 +280,75 @@ Supplies
 whole core, 3.0 um wide and 75.6 um apart within a net. ``VDD`` has 47 pin
 shapes and ``VSS`` 48. Each ``VDD`` strap has a ``VSS`` strap 12 um to its
 west, and the extra ``VSS`` strap stands near the east edge, at x 3,622.28 um.
-The top feeds them from TopMetal2, which the block leaves free. The placement
-check did so with east-west TopMetal2 straps 5.0 um wide, ``VDD`` and ``VSS``
-alternating every 37.8 um, each crossing joined by two TopVia2 cuts of 0.9 um
-at a 1.96 um pitch (752 vias on ``VDD`` and 768 on ``VSS``). Every pin of
-both nets was fed.
+The grid is release 1.2's, on the same outline. The top feeds it from
+TopMetal2, which the block leaves free. The placement check of run
+``release_1_1`` did so with east-west TopMetal2 straps 5.0 um wide, ``VDD``
+and ``VSS`` alternating every 37.8 um, each crossing joined by two TopVia2
+cuts of 0.9 um at a 1.96 um pitch (752 vias on ``VDD`` and 768 on ``VSS``),
+and fed every pin of both nets.
 
-The block draws 51.8 mW on the workload at 117.5 MHz at the typical corner,
-about 43.2 mA on each rail at 1.2 V, or under 1 mA for each TopMetal1 pin.
-The activity comes from a simulation without cell delays, so glitch power is
-not included. The block's own static drop is 0.150% of the supply (1.80 mV) on
-the worse rail, ``VDD``, with every TopMetal1 pin held at the supply, and
-0.141% on ``VSS``. That leaves 2.85% of the 3% budget for the chip's grid down
+On the workload at the typical corner the block draws 60.73 mW at 138.1 MHz
+and 51.72 mW at 117.5 MHz (run ``release_2_0``), in the sign-off's grouping:
+
+========================  ====================  ====================
+ Group                    138.1 MHz             117.5 MHz
+========================  ====================  ====================
+ clock network            10.29 mW              8.77 mW
+ sequential               21.22 mW              18.07 mW
+ combinational            8.07 mW               6.87 mW
+ SRAMs                    21.15 mW              18.01 mW
+ leakage                  0.02 mW               0.02 mW
+ total                    60.73 mW              51.72 mW
+========================  ====================  ====================
+
+At 138.1 MHz that is about 51 mA on each rail at 1.2 V, or about 1.1 mA for
+each TopMetal1 pin. The activity comes from a simulation without cell delays,
+so glitch power is not included. The block's own static drop, with every
+TopMetal1 pin held at the supply, is 0.214% of the supply (2.57 mV) on ``VDD`` at 138.1 MHz and 0.182%
+(2.19 mV) at 117.5 MHz (run ``release_2_0``). Release 1.2's
+was 0.150% of the supply (1.80 mV) on ``VDD`` at 117.5 MHz (run
+``release_1_2``). The rest of the 3% budget is the chip's, for its grid down
 to the TopMetal1 pins.
 
 Clocks
 ------
 
-``clk`` drives a tree to the registers, and the SRAM clock pins have their own
-branch, which reaches them ahead of the registers because the read path needs
-the time. ``cfg_clk`` has a small tree on the west. The block holds 344 clock
-gates (sg13g2_slgcp_1), 341 of them since release 1.1, one for each group of
-eight or more flops of one domain that loads under one enable. Each gate is a
-sink of its clock's tree and drives a small branch of its own, and the trees
-are balanced to the flops behind the gates. At the slow corner, with
-extracted parasitics and no derate, the trees give:
+The ``clk`` tree starts at the port buffer. Two lead buffers (sg13g2_buf_8)
+follow it ahead of the register tree's root. The SRAM clock pins have a
+branch of their own, which starts at a root buffer (sg13g2_buf_16) beside the
+``clk`` pin and does not pass the lead buffers. The SRAM clock therefore
+reaches the macros 1.03 to 1.16 ns ahead of their pin registers at the slow
+corner with nominal wires (1.06 to 1.21 ns on the slow view's parasitics, and
+0.40 to 0.51 ns at the fast corner). The read path and the hold at the SRAM
+inputs need that lead. ``cfg_clk`` has a small tree on the west.
 
-=============  ===================  ======  ========================  ===========
- Clock         Sinks                Count   Insertion delay (ns)      Skew (ns)
-=============  ===================  ======  ========================  ===========
- ``clk``       registers            11,494  1.588 to 1.807            0.218
- ``clk``       SRAM clock pins      8       0.753 to 0.776            0.022
- ``cfg_clk``   registers            514     1.066 to 1.104            0.038
-=============  ===================  ======  ========================  ===========
+The block holds 344 clock gates (sg13g2_slgcp_1), one for each group of eight
+or more flops of one domain that loads under one enable. Each gate is a sink
+of its clock's tree and drives a small branch of its own, and the trees are
+balanced to the flops behind the gates. The routed clock trees are evened out
+on the extracted wires before the last hold repair. At the slow corner, with
+nominal extraction and no derate, the trees give (run ``release_2_0``):
 
-These are release 1.1's figures. Release 1.2 added 65 registers on ``clk`` and
-36 on ``cfg_clk``, on branches of their own hung into the existing trees:
+=============  ===================  ========================  ===========
+ Clock         Sinks                Insertion delay (ns)      Skew (ns)
+=============  ===================  ========================  ===========
+ ``clk``       registers            1.857 to 1.969            0.112
+ ``clk``       SRAM clock pins (8)  0.812 to 0.831
+ ``cfg_clk``   registers            1.003 to 1.044            0.040
+=============  ===================  ========================  ===========
 
-=============  ======  ================================================  ==================================
- Clock         Count   Insertion delay of the new registers (ns)         Skew, all registers (ns)
-=============  ======  ================================================  ==================================
- ``clk``       65      1.739 to 1.799                                     0.219
- ``cfg_clk``   36      1.074 to 1.079                                     0.043
-=============  ======  ================================================  ==================================
-
-The models give the insertion delay of each clock (rising edge, with an ideal
-edge at the clock pin). They carry the delivered parasitics, whose slow
+The top sees the block's clock arrival through the Liberty models, as
+before. They give the insertion delay of each clock (rising edge, with an
+ideal edge at the clock pin) on the delivered parasitics, whose slow
 capacitance is 1.12 times the nominal, so their slow figures lie above those
-of the table above.
+of the table.
 
-=============  ========================  ========================
- Clock         Slow, earliest to latest  Fast, earliest to latest
-=============  ========================  ========================
- ``clk``       0.782 to 1.893 ns         0.364 to 0.828 ns
- ``cfg_clk``   1.071 to 1.112 ns         0.471 to 0.493 ns
-=============  ========================  ========================
-
-The earliest ``clk`` sinks are the SRAM clock pins. The block's port budgets
-count from the mean clock arrival at its registers, which the sign-off command
-puts at 1.821 ns at the slow corner and 0.791 ns at the fast corner on
-``clk``, and at 1.126 ns and 0.495 ns on ``cfg_clk``. In functional mode every
-port register lies within 0.092 ns of that mean on ``clk`` and 0.023 ns on
-``cfg_clk`` at the slow corner. The top should balance its own flops at the
-stream ports against that arrival. ``clk`` and ``cfg_clk`` are asynchronous,
-and neither tree needs balancing against the other.
+The block's port budgets count from the mean clock arrival at its registers,
+which the sign-off command puts at 1.988 ns on ``clk`` (its figure
+``clock_latency_ns``), with a port skew of 0.062 ns. The top should balance
+its own flops at the stream ports against that arrival. ``clk`` and
+``cfg_clk`` are asynchronous, and neither tree needs balancing against the
+other.
 
 Resets
 ------
@@ -300,8 +372,8 @@ between ``clk`` and ``cfg_clk``, because those paths start and end inside the
 block. The top must keep them as the block's constraints state them:
 
 * in functional mode every path from one clock's registers to the other's is
-  bounded to one ``clk`` period with clock latency ignored (``set_max_delay
-  -ignore_clock_latency``) and has no hold check;
+  bounded to one ``clk`` period (``CLK_PERIOD_NS``) with clock latency ignored
+  (``set_max_delay -ignore_clock_latency``) and has no hold check;
 * in scan shift the same paths are bounded to the 40 ns period;
 * the same bound of one ``clk`` period, with no hold check, applies from
   ``rst_n`` and ``cfg_rst_n`` to their synchronizers.
@@ -311,16 +383,27 @@ block's constraints for these paths and must not put the two clocks in one
 clock group.
 
 The block's own worst slacks at sign-off, with its extracted parasitics and
-5% OCV, are given in ns for each release:
+5% OCV, are given in ns. Release 2.0's come from run ``release_2_0``, at
+7.24 ns under ``tnr_138`` unless marked; the hold slacks under ``tnr`` at
+8.51 ns are the same:
 
-==============  ===========  ===========  ==============================  ==============================
- Mode, corner    Setup, 1.1   Hold, 1.1    Setup, 1.2                      Hold, 1.2
-==============  ===========  ===========  ==============================  ==============================
- func, slow      +0.363       +0.346       +0.352                           +0.347
- func, fast      +3.254       +0.109       +3.254                           +0.110
- shift, slow     +20.752      +0.205       +20.677                          +0.207
- shift, fast     +26.129      +0.054       +26.103                          +0.053
-==============  ===========  ===========  ==============================  ==============================
+===================  ===========  ==========================================
+ Slack               Release 1.2  Release 2.0
+                     (8.51 ns)
+===================  ===========  ==========================================
+ setup, func, slow   +0.352       +0.087 at 7.24 ns, +1.357 at 8.51 ns
+ setup, func, fast   +3.254       +2.257 at 7.24 ns
+ setup, shift, slow  +20.677      +24.039
+ setup, shift, fast  +26.103      +27.577
+ hold, func, slow    +0.347       +0.219
+ hold, func, fast    +0.110       +0.064
+ hold, shift, slow   +0.207       +0.178
+ hold, shift, fast   +0.053       +0.053 (``cfg_rst_n`` into its
+                                  synchronizer)
+===================  ===========  ==========================================
+
+The worst setup path at 7.24 ns runs from the group select of the chroma
+blend's mix (``x1_group_q``) into a lane's ``strength_q`` register.
 
 Frame-buffer DMA
 ----------------
@@ -334,41 +417,44 @@ frame at every legal frame size. The interface description gives the rule.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on
-``cfg_clk``. In release 1.2 chains 0 to 6 hold
-1,642 to 1,666 flops and chain 7 holds 550, which are
-release 1.1's 1,641 to 1,643 and 514 with the 65 and 36 new flops inserted
-near them. Each shifts from ``scan_in[i]`` to
+There are eight chains with 12,109 flops in all. Chains 0 to 6 run on ``clk``
+and chain 7 on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
 rising edge of the chain's clock. ``scan_en`` is the test enable of all 344
 clock gates as well as the shift select of the scan flops, so at 1 it opens
-every gate and each flop shifts on every edge. ``scan_en`` must settle 10.0 ns
-before ``clk`` at the slow corner (3.7 ns at the fast corner), the largest
-setup in the models, so it changes only in shift-speed cycles. The scan order
-is in ``tnr_scan.tsv``. The views check traces every chain through the
-delivered netlist, and a shift simulation passed through all eight. Capture
+every gate and each flop shifts on every edge. In release 2.0's models
+``scan_en`` has the largest setup, 12.76 ns before ``clk`` at the slow corner
+and 5.03 ns at the fast corner (run ``release_2_0``; release 1.1's models gave
+10.0 and 3.7 ns). ``scan_en`` should change only in shift-speed cycles. The scan order is in ``tnr_scan.tsv``. The views check traces every
+chain through the delivered netlist, and ``make signoff`` runs a shift
+simulation through all eight, which passed in run ``release_2_0``. Capture
 patterns were not generated.
 
 Antennas
 --------
 
-The abstract gives every input the gate area behind it (0.18 to 0.73 um2) and
-every output its driver's diffusion area (0.7086 um2). It also gives the
-block's own metal on each pin's layers and the cumulative ratio that the
-block's wiring already reaches. The six inputs that nothing reads carry no gate
-area. ``reg_wdata[20]`` and ``reg_wdata[21]`` have a diode
-(``sg13g2_antennanp``) inside the block, which the abstract gives as 2.0154
-um2 of diffusion area on each.
+The abstract gives every input the gate area behind it and every output its
+driver's diffusion area. It also gives the block's own metal on each pin's
+layers and the cumulative ratio that the block's wiring already reaches. The
+top's router must read the abstract as delivered and repair antennas on every
+net into the block. Outputs are protected by their drivers. The kit's antenna
+deck passes some faults that cross a block edge, so the top's GDS should also
+go through a stricter check.
 
-The top's router must read the abstract as delivered and repair antennas on
-every net into the block. The block's own wiring brings ``cfg_rst_n`` to a
-cumulative ratio of 188.2 of the 200 allowed. Seven more inputs without a
-diode lie above 100, the highest being ``reg_wdata[2]`` at 153.8, and every
-other input without one stays below 94. ``cfg_rst_n`` needs a diode beside
-the pin on the top's side, or a change to a higher layer right at the pin.
-Outputs are protected by their drivers. The kit's antenna deck passes some
-faults that cross a block edge, so the top's GDS should also go through a
-stricter check.
+In release 2.0's abstract (run ``release_2_0``, read from the LEF of that
+build) the 147 inputs have 0.18 to 0.73 um2 of gate area, and the six that
+nothing reads (``isp_tlast``, ``dma_ref_tlast``, ``reg_wdata[14]``,
+``reg_wdata[15]``, ``reg_wdata[30]`` and ``reg_wdata[31]``) carry none. The
+88 outputs have 0.7086 um2 of diffusion area each. No input has a diode inside
+the block. The block's own wiring brings ``reg_wdata[4]`` to a cumulative
+ratio of 163.9 of the 200 allowed, and ``reg_write`` (160.5),
+``reg_wdata[7]`` (157.6), ``reg_wdata[17]`` (152.4), ``reg_wdata[23]``
+(143.1), ``rst_n`` (116.8), ``scan_in[5]`` (102.5) and ``scan_in[1]`` (100.1)
+lie above 100. Those eight need a diode beside the pin on the top's side, or
+a change to a higher layer right at the pin, unless the top's own wire to
+them is short. In releases 1.1 and 1.2 (run ``release_1_1``) the highest was
+``cfg_rst_n`` at 188.2, and ``reg_wdata[20]`` and ``reg_wdata[21]`` had a
+diode inside the block.
 
 Density
 -------

@@ -3,12 +3,13 @@ Runs
 
 One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
-uncertainty, hold the worst over the modes at the fast corner. Each run has a
-record of the same name. runs/signoff.csv holds the figures of run
-``release_1_2`` under the name ``tnr_frame_sad``, the delivered block's
-configuration, written with ``--record`` on its build, beside those of run
-``release_1_1`` under ``tnr``, which the record run of release 1.2 kept.
-Those of release 1.0 are in the file as committed at 3d3a44b.
+uncertainty, hold the worst over the modes at the fast corner; from release
+2.0 on, setup is at 7.24 ns under ``tnr_138`` unless the row says otherwise.
+Each run has a record of the same name. runs/signoff.csv holds the figures of
+run ``release_2_0`` under the names ``tnr_138`` and ``tnr``, written with
+``--record`` on its build, beside those of run ``release_1_2`` under
+``tnr_frame_sad``. Those of release 1.1 are in the file as committed at
+7cc168b, and those of release 1.0 as committed at 3d3a44b.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
  Run                   Stage reached                       WNS (ns)  TNS (ns)  Hold (ns)   Overflow                       DRC                       Cell area (um2)
@@ -38,4 +39,12 @@ Those of release 1.0 are in the file as committed at 3d3a44b.
                        block, GDS, whole sign-off with
                        extra rules: PASS; release run on
                        the same build: PASS
+ grade_trial           GDS at 7.24 ns, sign-off of         +0.084    0.000     +0.010      none over raw capacity         not run                   1,264,900
+                       ``tnr_138`` without drc, lvs,
+                       faults and record: electrical FAIL
+ release_2_0           GDS at 7.24 ns, whole sign-off of   +0.087    0.000     +0.053      none over raw capacity         0, main and extra rules   1,250,252
+                       ``tnr_138`` and ``tnr`` (+1.357 at
+                       8.51 ns) with extra rules: PASS
+                       both; release runs on the same
+                       build: PASS both
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============

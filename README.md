@@ -1,162 +1,145 @@
 # Maipure-TNR
 
-Maipure-TNR is the motion-compensated temporal noise reducer of a 720p60
-camera processor, hardened as one block, `tnr`, on IHP SG13G2 at 117.5 MHz.
-It takes 10-bit 4:2:2 video in 32x32 tiles, estimates a vector for each 16x16
+Maipure-TNR is the motion-compensated temporal noise reducer of a camera
+processor, hardened as one block, `tnr`, on IHP SG13G2. One layout serves two
+chips: the 720p60 chip at 117.5 MHz and its 720p75 variant at 138.1 MHz. It
+takes 10-bit 4:2:2 video in 32x32 tiles, estimates a vector for each 16x16
 luma block by 3D recursive search against the previous denoised frame,
 predicts every pixel from the four nearest block vectors and mixes prediction
 and input with a strength set by their difference. Eight 512x64 SRAMs hold the
-reference windows, the current tile and the vector field.
+reference windows, the current tile and the vector field. Firmware reads the
+frame's summed SAD in `FSAD` to detect scene cuts.
 
 ![Routed tnr](doc/images/routed.png)
 
-The routed block of release run `release_1_2`: vector field, luma window,
+The routed block of release run `release_2_0`: vector field, luma window,
 current tile and chroma window from west to east, bank 0 of each pair in the
 north row and bank 1 in the south row, the datapath channel between them and
-the stream gap between the second and third columns. Release 1.2 is release
-1.1's routed block with 799 cells added by an ECO, which do not show at this
-scale.
+the stream gap between the second and third columns.
 
 ## Targets and results
 
-Figures from release run `release_1_2` (runs/release_1_2.rst): `make
-signoff` on commit 6c5adc7, which rebuilt release 1.1 and applied the ECO
-in a clean checkout with an empty build folder, and the release run on the
-same build. Release 1.1's figures are those of run `release_1_1` on commit
-7cc168b.
+Release 2.0 is one build, made with `clk` at 7.24 ns, and signed off under two
+configurations: `tnr_138` at 7.24 ns (138.1 MHz) and `tnr` at the
+requirements' 8.51 ns (117.5 MHz). Figures from release run `release_2_0`
+(runs/release_2_0.rst): `make signoff` on commit 9ef8765 in a clean checkout
+with an empty build folder, and the release runs of both configurations on the
+same build. Release 1.2's figures are those of run `release_1_2` on commit
+6c5adc7.
 
-| Target | Goal | Release 1.2 | Release 1.1 |
-|---|---|---|---|
-| Setup slack, `func`, slow corner, 5% OCV, 0.25 ns uncertainty | at least 0 at 8.51 ns | +0.352 ns | +0.363 ns |
-| Hold slack, every mode and corner | at least +0.05 ns | +0.053 ns (`shift`, fast corner, `cfg_rst_n` into its synchronizer) | +0.054 ns |
-| Mean cycles a tile, 128x64 workload (bench `test=workload`) | at most 2,000, and as released | 1,754 | 1,754 |
-| Mean cycles a tile, smallest legal frame 128x16 (bench `test=size_wmin`) | at most 2,000, and as released | 1,295 | 1,295 |
-| Static IR drop, each rail | at most 3% | 0.150% (1.80 mV), supplies ideal at the TopMetal1 pins | 0.150% (1.80 mV) |
-| Power, workload at 117.5 MHz, typical corner | at most 52.8 mW (release 1.1 and 1 mW) | 51.9 mW | 51.8 mW |
-| Standard cells after synthesis | at most 60,000 (limit 93,000) | 49,525 | 49,083 |
-| Cells added by the ECO | at most 1,000 | 799, none of release 1.1's moved, resized or removed | |
-| Standard-cell area, routed block | at most 1,350,000 um2 | 1,258,983 um2 (64,106 cells besides fill) | 1,245,413 um2 (63,307 cells besides fill) |
-| Tie cells, routed block | at most 2,000, eight pins each at most | 1,655 | 1,649 |
-| Die area | at most 4,760,000 um2 | 4,415,662 um2 (3,627.84 x 1,217.16 um), as released | 4,415,662 um2 |
-| LEF abstract | equal to release 1.1's | equal, line for line | |
-| Stream ports' timing arcs, slow and fast views | within 2% or 10 ps of release 1.1's | 0.4 ps at most | |
-| Register port's timing arcs | within the 9 ns port budget | changed by up to 0.70 ns; longest 4.21 ns of 10.75 | |
-| Clock skew, registers on `clk` / `cfg_clk` | reported; new registers within the released spread | 0.219 / 0.043 ns; new registers inside | 0.218 / 0.038 ns |
-| Port skew on `clk` | at most 0.5 ns | 0.124 ns | 0.122 ns |
-| DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 862 rules | 0 markers, 862 rules |
-| LVS, antennas, router markers | clean | clean, 0, 0 | clean, 0, 0 |
-| Bench bit-exact on RTL and netlists (12 runs, random starts), `FSAD` after every frame | pass | pass | pass |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | 99.7% / 99.1% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 27 of 30, 15 of 20 |
-| Planted faults of the project's own checks | each caught | 9 of 9 (release run) | 8 of 8 (release run) |
-| Scan shift through all eight chains, four-state run with `FSAD` read after each reset, bit slices, targets | pass | pass (project scripts) | pass |
-| Hand-off views against each other and the routed block; placement in an empty top | pass | pass (project scripts) | pass |
+| Target | Goal | `tnr_138`, 7.24 ns | `tnr`, 8.51 ns | Release 1.2, 8.51 ns |
+|---|---|---|---|---|
+| Setup slack, `func`, slow corner, 5% OCV, 0.25 ns uncertainty | at least 0 | +0.087 ns | +1.357 ns | +0.352 ns |
+| Hold slack, every mode and corner, with the 0.05 ns hold uncertainty | at least 0 | +0.053 ns (`shift`, fast corner, `cfg_rst_n` into its synchronizer) | +0.053 ns | +0.053 ns |
+| Mean cycles a tile, 128x64 workload (bench `test=workload`) | at most 2,000 | 1,754 | 1,754 | 1,754 |
+| Mean cycles a tile, smallest legal frame 128x16 (bench `test=size_wmin`) | at most 2,000 | 1,295 | 1,295 | 1,295 |
+| Power, workload, typical corner | at most 64.0 mW at 138.1 MHz, 54.5 mW at 117.5 MHz | 60.7 mW | 51.7 mW | 51.9 mW |
+| Standard cells after synthesis | at most 60,000 (limit 62,000) | 49,617 | 49,617 | 49,525 |
+| Standard-cell area, routed block | at most 1,350,000 um2 | 1,250,252 um2 (62,700 placed cells, sign-off count) | same build | 1,258,983 um2 |
+| Hold cells, routed block | at most 2,500 | 194 | same build | 4,320 |
+| Clock skew, registers on `clk` (target script, extracted) | at most 0.15 ns | 0.112 ns | same build | 0.219 ns |
+| SRAM clock lead, slow corner | at least 0.81 ns (release 1.1's) | 1.03 to 1.16 ns | same build | 0.81 to 1.05 ns |
+| Die area | at most 4,760,000 um2 | 4,415,662 um2 (3,627.84 x 1,217.16 um), release 1.2's outline | same build | 4,415,662 um2 |
+| Tie cells, routed block | at most 2,000, eight pins each at most | 1,655 | same build | 1,655 |
+| Static IR drop, each rail | at most 3% | 0.214% (2.57 mV, `VDD`) | 0.182% (2.19 mV, `VDD`) | 0.150% |
+| Port skew on `clk` | at most 0.5 ns | 0.062 ns | 0.062 ns | 0.124 ns |
+| DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 862 rules | 0 markers, 862 rules | 0 markers, 862 rules |
+| LVS, antennas, router markers | clean | clean, 0, 0 | clean, 0, 0 | clean, 0, 0 |
+| Bench bit-exact on RTL and netlists (12 runs, random starts), `FSAD` after every frame | pass | pass | pass | pass |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | 99.7% / 99.2% | 99.7% / 99.2% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| Planted faults of the project's own checks | each caught | 7 of 7 (10 of 10 at the release run) | 7 of 7 (10 of 10 at the release run) | 9 of 9 |
+| Scan shift through all eight chains, four-state run with `FSAD` read after each reset, bit slices, targets | pass | pass | same build | pass |
+| Hand-off views against each other and the routed block; placement in an empty top | pass | pass (916 arcs a corner; top: no overflow, no marker) | same build | pass |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 adds the read-only register `FSAD` at 0x22: the sum of the
-winning SADs of the last complete frame and that frame's number, which
-firmware reads once a frame to detect scene cuts (doc/interface.rst, section
-Frame SAD statistic). Ports, pins, outline, the LEF abstract, clocks, modes,
-cycle timing and every output beat stay as in release 1.1, because the camera
-top is closed around release 1.1's views. The change is therefore a functional
-ECO on release 1.1's routed block, and release 1.1's RTL, constraints, flow
-scripts, testbench and cases stay exactly as they are.
+Release 2.0 implements the block again from its RTL, with release 1.2's frame
+SAD unit now in the sources, with `clk` at 7.24 ns: 920 tiles of a 720p
+frame, 75 frames a second and 2,000 cycles a tile need 138.0 MHz. Function,
+cycle timing, ports, pins by edge, modes, the bit slices, the floorplan and
+every output beat are release 1.2's, and the testbench and its cases are
+release 1.2's. The functional constraints take the `clk` period from
+`CLK_PERIOD_NS`, 7.24 ns by default, which the flow uses at every stage;
+`signoff/tnr.toml` sets 8.51 ns in its `func` mode and runs its bench and
+power workload at 117.5 MHz, and both configurations include one project part,
+`signoff/tnr_block.toml`. The specification's section "Release 2.0: the 138
+MHz grade" derives the period, the turnaround loop, the SRAM clock lead, the
+schedule's room on every case and the hold margins, and the design review's X1
+to X5 give the reasons.
 
-The RTL change, and the model's, the testbench's and the four-state run's, are
-patches in eco/frame_sad/ that make applies to a copy of the checkout in
-build/frame_sad/src. The copy is synthesized with release 1.1's settings. The
-ECO stage (flow/frame_sad.tcl) adds the new registers, gates and their cones
-to release 1.1's routed block by register name, removes nothing, gives each
-read data bit one added term, hangs each new gate's leaves of at most eight
-flops on the released tree, stitches the new flops into the chains of their
-domain, repairs both modes at both corners on each corner's parasitics, and
-routes only the touched nets again. signoff/tnr_frame_sad.toml signs off the
-result against the patched copy, with a `[frozen]` table whose start is
-release 1.1's routed DEF. The specification's section "Release 1.2: the frame
-SAD register as an ECO" and the design review's W1 to W4 give the reasons.
+No RTL change was needed: the worst paths at 7.24 ns lie in the blend lanes'
+strength selection, outside the turnaround loop, and placement, sizing and
+cone rebuilding closed them (runs/grade_trial.rst). The layout changed:
 
-Release 1.2 is commit 6c5adc7, and it is signed off. On that commit, from a
-clean checkout and an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS tnr_frame_sad: 31 passed` with
-the kit's extra DRC rules in (862 rules, no marker) and wrote
-runs/signoff.csv, and the views check, the placement check, the project's own
-scripts and the ECO's target check passed; make ended with status 0 after 2
-hours 29 minutes. `signoff run signoff/tnr_frame_sad.toml --release` on the
-same build gave `SIGNOFF PASS tnr_frame_sad: 32 passed`, with all nine planted
-faults caught and the 17 recorded figures matched (runs/release_1_2.rst). The
-commits after 6c5adc7 change documents, the tools' notes, the picture and
-runs/ only.
+- Two buffers ahead of the register tree lengthen the SRAM clock lead from
+  0.76 to 0.97 ns to 1.03 to 1.16 ns, above the 0.94 ns that the SRAM inputs'
+  hold needs, which took the hold cells from 4,320 in release 1.2 to 194.
+- Hold is repaired with 20 ps of margin before routing and none over the
+  specification's 0.05 ns on the routed block, on each corner's parasitics in
+  both modes, extracted again after each repair route.
+- Estimates and extraction take the vias' resistance from the technology LEF,
+  as sign-off does; before, the flow's routed stages read a fifth of
+  sign-off's wire resistance.
+- The routed clock trees are evened out before the last hold repair: `clk`'s
+  register skew fell from 0.197 to 0.112 ns.
+- The outline is release 1.2's, but the pins are placed anew on the same
+  edges, so the abstract is not pin-compatible with release 1.2 (see Open).
 
-The register port's timing arcs changed, since the added read term lies on its
-read path, so the top must time that port again with the new views; the
-stream ports' arcs and the abstract are as released (doc/integration.rst).
+Release 2.0 is commit 9ef8765. Its release run, `release_2_0`
+(runs/release_2_0.rst), is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+that commit in a clean clone with an empty build folder: it rebuilt the block
+to GDS and views, gave SIGNOFF PASS tnr_138 and SIGNOFF PASS tnr, both whole
+with the kit's extra DRC rules, and passed the views check, the placement
+check and the project's own scripts, ending with status 0 after 3 hours 48
+minutes. `signoff run signoff/tnr_138.toml --release` and `signoff run
+signoff/tnr.toml --release` then passed on the same build, each into a
+folder of its own (SIGNOFF PASS, 31 items, the record's 17 figures equal).
+runs/signoff.csv holds that build's figures under both names. The commits
+after 9ef8765 change only records, documents and the picture.
 
-## Release 1.1
+The hand-off views serve both clocks: the Liberty models carry the block's
+own timing, and the hand-off constraints take the `clk` period from
+`CLK_PERIOD_NS` (7.24 ns unless set; 8.51 ns for the 117.5 MHz chip). The
+top must route to the new pin places and time every port again with the new
+views (doc/integration.rst).
 
-Release 1.1 recovers area and power with the function, cycle timing, ports,
-pins by edge, clocks, modes and every target of release 1.0 unchanged. Every
-group of eight or more flops that loads under one enable is clocked through
-its own clock gate, so the selections that kept those flops' values are gone,
-and tie cells are shared, at most eight pins a tie. The floorplan derived the
-smaller outline from the new cell area. The specification's Size section
-accounts for both causes before and after, and doc/design_review.rst gives the
-review of the release (V1 to V3). The testbench and its cases are those of
-release 1.0.
+## Earlier releases
 
-Release 1.1 is commit 7cc168b, and it is signed off. On that commit, from a
-clean checkout and an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS tnr: 29 passed` with the kit's
-extra DRC rules in (862 rules, no marker), and the views check, the placement
-check and the project's own scripts passed. `signoff run signoff/tnr.toml
---release` on the same build gave `SIGNOFF PASS tnr: 30 passed`
-(runs/release_1_1.rst). Its recorded figures stand in runs/signoff.csv under
-the name `tnr`, as written at 7cc168b.
-Release 1.2 leaves its RTL, constraints, stage scripts, testbench and cases as
-they are, so every later commit rebuilds the same routed block, and `make
-signoff-base` signs it off with its own configuration.
-
-## Release 1.0
-
-Release 1.0 is commit 3d3a44b. It is signed off by run `release_1_0`
-(runs/release_1_0.rst): `make signoff` on that commit, from a clean checkout
-and an empty build folder, gave `SIGNOFF PASS tnr: 30 passed` with the kit's
-extra DRC rules, and `signoff run signoff/tnr.toml --release` on the same
-build gave `SIGNOFF PASS tnr: 31 passed`. It is rebuilt from its own checkout
-(see Using it). No tag marks it in this repository.
+Release 1.2 (commit 6c5adc7) added the read-only register `FSAD` at 0x22 as a
+functional ECO on release 1.1's routed block, and is signed off by run
+`release_1_2`: `make signoff THREADS=8` on that commit in an empty build
+folder rebuilds release 1.1, applies the ECO and signs off its configuration
+`tnr_frame_sad`. Release 1.1 (commit 7cc168b) recovered area and power with
+clock gates for load enables and shared ties (run `release_1_1`), and release
+1.0 (commit 3d3a44b) is the first signed-off block (run `release_1_0`). Each is
+rebuilt from its own commit: `git checkout COMMIT`, then `make signoff
+THREADS=8` in an empty build folder. Their records are in runs/, and
+runs/signoff.csv keeps release 1.2's recorded figures under `tnr_frame_sad`
+beside release 2.0's under `tnr_138` and `tnr`. No tag marks a release in this
+repository.
 
 ## Open
 
-- Release 1.1's routed ECO repairs hold to 0.08 ns in the flow's nominal
-  extraction on every endpoint, to cover a 17 ps gap between that extraction
-  and the sign-off's fast corner on one SRAM mask input. That added 2,068 hold
-  cells, 4,320 in all, which release 1.2 keeps, since its layout is frozen.
-  The top inherits them in area and power (doc/integration.rst). Release 1.2's
-  ECO reads each corner's parasitics instead, and its stage read the release's
-  hold within 1 ps of the sign-off's.
-- The register port's timing arcs changed in release 1.2 (the read term lies
-  on its read path): the top must time that port again with the new views.
+- The abstract is not pin-compatible with release 1.2. The outline and each
+  pin's edge are release 1.2's, but a build that kept release 1.2's pin places
+  missed setup at 7.24 ns and the clock skew target in three attempts
+  (runs/release_2_0.rst), so the pins are placed anew along the same edges.
 - The kit's density rules were not run: the chip fills the block. The IR drop
   does not include the chip's TopMetal2 feed.
 - The placement check's timing of the top shows that the top's wires cost
   little but is not a tight check of the port budgets, which the block's
   sign-off holds (doc/integration.rst).
-- Mutants that the testbench does not catch, and the hand-made changes to the
-  frame SAD unit that no run shows (among them the held word's load without
-  `~ack_seen`, and the accumulator's bits 23 to 29, which no case reaches), are
+- Mutants that the testbench does not catch, the hand-made changes to the
+  frame SAD unit that no run shows, and the testbench's other weaknesses are
   listed with their reasons in doc/verification.rst.
 - The scan shift simulation checks shift only; no capture patterns were made.
-- The testbench's weaknesses are listed in doc/verification.rst, among them
-  that rank pairs 2-3 and 3-4 never tie without a higher rank tied too, and
-  that each clock gate's enable is checked only through the bit-exact output.
-- Clock skew on `clk` rose from 0.140 ns in release 1.0 to 0.218 ns in
-  release 1.1 and 0.219 ns in release 1.2, because each gate adds a stage and
-  a branch of its own. Hold at the fast corner in `shift` is +0.053 ns in
-  release 1.2, on a reset input port, above the 0.05 ns target by a few
-  picoseconds.
 - The blend units' power-up unknowns that synthesis reports, and the
   capacitance limit that synthesis does not read, stand with their reasons in
   the specification's section Synthesis warnings.
+- Setup at 7.24 ns is met by 0.087 ns, on the blend lanes' strength paths, 32
+  to 53 cells deep; a later change of the RTL or flow there should be judged
+  against that margin.
 
 No item is pending, so there is no signoff/pending file.
 
@@ -167,34 +150,32 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` is the test command: unit benches, the sign-off command's lock,
-  design, bench, coverage and mutant checks, the same lock, design and bench
-  checks of release 1.2's configuration on the patched copy, the flow through
-  legal placement, equivalence of the placed netlist with the RTL, the early
-  sign-off run on the placed layout, and the floorplan check (584 s in a
-  clean clone on commit af2010c).
-- `make gds` builds release 1.1's block to GDS, and `make views` its hand-off
-  views (GDS, LEF, Liberty for the slow and fast corners, netlist with the
-  scan order, SPEF, SDC) and checks them; `make frame-sad-views` does the same
-  for the delivered block, release 1.2, in build/frame_sad/flow.
-- `make signoff` signs off the delivered block, release 1.2: it rebuilds
-  release 1.1 from the RTL to its routed block and views, makes the patched
-  copy (`make frame-sad-src`) and its synthesis, runs the ECO stage (`make
-  frame-sad`) and the ECO's GDS and views (`make frame-sad-views`), runs the
-  whole sign-off of signoff/tnr_frame_sad.toml, then the views check, the
-  placement check and the project's own checks on the ECO's build (scan shift,
-  four-state run, bit slices, and the utilization, clock and tie targets) and
-  the ECO's own targets (`make check-frame-sad`: the abstract and arcs against
-  release 1.1's views, and the clock at the new registers). `make frame-sad-X`
-  runs any check X of the project on the ECO's build. Give every make call
-  the same `THREADS` (8 for the recorded runs): each stage's checkpoint
-  records it, and a call with another count rebuilds the stages. The flow
-  reaches the ECO's views in about 15 minutes, and the slowest deck of the
-  kit's extra DRC rules, which runs on one core, takes most of the time.
-- Release 1.1 is signed off on the same build with `make signoff-base`
-  (signoff/tnr.toml), or from its own commit: `git checkout 7cc168b`, then
-  `make signoff THREADS=8` in an empty build folder.
-- Release 1.0 is rebuilt from its own commit: `git checkout 3d3a44b`, then
-  `make signoff THREADS=8` in an empty build folder.
+  design, bench, coverage and mutant checks of `tnr` at 8.51 ns, the lock and
+  design of `tnr_138`, the flow through legal placement at 7.24 ns,
+  equivalence of the placed netlist with the RTL, the early sign-off run of
+  `tnr_138` on the placed layout, and the floorplan check. `.ci/run` runs it
+  after installing what it needs; on commit 52aac02, in a clean clone with an
+  empty home folder and no locked copy beside it, it passed in 11 minutes 45
+  seconds with six threads.
+- `make gds` builds the block to GDS, and `make views` its hand-off views
+  (GDS, LEF, Liberty for the slow and fast corners, netlist with the scan
+  order, SPEF, SDC) and checks them.
+- `make signoff` rebuilds the block from the RTL to GDS and views, runs the
+  whole sign-off of `tnr_138` and of `tnr` side by side, then the views check,
+  the placement check and the project's own checks (scan shift, four-state
+  run, bit slices, and the utilization, clock, tie and hold-cell targets).
+  Give every make call the same `THREADS` (8 for the recorded runs): each
+  stage's checkpoint records it, and a call with another count rebuilds the
+  stages. In run `release_2_0` the flow reached the views in under 5
+  minutes, and the slowest deck of the kit's extra DRC rules, which runs on
+  one core, took most of the 3 hours 48 minutes.
+- `CLK_PERIOD_NS` builds the same RTL at another period, in a build folder of
+  its own (`BUILD=...`), which sign-off judges with `-D flow=FOLDER`: 8.51 ns
+  gives the fallback build for `tnr` that the specification names. Release
+  2.0 did not need it, and no such build was run.
+- `python3 scripts/tile_schedule.py` runs the bench of a configuration and
+  prints every run's tile schedule against the model's count, for comparing
+  the schedule before and after an RTL change.
 - `python3 model/generate.py` writes the bench's cases in tests/cases from the
   reference model.
 
