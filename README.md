@@ -154,9 +154,10 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
   design of `tnr_138`, the flow through legal placement at 7.24 ns,
   equivalence of the placed netlist with the RTL, the early sign-off run of
   `tnr_138` on the placed layout, and the floorplan check. `.ci/run` runs it
-  after installing what it needs; on commit 52aac02, in a clean clone with an
-  empty home folder and no locked copy beside it, it passed in 11 minutes 45
-  seconds with six threads.
+  after installing what it needs. In a clean clone with an empty home folder
+  and no locked copy beside it, with six threads, it passed on commit 52aac02
+  in 11 minutes 45 seconds and on commit 7dfd874, which records run
+  `release_2_0`, in 10 minutes 57 seconds.
 - `make gds` builds the block to GDS, and `make views` its hand-off views
   (GDS, LEF, Liberty for the slow and fast corners, netlist with the scan
   order, SPEF, SDC) and checks them.
