@@ -20,12 +20,20 @@ gds = "$flow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# scan ports in functional mode, where the chains are idle, at the budget of the stream ports on the same clock
+# scan ports in functional mode, where the chains are idle: chains 0 to 6 on clk at the budget of the stream
+# ports, chain 7 on cfg_clk at the register port's
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]",
+        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
 
 # SRAM read data: the Liberty's A_DOUT limit of 6.4e-14 pF is a value in farads; the constraints set the 0.064 pF that its tables reach
 [[timing.macro_pin]]
