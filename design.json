@@ -67,7 +67,9 @@
       "+test=vx_sweep",
       "+test=size_128x48",
       "+test=size_wmin",
-      "+test=size_1280x32"
+      "+test=size_1280x32",
+      "+test=slow_reference",
+      "+test=commit_in_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -277,6 +277,10 @@ stale data and every overwrite of data in use out:
   ``s(t) <= k - 3`` has blended pixel row ``min(l, 31)``.
 * The search of tile ``t``'s block row 0 starts once lines 0 to 31 of strip
   ``s(t) + 1`` have landed, its block row 1 once that strip is complete.
+* A blend run that reads window line ``l`` is issued once line ``l`` of strip
+  ``s(t) + 1`` has landed. Pixel row ``r`` reads lines up to ``r + 15``, so only
+  the blend of a padded tile, whose search covers block row 0 alone, can wait
+  here, and only while the reference stream trails the block.
 * A window write takes both banks of its plane for one cycle and goes ahead of
   a read, which waits one cycle.
 * The ISP fills the bank that the previous tile used, once that tile's blend has

@@ -49,6 +49,14 @@ in the 128x16 frames.
  ``test=size_128x48``          padded bottom tile row
  ``test=size_wmin``            the smallest legal frame, 128x16
  ``test=size_1280x32``         one full-width tile row
+ ``test=slow_reference``       frame 0 of the padded case with the reference stream valid on
+                               about one cycle in 25, so that the blend of the padded tile row
+                               meets window lines that have not landed
+ ``test=commit_in_core_reset`` two 128x32 frames with set A, then a core reset in which
+                               ``COMMIT`` must read 0, set B with the new size 128x16 is written
+                               and committed, and ``COMMIT`` must read 1; frames 2 and 3 must use
+                               set B, and bit 0 must fall only once frame 2's first tile has all
+                               its ISP beats
 =============================  ==================================================================
 
 Every run asserts the resets 0.1 ns before a rising edge of their clock, and a
@@ -119,7 +127,9 @@ beats.
 Unit benches (``make unit``) cover the sample extractor over every slot and
 offset with writes between runs, the current-tile buffer over all 128 half
 rows, and the register port's commit handshake, ignored commits and reset
-edges.
+edges. The register port's bench also commits while the core is held in reset
+after earlier commits, and holds a ``COMMIT`` write across a register reset,
+during which the commit set must not change.
 
 Coverage and mutants
 --------------------
@@ -302,6 +312,30 @@ every verdict equal release 1.2's: the seven mutants that survive are seven of
 the eight in the table in Coverage and mutants (all but the request
 synchronizer's lost reset), and the grade brought no new survivor.
 
+Release 2.1
+-----------
+
+Release 2.1 repairs three defects of release 2.0's RTL, and each has a test
+that was run on release 2.0's RTL and failed there:
+
+=====================================  ======================================  ==========================================================
+ Defect                                Test                                    First failure on release 2.0's RTL
+=====================================  ======================================  ==========================================================
+ blend of a padded tile row reads      ``test=slow_reference``                 ``output beat 2476 (frame number 0, tile 4, line 26,
+ window lines that have not landed                                             beat 12): got 07d6788ba8c expected 07d6768ba8c``
+ commit written in a core reset        ``test=commit_in_core_reset``, unit     ``COMMIT in core reset before the commit: register 0x20
+ after earlier commits is ignored      bench of the register port              read 00000001, expected 00000000``
+ ``COMMIT`` write held across a        unit bench of the register port         ``COMMIT write held across a register reset: commit set
+ register reset loads the commit set                                           changed 3 cfg_clk cycles into the reset, width 40``
+=====================================  ======================================  ==========================================================
+
+On the repaired RTL every run and the unit benches pass. Without its first
+check, ``test=commit_in_core_reset`` on release 2.0's RTL read ``COMMIT`` as 3
+after the commit, and its output check failed at output beat 4106, the first
+beat of frame 2 that set A gives differently. The ``resize`` case's reference
+for frame 2 is the top 16 lines of frame 1's output, as the DMA reads them at
+the new size.
+
 Known weaknesses
 ----------------
 
@@ -309,6 +343,12 @@ Known weaknesses
   the least score without a lower rank only where a higher rank shares it too.
 * The model was checked only against a second implementation written with it,
   not against an independent one.
+* ``test=slow_reference`` shows the blend's line rule with the default seed,
+  at tile 4. Another draw of the sparse reference stream may meet the rule at
+  other tiles or, in principle, not at all.
+* In the ``resize`` case both sizes have four tiles a frame, so the
+  testbench's handling of two sizes in one run is exercised only with frames of
+  equal length.
 * Frames narrower than 128 are legal in the model but excluded by ``WMIN`` and
   not run on the RTL.
 * The frame-buffer checks follow the testbench's own record of the frame that

@@ -81,10 +81,11 @@ class Case:
     """With frame_buffer set, the bench serves the references from its own frame
     buffer, which starts as `first` in both halves and takes the block's output.
     `references` then holds what the model expects the buffer to give, and sets
-    the count of reference beats."""
+    the count of reference beats. With sizes given, frame f of the streams is
+    cut to the geometry of sizes[f]."""
 
     def __init__(self, name, regs, currents, references, outputs, numbers=None,
-                 frame_buffer=False, first=None, positions=None):
+                 frame_buffer=False, first=None, positions=None, sizes=None):
         self.name = name
         self.regs = regs
         self.currents = currents
@@ -94,6 +95,7 @@ class Case:
         self.frame_buffer = frame_buffer
         self.first = first if first is not None else references[0]
         self.positions = positions if positions is not None else list(range(len(outputs)))
+        self.sizes = sizes if sizes is not None else [regs] * len(currents)
         self.meta = dict((field, 0) for field in META_FIELDS)
         self.extra_out = {}
         self.extra_regs = {}
@@ -101,19 +103,20 @@ class Case:
 
     def write(self):
         geometry = Geometry(self.regs.width, self.regs.height)
+        geometries = [Geometry(size.width, size.height) for size in self.sizes]
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder)
         isp = []
-        for frame, number in zip(self.currents, self.numbers):
-            isp += tile_beats(frame, geometry, number)
+        for frame, number, shape in zip(self.currents, self.numbers, geometries):
+            isp += tile_beats(frame, shape, number)
         ref = []
-        for frame, number in zip(self.references, self.numbers):
-            ref += strip_beats(frame, geometry, number)
+        for frame, number, shape in zip(self.references, self.numbers, geometries):
+            ref += strip_beats(frame, shape, number)
         out = []
         starts = [NONE] * FRAMES_MAX
         for position, entry in zip(self.positions, self.outputs):
             frame, number = entry[:2]
-            beats = tile_beats(frame, geometry, number)
+            beats = tile_beats(frame, geometries[position], number)
             if len(entry) > 2:
                 beats = beats[:entry[2]]
             starts[position] = len(out)
@@ -139,16 +142,22 @@ class Case:
 
         frames = len(self.currents)
         assert frames <= FRAMES_MAX
-        schedule = Schedule(geometry.width, geometry.height, frames).run()
+
+        # a change of size restarts the schedule, as the core reset that goes with it does
+        counts = []
+        runs = itertools.groupby((size.width, size.height) for size in self.sizes)
+        for run, ((width, height), group) in enumerate(runs):
+            schedule = Schedule(width, height, len(list(group))).run()
+            counts += schedule.counts()
         per_frame = geometry.tiles_x * geometry.tiles_y
-        write_hex(os.path.join(folder, "tiles.hex"), schedule.counts(), 4, HEADER)
+        write_hex(os.path.join(folder, "tiles.hex"), counts, 4, HEADER)
         self.meta.update(width=geometry.width, height=geometry.height, frames=frames,
                          isp_beats=len(isp), ref_beats=len(ref), out_beats=len(out),
                          tiles_per_frame=per_frame, register_writes=len(writes),
                          frame_buffer=1 if self.frame_buffer else 0)
         for position in range(FRAMES_MAX):
             self.meta["out_start_%d" % position] = starts[position]
-        if frames >= 4:
+        if frames >= 4 and run == 0:
             self.meta["model_mean_x16"] = int(round(16 * schedule.mean(1, 3, per_frame)))
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
             handle.write("// %s\n" % HEADER)
@@ -276,6 +285,48 @@ def register_reset():
     assert tile_beats(frame4_aa, geometry, 0) != tile_beats(frame4_ab, geometry, 0)
     case.notes.append("In the cfg_reset case set B would change frame 2, whose commit a register "
                       "reset withdraws, and so would its penalties alone.")
+    return case
+
+
+def resize():
+    """Set A at 128x32 serves frames 0 and 1. Set B, with a size of 128x16, is
+    committed while a core reset holds the core between frames 1 and 2, so frame 2
+    starts from a cleared field. Its reference is what the DMA reads from frame
+    1's output at the new size, the top 16 lines with line 15 repeated below."""
+    scene = scene_textured(91)
+    background = cumulative([(2, 1), (-3, 2), (4, -1), (-2, 1)])
+    patch = cumulative([(-5, 2), (-4, -1), (-6, 1), (-3, 2)])
+    currents, first = render_sequence(scene, 128, 32, background, patch, 12, 9)
+    set_a = Registers(128, 32, penalties=(8, 24, 48, 40), floor_shift=7,
+                      updates=[(2, 0), (0, 1), (-2, 0), (0, -1), (5, 1), (-5, -1), (1, 2), (-1, -2)])
+    set_b = Registers(128, 16, penalties=(40, 400, 12, 200), floor_shift=4,
+                      updates=[(6, 2), (-6, -2), (9, 0), (-9, 0), (0, 4), (0, -4), (2, 3), (-2, -3)],
+                      strengths=[12, 14, 16, 18, 22, 26, 30, 34, 38, 42, 46, 50, 54, 58, 62, 63])
+    geometry_a = Geometry(128, 32)
+    geometry_b = Geometry(128, 16)
+    frames01, _, _ = denoise(currents[:2], first, set_a)
+    frames23, _, _ = denoise(currents[2:], frames01[1], set_b)
+
+    # frame 2 as a core would give it that kept set A, or took set B at the old size
+    kept = process_frame(currents[2], frames01[1], set_a, new_field())
+    set_b_size_a = Registers(128, 32, penalties=set_b.penalties, floor_shift=set_b.floor_shift,
+                             updates=set_b.updates, strengths=set_b.strengths)
+    unsized = process_frame(currents[2], frames01[1], set_b_size_a, new_field())
+    expected = tile_beats(frames23[0], geometry_b, 2)
+    assert expected != tile_beats(kept, geometry_a, 2)
+    assert expected != tile_beats(unsized, geometry_a, 2)
+
+    references = [first, frames01[0], frames01[1], frames23[0]]
+    case = Case("resize", set_a, currents, references,
+                [(frames01[0], 0), (frames01[1], 1), (frames23[0], 2), (frames23[1], 3)],
+                sizes=[set_a, set_a, set_b, set_b])
+    case.extra_regs["regs_b.hex"] = (set_b, "variant_writes")
+    case.meta["variant_frame"] = 2
+    case.notes.append("In the resize case out.hex holds frames 0 and 1 at 128x32 under set A and "
+                      "frames 2 and 3 at 128x16 under set B (regs_b.hex). The reference of frame 2 "
+                      "is the top 16 lines of frame 1's output, as the DMA reads them at the new "
+                      "size, with line 15 repeated below them. Set A, or set B at the old size, "
+                      "would give a different frame 2.")
     return case
 
 
@@ -559,6 +610,7 @@ def main():
         (workload, "textured scene with a moving patch, reset registers"),
         (core_reset, "frame 1 dropped and frame 3 cut short by core resets"),
         (register_reset, "set A, then set A or B from frame 3"),
+        (resize, "set B at 128x16 from frame 2, committed in a core reset"),
         (ties, "flat and periodic patterns, equal penalties"),
         (vx_sweep, "texture bands moving by -16 to +15 columns"),
         (padded, "padded bottom tile row, pan at the vector range corner"),

@@ -25,7 +25,7 @@ class Schedule:
         self.done = [None] * self.tiles
         self.isp_landed = [None] * self.tiles
         self.lines_landed = [0] * (self.strips + 1)
-        self.waits = [dict(tile=0, row0=0, row1=0, writes=0) for _ in range(self.tiles)]
+        self.waits = [dict(tile=0, row0=0, row1=0, lines=0, writes=0) for _ in range(self.tiles)]
         self.isp_holdoff = 0
 
     def base(self, tile):
@@ -117,7 +117,12 @@ class Schedule:
                         progress = 0
                         rows_blended = 0
                 elif phase == "blend":
-                    if write_now:
+                    # pixel row r reads window lines up to r + 15 of strip s + 1, which a
+                    # padded tile's search has not waited for beyond line 31
+                    row = progress // BLEND_ROW
+                    if self.lines_landed[self.base(tile) + 1] < min(row + 16, STRIP_LINES):
+                        self.waits[tile]["lines"] += 1
+                    elif write_now:
                         self.waits[tile]["writes"] += 1
                     else:
                         progress += 1

@@ -132,6 +132,7 @@ module tnr #(
     wire [2:0]  upd_index;
     wire        win_row0_ok;
     wire        win_row1_ok;
+    wire [5:0]  win_lines;
     wire        median_start;
     wire        median_done;
     wire        blend_start;
@@ -188,6 +189,7 @@ module tnr #(
         .upd_index(upd_index),
         .win_row0_ok(win_row0_ok),
         .win_row1_ok(win_row1_ok),
+        .win_lines(win_lines),
         .median_start(median_start),
         .median_done(median_done),
         .blend_start(blend_start),
@@ -560,6 +562,7 @@ module tnr #(
         .vectors(vectors),
         .win_sad(win_sad),
         .padded(padded),
+        .win_lines(win_lines),
         .ktab(ktab),
         .floor_shift(floor_shift),
         .row_tag_in(row_tag),
@@ -602,6 +605,7 @@ module tnr #(
         .vectors(vectors),
         .win_sad(win_sad),
         .padded(padded),
+        .win_lines(win_lines),
         .ktab(ktab),
         .floor_shift(floor_shift),
         .row_tag_in(row_tag),

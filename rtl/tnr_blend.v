@@ -11,6 +11,7 @@ module tnr_blend #(
     input  wire [143:0] vectors,
     input  wire [71:0]  win_sad,
     input  wire         padded,
+    input  wire [5:0]   win_lines,
     input  wire [95:0]  ktab,
     input  wire [3:0]   floor_shift,
     // bit 0 of the tile tag is a zero pad
@@ -76,7 +77,9 @@ module tnr_blend #(
     // a row starts once the row two before it is with the output packer, so the
     // prediction and output registers are free by the time it ends
     wire        row_gate = (req_run_q != 3'd0) | ({1'b0, rows_out_q} + 7'd1 >= {2'd0, req_row_q});
-    wire        req_valid = req_active_q & row_gate;
+    // a run waits until its window line has landed
+    wire        line_gate = (req_line_q < win_lines);
+    wire        req_valid = req_active_q & row_gate & line_gate;
     wire        req_accept = req_valid & win_rd_ready;
     wire        req_final = (req_row_q == 5'd31) & (req_run_q == 3'd7);
 

@@ -68,7 +68,9 @@ module tnr_regs (
     wire        write_access = access & reg_write;
     wire        commit_write = write_access & (reg_addr == ADDR_COMMIT) & reg_wdata[0];
     wire        commit_busy;
-    wire        commit_taken = commit_write & ~commit_busy;
+    // no commit is taken while the register side is in reset, so that a write held
+    // across the reset leaves the commit set as it stands
+    wire        commit_taken = commit_write & ~commit_busy & cfg_rst_n;
     wire        commit_ignored = commit_write & commit_busy;
 
     wire [5:0]  write_width = reg_wdata[10:5];
@@ -413,6 +415,7 @@ module tnr_regs (
     // that the register side can report that tile's frame number
     wire request_seen;
     reg  copied_q;
+    reg  started_q;
     wire copy = request_seen & ~copied_q & ~core_ack_q & copy_allow;
     reg  set_valid_q;
 
@@ -428,10 +431,17 @@ module tnr_regs (
             copied_q <= 1'b0;
             core_ack_q <= 1'b0;
             used_frame_q <= 2'd0;
-            reoffer_q <= 1'b1;
+            reoffer_q <= 1'b0;
+            started_q <= 1'b0;
             set_valid_q <= 1'b0;
             status_q <= 2'b00;
         end else begin
+            // the set is offered again only once the core runs, so that the register
+            // side takes a commit written while the core is held in reset
+            started_q <= 1'b1;
+            if (~started_q) begin
+                reoffer_q <= 1'b1;
+            end
             if (copy) begin
                 copied_q <= 1'b1;
                 reoffer_q <= 1'b0;

@@ -47,6 +47,7 @@ module tnr_seq (
     output wire [2:0]  upd_index,
     output wire        win_row0_ok,
     output wire        win_row1_ok,
+    output wire [5:0]  win_lines,
 
     output wire        median_start,
     input  wire        median_done,
@@ -269,6 +270,22 @@ module tnr_seq (
     wire        row1_landed = ~row1_margin[11];
     wire        row0_landed = row1_landed | ((row0_margin == 12'd0) & (lines_done >= 6'd32));
 
+    // window lines of strip s + 1 that the blend may read. A padded tile searches
+    // only block row 0, so its blend can reach lines 32 to 46 before they land.
+    reg  [5:0]  lines_landed_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lines_landed_q <= 6'd0;
+        end else if (row1_landed) begin
+            lines_landed_q <= 6'd48;
+        end else if (row0_margin == 12'd0) begin
+            lines_landed_q <= lines_done;
+        end else begin
+            lines_landed_q <= 6'd0;
+        end
+    end
+
     // fill gate: line l of strip k waits for every tile with s <= k - 3 to blend row min(l, 31)
     wire [11:0] strip_lead = fill_strip - strip_base_q;
     // a blend clears its row count with its done pulse, so a finished plane counts all 32 rows
@@ -323,6 +340,7 @@ module tnr_seq (
     assign upd_index = block_count_q;
     assign win_row0_ok = row0_landed;
     assign win_row1_ok = row1_landed;
+    assign win_lines = lines_landed_q;
 
     assign median_start = (state_q == STATE_SEARCH) & search_done;
 

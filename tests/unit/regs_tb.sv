@@ -267,6 +267,7 @@ module regs_tb;
     reg [31:0] value;
     integer    index;
     integer    copies_before;
+    reg [231:0] commit_set_before;
 
     initial begin
         #55;
@@ -525,6 +526,62 @@ module regs_tb;
         copy_allow = 1'b1;
         expect_copied_not_acknowledged(SET_B, "core reset during a commit");
         finish_commit(2'd2, 32'd0, "core reset during a commit");
+
+        // a commit written while the core is held in reset, after earlier commits,
+        // is taken, and the core copies it once the reset ends
+        wait_cfg(4);
+        rst_n = 1'b0;
+        wait_cfg(100);
+        expect_register(ADDR_COMMIT, 32'd0, "COMMIT in a core reset after earlier commits");
+        write_register(ADDR_SIZE, 32'd128 | (32'd64 << 16));
+        write_register(ADDR_PEN_ST, 32'h00100000);
+        write_register(ADDR_FLOOR, 32'd8);
+        copies_before = copies;
+        write_register(ADDR_COMMIT, 32'd1);
+        expect_register(ADDR_COMMIT, 32'd1, "commit written in a core reset after earlier commits");
+        wait_cfg(20);
+        rst_n = 1'b1;
+        expect_copied_not_acknowledged(SET_A, "commit written in a core reset after earlier commits");
+        finish_commit(2'd1, 32'd0, "commit written in a core reset after earlier commits");
+        if (copies != copies_before + 1) begin
+            $error("commit written in a core reset: %0d copies", copies - copies_before);
+            errors = errors + 1;
+        end
+
+        // a COMMIT write raised a cycle before a register reset and held across it
+        // leaves the commit set as the last taken commit wrote it
+        write_register(ADDR_SIZE, 32'd320 | (32'd64 << 16));
+        write_register(ADDR_COMMIT, 32'd1);
+        wait_cfg(20);
+        finish_commit(2'd2, 32'd0, "commit of width 10");
+        if (dut.set_width_q !== 6'd10) begin
+            $error("commit of width 10: commit set holds width %0d", dut.set_width_q);
+            errors = errors + 1;
+        end
+        commit_set_before = {dut.set_width_q, dut.set_height_q, dut.set_penalties_q, dut.set_floor_q,
+                             dut.set_upd_q, dut.set_ktab_q};
+        @(posedge cfg_clk);
+        #1;
+        reg_write = 1'b1;
+        reg_addr = ADDR_COMMIT;
+        reg_wdata = 32'd1;
+        reg_req = 1'b1;
+        @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        for (index = 0; index < 10; index = index + 1) begin
+            @(posedge cfg_clk);
+            #1;
+            if ({dut.set_width_q, dut.set_height_q, dut.set_penalties_q, dut.set_floor_q,
+                 dut.set_upd_q, dut.set_ktab_q} !== commit_set_before) begin
+                $error("COMMIT write held across a register reset: commit set changed %0d cfg_clk cycles into the reset, width %0d",
+                       index + 1, dut.set_width_q);
+                errors = errors + 1;
+                index = 10;
+            end
+        end
+        reg_req = 1'b0;
+        cfg_rst_n = 1'b1;
 
         wait_cfg(10);
         if (errors == 0) begin
