@@ -115,7 +115,18 @@ proc move_macro_pins {join} {
     }
 }
 move_macro_pins 0
+
+# the skew repair takes back any round in which a met hold check fails, though the hold repair below restores
+# the specification's margin on the extracted wires; it therefore judges hold without the 0.05 ns uncertainty,
+# and the constraints are read again behind it
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.0 [all_clocks]
+}
+set_mode func
 source $::env(CLOCK_REPAIR_HOOK)
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 foreach name $macro_cells {
     [$block findInst $name] setDoNotTouch 0
 }
