@@ -65,9 +65,10 @@ pixel's Cb and Cr.
 Frame buffer
 ~~~~~~~~~~~~
 
-The DMA writes every output tile to the frame buffer and reads the strips of
-the next frame from it. It must not hold the reference stream back to wait for
-output beats, and it reads the buffer as it stands. After a core reset has cut
+The DMA writes each frame's output tiles into a frame buffer other than the
+one that it reads that frame's reference strips from, and reads the next
+frame's strips from the buffer just written. It must not hold the reference
+stream back to wait for output beats, and it reads the buffer as it stands. After a core reset has cut
 a frame short, the part of that frame that was never sent still holds older
 pixels, and the next frame is denoised against them.
 
@@ -83,14 +84,18 @@ Frame numbers
 On each stream ``tuser[0]`` is 1 on the first beat of a frame and 0 elsewhere,
 and ``tuser[2:1]`` carries the frame number on every beat of the frame. The
 reference stream carries the number of the frame that it serves, and the output
-echoes the number of the ISP frame that it denoises.
+echoes the number of the ISP frame that it denoises. In normal operation the
+numbers are only passed on and may follow any sequence. The frame match after a
+core reset needs each stream's number to count up by one, modulo 4, from frame
+to frame.
 
 Register port
 -------------
 
 The port is four-phase and timed to ``cfg_clk``. The master sets ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the
-access, drives ``reg_rdata`` and raises ``reg_ack`` one or two cycles later.
+access, drives ``reg_rdata`` and raises ``reg_ack`` one cycle later, at the
+first rising edge of ``cfg_clk`` that sees the request.
 The master drops ``reg_req``, and the block then drops ``reg_ack``. The inputs
 must stay stable while ``reg_req`` is high. ``reg_ack`` never waits for the
 core, so every access ends within three ``cfg_clk`` cycles of the request,
@@ -145,8 +150,8 @@ stays stable while the core copies it. The core copies the commit set into its
 shadow in one cycle between frames, after the last pixel row of a frame's last
 tile has left the blend and before the search of the next frame's first tile,
 or at once while it has no frame in hand (after a reset, until the streams are
-matched). It acknowledges when the search of the first tile processed with the
-copy starts, and keeps that tile's frame number (``tuser[2:1]`` of its ISP
+matched). It acknowledges when it takes the first tile processed with the copy
+for its search, and keeps that tile's frame number (``tuser[2:1]`` of its ISP
 frame). The request falls when the acknowledge is seen, and the acknowledge
 falls when the request has.
 
@@ -155,7 +160,7 @@ request reaches the core, which can be a frame whose first ISP beats the block
 has already taken. ``COMMIT`` bit 0 reads 1 from the write until the
 acknowledge has fallen, and ``STATUS`` bits 3:2 then give the number of the
 first frame processed with the set. Bit 0 also reads 1 while the commit set is
-offered again after a core reset (see `Core reset alone`_).
+offered again once a core reset has ended (see `Core reset alone`_).
 
 A commit written while ``COMMIT`` bit 0 reads 1 is ignored and sets bit 1,
 which the next commit that is taken clears. Software reads bit 0 before it
@@ -165,9 +170,15 @@ later commit that is taken. A commit written while the core is held in reset
 is acknowledged by the register port at once and completes once the core runs
 and starts its first tile.
 
-``STATUS`` bit 1 is 1 while the core clears the field or works on a tile
-(search, median or blend), and bit 0 once the core has copied a set since its
-reset. Bits 1:0 reach ``cfg_clk`` through two-stage synchronizers and lag the
+A commit that changes ``SIZE`` must reach the core after the first search of
+the last frame of the old size has started and before the first search of the
+first frame of the new size, for example while both streams are held at the
+frame boundary.
+
+``STATUS`` bit 1 is 1 while the core clears the field, and from the moment it
+takes a tile whose 512 beats are in for its search, waits for the tile's strips
+included, to the end of that tile's blend. It is 0 while the core waits for a
+tile's ISP beats. Bit 0 is 1 once the core has copied a set since its reset. Bits 1:0 reach ``cfg_clk`` through two-stage synchronizers and lag the
 core by up to three ``cfg_clk`` cycles. Bits 3:2 are taken into ``cfg_clk``
 when the acknowledge is seen.
 
@@ -248,14 +259,18 @@ Core reset alone
 
 ``rst_n`` clears the core: tiles, strips and output beats in flight are lost,
 the strip counter restarts at 0 and the vector field is cleared. The registers,
-the commit set and a commit in flight on the register side are kept. After the
+the commit set and a commit in flight on the register side are kept. While the
+core is held in reset, ``COMMIT`` reads as it did before the reset, and a
+commit written then is taken and serves the first frame after it. After the
 reset ends, the core asks the register side to offer the commit set again,
 which it does through the same handshake when a commit has been made since the
 register reset, and copies it. The field is then cleared (460 cycles) while the
 streams stay idle.
 
 The core then takes beats on the ISP and reference streams, discarding them,
-until each shows the first beat of a frame, and holds each stream there. When
+until each shows the first beat of a frame. Each stream port is a two-beat
+buffer behind a registered ``tready``, so the first beat of the frame and at
+most one more are taken into it before the stream is held. When
 the two frame numbers are equal, the frame starts. Otherwise the stream that is
 behind, the one whose number ``nb`` gives ``(na - nb) mod 4`` of 1 or 2 against
 the other's ``na``, discards its whole frame and is compared again at its next
@@ -296,7 +311,9 @@ Register reset alone
 
 ``cfg_rst_n`` returns the registers to their reset values and ends any
 handshake on the register side, and clears ``COMMIT`` bit 1. The commit set and
-the core's shadow are kept, and the core goes on with its current set. A frame
+the core's shadow are kept, and the core goes on with its current set. The
+commit set loads only on a commit that the port takes, so a ``COMMIT`` write
+held across the register reset leaves it as it stands. A frame
 that starts during the register reset uses either the whole old set or the
 whole new one. The register side raises no request until the core's
 acknowledge has fallen. After a register reset, a later core reset leaves the
