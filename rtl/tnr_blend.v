@@ -320,10 +320,15 @@ module tnr_blend #(
         .gclk(mix_clock)
     );
 
+    // each lane selects its samples with a copy of the group of its own: one register that drove the
+    // selections of all eight lanes was the worst path at 7.24 ns
+    reg  [2*LANES-1:0] lane_group_q;
+
     always @(posedge mix_clock) begin
         x1_group_q <= floor_group;
         x1_lower_q <= floor_lower;
         x1_floor_q <= floor_value;
+        lane_group_q <= {LANES{floor_group}};
     end
 
     always @(posedge clk) begin
@@ -370,7 +375,7 @@ module tnr_blend #(
                 .cur_low(cur_data[10*lane +: 10]),
                 .cur_high(cur_data[10*(lane + 8) +: 10]),
                 .mix_valid(x1_valid_q),
-                .mix_group(x1_group_q),
+                .mix_group(lane_group_q[2*lane +: 2]),
                 .mix_floor(x1_floor_q),
                 .ktab(ktab),
                 .scale_valid(x2_valid_q),
