@@ -67,9 +67,7 @@
       "+test=vx_sweep",
       "+test=size_128x48",
       "+test=size_wmin",
-      "+test=size_1280x32",
-      "+test=slow_reference",
-      "+test=commit_in_core_reset"
+      "+test=size_1280x32"
     ]
   },
   "spec": "doc/specification.rst",

@@ -268,7 +268,9 @@ Blend
    each of the two block rows around it: 20 read cycles a row. ``LANES`` blend
    lanes multiply samples by their weights and accumulate them. The output mix
    follows in its own pipeline stages, and each row goes to the output packer
-   as 16 beats.
+   as 16 beats. Each lane selects its samples for the mix with a copy of the
+   group select of its own, because one register that drove the selections of
+   all eight lanes was the longest path at 7.24 ns.
 
 The window fill and the ISP fill obey these rules, which keep every read of
 stale data and every overwrite of data in use out:

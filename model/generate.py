@@ -82,10 +82,13 @@ class Case:
     buffer, which starts as `first` in both halves and takes the block's output.
     `references` then holds what the model expects the buffer to give, and sets
     the count of reference beats. With sizes given, frame f of the streams is
-    cut to the geometry of sizes[f]."""
+    cut to the geometry of sizes[f]. With scheduled given, tiles.hex covers only
+    that many leading frames, the ones that the bench runs with every stream
+    ready."""
 
     def __init__(self, name, regs, currents, references, outputs, numbers=None,
-                 frame_buffer=False, first=None, positions=None, sizes=None):
+                 frame_buffer=False, first=None, positions=None, sizes=None,
+                 scheduled=None):
         self.name = name
         self.regs = regs
         self.currents = currents
@@ -96,6 +99,7 @@ class Case:
         self.first = first if first is not None else references[0]
         self.positions = positions if positions is not None else list(range(len(outputs)))
         self.sizes = sizes if sizes is not None else [regs] * len(currents)
+        self.scheduled = scheduled if scheduled is not None else len(currents)
         self.meta = dict((field, 0) for field in META_FIELDS)
         self.extra_out = {}
         self.extra_regs = {}
@@ -145,7 +149,7 @@ class Case:
 
         # a change of size restarts the schedule, as the core reset that goes with it does
         counts = []
-        runs = itertools.groupby((size.width, size.height) for size in self.sizes)
+        runs = itertools.groupby((size.width, size.height) for size in self.sizes[:self.scheduled])
         for run, ((width, height), group) in enumerate(runs):
             schedule = Schedule(width, height, len(list(group))).run()
             counts += schedule.counts()
@@ -288,48 +292,6 @@ def register_reset():
     return case
 
 
-def resize():
-    """Set A at 128x32 serves frames 0 and 1. Set B, with a size of 128x16, is
-    committed while a core reset holds the core between frames 1 and 2, so frame 2
-    starts from a cleared field. Its reference is what the DMA reads from frame
-    1's output at the new size, the top 16 lines with line 15 repeated below."""
-    scene = scene_textured(91)
-    background = cumulative([(2, 1), (-3, 2), (4, -1), (-2, 1)])
-    patch = cumulative([(-5, 2), (-4, -1), (-6, 1), (-3, 2)])
-    currents, first = render_sequence(scene, 128, 32, background, patch, 12, 9)
-    set_a = Registers(128, 32, penalties=(8, 24, 48, 40), floor_shift=7,
-                      updates=[(2, 0), (0, 1), (-2, 0), (0, -1), (5, 1), (-5, -1), (1, 2), (-1, -2)])
-    set_b = Registers(128, 16, penalties=(40, 400, 12, 200), floor_shift=4,
-                      updates=[(6, 2), (-6, -2), (9, 0), (-9, 0), (0, 4), (0, -4), (2, 3), (-2, -3)],
-                      strengths=[12, 14, 16, 18, 22, 26, 30, 34, 38, 42, 46, 50, 54, 58, 62, 63])
-    geometry_a = Geometry(128, 32)
-    geometry_b = Geometry(128, 16)
-    frames01, _, _ = denoise(currents[:2], first, set_a)
-    frames23, _, _ = denoise(currents[2:], frames01[1], set_b)
-
-    # frame 2 as a core would give it that kept set A, or took set B at the old size
-    kept = process_frame(currents[2], frames01[1], set_a, new_field())
-    set_b_size_a = Registers(128, 32, penalties=set_b.penalties, floor_shift=set_b.floor_shift,
-                             updates=set_b.updates, strengths=set_b.strengths)
-    unsized = process_frame(currents[2], frames01[1], set_b_size_a, new_field())
-    expected = tile_beats(frames23[0], geometry_b, 2)
-    assert expected != tile_beats(kept, geometry_a, 2)
-    assert expected != tile_beats(unsized, geometry_a, 2)
-
-    references = [first, frames01[0], frames01[1], frames23[0]]
-    case = Case("resize", set_a, currents, references,
-                [(frames01[0], 0), (frames01[1], 1), (frames23[0], 2), (frames23[1], 3)],
-                sizes=[set_a, set_a, set_b, set_b])
-    case.extra_regs["regs_b.hex"] = (set_b, "variant_writes")
-    case.meta["variant_frame"] = 2
-    case.notes.append("In the resize case out.hex holds frames 0 and 1 at 128x32 under set A and "
-                      "frames 2 and 3 at 128x16 under set B (regs_b.hex). The reference of frame 2 "
-                      "is the top 16 lines of frame 1's output, as the DMA reads them at the new "
-                      "size, with line 15 repeated below them. Set A, or set B at the old size, "
-                      "would give a different frame 2.")
-    return case
-
-
 def sized(name, width, height, frames, seed, regs, steps=None, patch=None, first=None,
           records=None):
     scene = scene_textured(seed)
@@ -347,20 +309,25 @@ def padded():
     """The scene pans right by 16 and then 12 columns and down by 8 lines a frame, so
     most vectors have vy = -8 and vx of -16 or -12. The first pixel row of a tile then
     reads window line 0 in the first columns of strip s(t), the slots that strip
-    s(t) + 3 may take only once that row is blended."""
+    s(t) + 3 may take only once that row is blended. In frame 2 the scene stands
+    still, so the zero vector wins and the padded tile row blends from window lines
+    below line 31, which the bench's slow reference delivers late."""
     regs = Registers(128, 48, penalties=(4, 20, 40, 24), floor_shift=6,
                      updates=[(-16, -8), (4, 0), (-16, -8), (0, 1), (-16, -8), (-4, 0), (-16, -8), (0, -1)])
-    steps = [(16, 8), (12, 8)]
+    steps = [(16, 8), (12, 8), (0, 0)]
     records = []
-    case = sized("padded", 128, 48, 2, 61, regs, steps=steps, patch=steps, records=records)
+    case = sized("padded", 128, 48, 3, 61, regs, steps=steps, patch=steps, records=records)
     counts = []
     for index, (dx, dy) in enumerate(steps):
         searched = [record for record in records if record.frame_index == index]
         won = sum(1 for record in searched if record.vectors[record.winner] == (-dx, -dy))
         assert 2 * won > len(searched), "padded: (%d, %d) won %d of %d blocks" % (-dx, -dy, won, len(searched))
         counts.append("(%d, %d) wins %d of the %d blocks of frame %d" % (-dx, -dy, won, len(searched), index))
-    case.notes.append("In the padded case the scene pans by (16, 8) and then (12, 8) a frame, and %s."
-                      % " and ".join(counts))
+    wins = ", ".join(counts[:-1]) + " and " + counts[-1]
+    case.notes.append("In the padded case the scene pans by (16, 8) and then (12, 8) a frame and stands "
+                      "still in frame 2, and %s. Once frame 1 has left, the testbench offers the rest of "
+                      "frame 2's reference slowly, and holds only frames 0 and 1 to the counts of "
+                      "tiles.hex." % wins)
     return case
 
 
@@ -402,12 +369,46 @@ def wide():
     """The first reference is flat, so every candidate of frame 0 has the same SAD and
     the penalties alone choose. Each type has its own penalty, the zero type the
     least and the temporal type about two floor steps more, so a penalty applied to
-    the wrong rank changes the winning SAD and with it the floor."""
-    regs = Registers(1280, 32, penalties=(60, 1000, 100, 20), floor_shift=9)
-    case = sized("wide", 1280, 32, 2, 81, regs, first=Frame(1280, 32, 512))
+    the wrong rank changes the winning SAD and with it the floor. Set B, with a
+    height of 16, is committed while a core reset holds the core between frames 1
+    and 2, so frame 2 starts from a cleared field. Its reference is frame 1's output
+    as the DMA reads it at the new size, lines 0 to 15 with line 15 repeated below."""
+    set_a = Registers(1280, 32, penalties=(60, 1000, 100, 20), floor_shift=9)
+    set_b = Registers(1280, 16, penalties=(40, 400, 12, 200), floor_shift=4,
+                      updates=[(6, 2), (-6, -2), (9, 0), (-9, 0), (0, 4), (0, -4), (2, 3), (-2, -3)],
+                      strengths=[12, 14, 16, 18, 22, 26, 30, 34, 38, 42, 46, 50, 54, 58, 62, 63])
+    steps = [(3, 1), (-2, -1), (4, 2), (-1, 1)]
+    patch = [(-5, 1), (-4, 2), (-6, -1), (-3, 0)]
+    first = Frame(1280, 32, 512)
+    scene = scene_textured(81)
+    currents, _ = render_sequence(scene, 1280, 32, cumulative(steps), cumulative(patch), 12, 81)
+    frames01, _, _ = denoise(currents[:2], first, set_a)
+    frames23, _, _ = denoise(currents[2:], frames01[1], set_b)
+
+    # frame 2 as a core would give it that kept set A, or took set B at the old size
+    geometry_a = Geometry(1280, 32)
+    geometry_b = Geometry(1280, 16)
+    kept = process_frame(currents[2], frames01[1], set_a, new_field())
+    set_b_size_a = Registers(1280, 32, penalties=set_b.penalties, floor_shift=set_b.floor_shift,
+                             updates=set_b.updates, strengths=set_b.strengths)
+    unsized = process_frame(currents[2], frames01[1], set_b_size_a, new_field())
+    expected = tile_beats(frames23[0], geometry_b, 2)
+    assert expected != tile_beats(kept, geometry_a, 2)
+    assert expected != tile_beats(unsized, geometry_a, 2)
+
+    references = [first, frames01[0], frames01[1], frames23[0]]
+    case = Case("wide", set_a, currents, references,
+                [(frames01[0], 0), (frames01[1], 1), (frames23[0], 2), (frames23[1], 3)],
+                frame_buffer=True, first=first, sizes=[set_a, set_a, set_b, set_b])
+    case.extra_regs["regs_b.hex"] = (set_b, "variant_writes")
+    case.meta["variant_frame"] = 2
     case.notes.append("In the wide case the first reference is flat at 512, so the penalties alone "
-                      "choose the winners of frame 0: spatial %d, temporal %d, update %d and zero %d."
-                      % tuple(regs.penalties))
+                      "choose the winners of frame 0: spatial %d, temporal %d, update %d and zero %d. "
+                      "Frames 2 and 3 of out.hex are at 1280x16 under set B (regs_b.hex), which is "
+                      "committed in a core reset after frame 1. The reference of frame 2 is lines 0 "
+                      "to 15 of frame 1's output, as the DMA reads them at the new size, with line 15 "
+                      "repeated below them. Set A, or set B at the old size, would give a different "
+                      "frame 2." % tuple(set_a.penalties))
     return case
 
 
@@ -610,12 +611,11 @@ def main():
         (workload, "textured scene with a moving patch, reset registers"),
         (core_reset, "frame 1 dropped and frame 3 cut short by core resets"),
         (register_reset, "set A, then set A or B from frame 3"),
-        (resize, "set B at 128x16 from frame 2, committed in a core reset"),
         (ties, "flat and periodic patterns, equal penalties"),
         (vx_sweep, "texture bands moving by -16 to +15 columns"),
         (padded, "padded bottom tile row, pan at the vector range corner"),
         (narrow, "smallest legal frame, set B from frame 2 in out_b.hex"),
-        (wide, "one full-width tile row, flat first reference"),
+        (wide, "one full-width tile row, flat first reference, 1280x16 from frame 2"),
     ]
     rows = []
     notes = []
