@@ -408,3 +408,59 @@ relaxing only setup, the frequency and tile arithmetic, IR drop at the higher
 clock, and the inclusion rules of the two configurations. It also noted that
 the testbench runs at the period of the design description, so each
 configuration's testbench and power workload must run at its own clock.
+
+The review of release 2.1 worked cases through the repair of release 2.0's RTL
+(the blend's wait for landed window lines, the offer of the commit set again
+after a core reset, and the register reset as a term of the taken commit) and
+the blend lanes' copies of the group select, by reading the RTL change against
+the interface and specification as now written, and with simulations of its
+own. It came after the release's build, so its fixes are to the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A four-phase master that raised a ``COMMIT`` write before a register
+       reset keeps its request up through the reset, since ``reg_ack`` stays
+       low in it. The commit set no longer changes in the reset, but in the
+       first ``cfg_clk`` cycle after it the request is taken as a new access,
+       commits the registers' reset values (``SIZE`` 1280x720), and the core
+       copies them at its next frame boundary. The interface draft said that
+       such a write leaves the commit set as it stands.
+     - medium
+     - The interface now states that the held write is taken after the reset
+       and commits the reset values, as the rule for the first access after a
+       reset gives. A write that stood across the reset could instead be
+       acknowledged without a commit and flagged in bit 1. That changes the
+       first-access rule and the RTL, and is not part of release 2.1.
+     - The register port's unit bench holds a ``COMMIT`` write across a
+       register reset and checks the commit set in the reset; no run checks
+       the commit after it.
+   * - Y2
+     - A commit made before a core reset and not yet acknowledged keeps
+       ``COMMIT`` bit 0 at 1 through the reset, so a second commit written in
+       the reset is ignored and sets bit 1. The interface draft said that a
+       commit written in a core reset is taken.
+     - low
+     - The interface says that such a commit is taken while bit 0 reads 0.
+     - The register port's unit bench (a commit in a core reset after earlier
+       commits) and ``test=size_1280x32``.
+
+The same review found no fault in these cases, several of them simulated on
+the repaired and on release 2.0's RTL: 128x16 frames, where every tile is
+padded, with the reference trailing from frame 1 and from frame 2 (release
+2.0's RTL failed at frame 1, tile 0, line 28) and with all three streams at
+random; the landed count's one-cycle lag and its change at a strip boundary;
+blend runs never reaching strip ``s(t) + 2``; no wait between the blend, the
+fill's line gate and a reference stream that is never held back for output; a
+commit in the first and in the last ``cfg_clk`` cycle of a core reset, a
+register reset inside a core reset, and both resets released together; the
+offer request against a commit already in flight; the register reset's term
+against the commit set's clock gate in both modes; and the lane copies of the
+group select.

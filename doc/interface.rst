@@ -261,7 +261,8 @@ Core reset alone
 the strip counter restarts at 0 and the vector field is cleared. The registers,
 the commit set and a commit in flight on the register side are kept. While the
 core is held in reset, ``COMMIT`` reads as it did before the reset, and a
-commit written then is taken and serves the first frame after it. After the
+commit written then while bit 0 reads 0 is taken and serves the first frame
+after it. After the
 reset ends, the core asks the register side to offer the commit set again,
 which it does through the same handshake when a commit has been made since the
 register reset, and copies it. The field is then cleared (460 cycles) while the
@@ -312,8 +313,10 @@ Register reset alone
 ``cfg_rst_n`` returns the registers to their reset values and ends any
 handshake on the register side, and clears ``COMMIT`` bit 1. The commit set and
 the core's shadow are kept, and the core goes on with its current set. The
-commit set loads only on a commit that the port takes, so a ``COMMIT`` write
-held across the register reset leaves it as it stands. A frame
+commit set loads only on a commit that the port takes, so it does not change
+while the register side is in reset. A ``COMMIT`` write whose request is
+still high when the reset ends is taken as a new access (see `First access
+after a reset`_) and commits the registers' reset values. A frame
 that starts during the register reset uses either the whole old set or the
 whole new one. The register side raises no request until the core's
 acknowledge has fallen. After a register reset, a later core reset leaves the

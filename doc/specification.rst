@@ -402,7 +402,7 @@ flops' clock. The block holds 344 gates, 341 of them since release 1.1.
 Some rules follow from the exact enables:
 
 * The commit set in ``cfg_clk`` loads only on a taken commit (a commit write
-  while no handshake runs), and the core's shadow only on the copy term (the
+  while no handshake runs and the register side is out of reset), and the core's shadow only on the copy term (the
   synchronized request, not yet copied, with the copy allowed). An ignored
   commit therefore changes nothing, and the shadow loads once for each commit.
 * The gate of a group whose reset value is read also opens while its domain's
@@ -980,6 +980,14 @@ The tightest figure is the 8 cycles left over tiles 1 to 3 of
 tile 3. Every RTL change is therefore judged by the tile schedule of every
 case, the 128x16 run first, and is taken only if no checked run loses its
 room.
+
+From release 2.1 ``test=size_128x48`` and ``test=size_1280x32`` go on after
+the frames in the table: the first with a third frame whose reference trails
+the block, the second with a core reset and two frames at 1280x16. The
+testbench holds only the frames in the table to the model, and the padded
+case's counts of tiles 14 and 15 now include the following frame's strips
+(1,278 cycles each). On release 2.1's RTL the workload and the 128x16 run give
+1,754 and 1,295 cycles a tile, as before.
 
 Hold margins by stage
 ~~~~~~~~~~~~~~~~~~~~~

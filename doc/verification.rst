@@ -332,6 +332,17 @@ which now have a following frame's strips to write):
  register reset loads the commit set                                           changed 3 cfg_clk cycles into the reset, width 40``
 =====================================  ======================================  ==========================================================
 
+Coverage in CI on commit 9133763 was 99.70% of lines (1,347 of 1,351) and
+99.16% of branches (712 of 718). The RTL changed, so the mutant draw is not
+release 2.0's: 28 of 30 mutants and 14 of 20 in control logic were caught.
+Seven of the eight survivors match rows of the table in Coverage and mutants
+by place and kind (all but the request synchronizer's lost reset), as read
+from the draw's list. The eighth holds the chroma
+sample extractor's read ready at 1. Both extractors take every blend run in
+the same cycle, with runs of the same length and the same window writes, so
+the chroma one is ready whenever the luma one is; that reason comes from
+reading the RTL and was not shown by a run.
+
 Each extended run was also run on release 2.0's RTL with one of the two
 repairs: with the register port's alone, ``test=size_128x48`` failed as above
 and ``test=size_1280x32`` passed, and with the blend's alone the reverse. On
@@ -351,6 +362,13 @@ Known weaknesses
   the least score without a lower rank only where a higher rank shares it too.
 * The model was checked only against a second implementation written with it,
   not against an independent one.
+* A core reset that meets the few ``cfg_clk`` cycles in which the register
+  side takes the frame number of a completed commit can leave a wrong number in
+  ``STATUS`` bits 3:2 until the set is offered again and acknowledged. This was
+  found by reading the RTL in the review of release 2.1 and holds for release
+  2.0 too; no run shows it.
+* No run checks the commit that a ``COMMIT`` write still held when a register
+  reset ends makes after it (design review, Y1).
 * ``test=size_128x48`` shows the blend's line rule with the default seed, at
   tile 4 of frame 2. Another draw of the sparse reference stream may meet the
   rule at other tiles or, in principle, not at all.
