@@ -212,7 +212,7 @@ only at a release.
  bit slices                 a SAD lane register moved 10 um from its slot   yes       ``(SAD lanes): moved 10.000 um across``
  floorplan                  a current-tile SRAM turned R180                 no        ``macro u_cur.u_bank0.u_macro is R180``
  floorplan                  ``isp_tvalid`` moved to the south edge          no        ``pin isp_tvalid ... is off its place on the north edge``
- targets                    rows 10% wider, 48.15% utilization              no        ``FAIL utilization: 48.15 % at the floorplan``
+ targets                    rows 10% wider, 48.40% utilization              no        ``FAIL utilization: 48.40 % at the floorplan``
  views                      ``isp_tvalid`` of the abstract moved to the     yes       ``isp_tvalid at 0 600.14 ... is not on the north edge``
                             west edge
 ==========================  ==============================================  ========  ======================================================

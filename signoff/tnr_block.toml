@@ -144,7 +144,7 @@ needs = ["build/flow/dplace.def"]
 name = "utilization_off"
 build = "tclsh tests/faults/widen_rows.tcl build/flow/floorplan.def 10"
 command = "make AS_BUILT=1 TREE_STAGES=cts check-targets"
-says = "FAIL utilization: 48.36 % at the floorplan, target 53 %"
+says = "FAIL utilization: 48.40 % at the floorplan, target 53 %"
 needs = ["build/flow/floorplan.def", "build/flow/cts.def"]
 
 [[fault]]
