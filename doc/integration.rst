@@ -4,14 +4,58 @@ Integration notes
 The block ``tnr`` is delivered as a hard macro for the camera processor's top
 level. ``make views`` writes its views to ``build/flow/views`` and checks them
 against each other and against the routed block. These notes describe release
-2.0 (commit 9ef8765), the block as now delivered. Its measured figures come
-from run ``release_2_0``, ``make signoff`` on that commit in a clean clone
-with an empty build folder. Where release 2.0's figure is not given, the older
+2.1 (commit 68da62c), the block as now delivered. Its measured figures come
+from run ``release_2_1``, ``make signoff`` on that commit in a clean clone
+with an empty build folder. Where release 2.1's figure is not given, the older
 one still stands and is marked with its release and run, as for the
 TopMetal2 feed of the placement check.
 
 Changes by release
 ------------------
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 repairs three faults of release 2.0's RTL: the blend of a padded
+tile row now waits for the window lines that it reads when the reference
+stream trails the block, a commit written while the core is held in reset is
+taken, and a ``COMMIT`` write held across a register reset no longer loads the
+commit set. The interface, sections Commit, Core reset alone and Register
+reset alone, and the specification, section Tile schedule, give the rules.
+With every stream ready the block takes the same cycles as before, and every
+output beat of release 2.0's cases is unchanged. Each blend lane also takes a
+copy of the mix's group select, which changes no cycle.
+
+The block was built again by the flow, at 7.24 ns, and is signed off under
+``tnr_138`` and ``tnr`` on one build as before. Outline, supplies, clocks,
+modes, constraints and port budgets are release 2.0's. Every pin keeps its
+edge and its set of layers, but the abstract is not pin-compatible with
+release 2.0: 229 of the 235 signal pins moved along their edge and 57 changed
+between Metal2 and Metal4 or back. The top must route to the pins again from
+the new abstract and time every port again with the new models.
+
+==========================================  ========================  ========================
+ Figure                                     Release 2.0               Release 2.1
+==========================================  ========================  ========================
+ Utilization at the floorplan               53.19%                    53.24%
+ Flops / clock gates                        12,109 / 344              12,148 / 344
+ Placed cells, sign-off count               62,700                    62,735
+ Standard-cell area, routed                 1,250,252 um2             1,253,613 um2
+ Hold cells, routed                         194                       638
+ Power, workload, typical corner            60.7 mW at 138.1 MHz,     60.3 mW at 138.1 MHz,
+                                            51.7 mW at 117.5 MHz      51.4 mW at 117.5 MHz
+ ``clk`` insertion delay, registers         1.857 to 1.969 ns         2.121 to 2.261 ns
+ ``clk`` skew, registers                    0.112 ns                  0.140 ns
+ ``clk`` insertion delay, SRAM clock pins   0.812 to 0.831 ns         0.787 to 0.809 ns
+ ``cfg_clk`` insertion delay, registers     1.003 to 1.044 ns         1.081 to 1.118 ns
+ ``cfg_clk`` skew, registers                0.040 ns                  0.037 ns
+ ``clk`` mean register arrival, sign-off    1.988 ns                  2.288 ns
+ ``clk`` port skew, sign-off                0.062 ns                  0.073 ns
+ ``scan_en`` setup in the models, slow /    12.76 / 5.03 ns           10.65 / 3.99 ns
+ fast
+ Highest input antenna ratio of the         163.9 (``reg_wdata[4]``)  195.5 (``reg_wdata[8]``)
+ block's own wiring
+==========================================  ========================  ========================
 
 Release 2.0
 ~~~~~~~~~~~
@@ -54,8 +98,8 @@ pins with ``clk`` and ``rst_n`` south below it, and the register port and scan
 pins west at the channel's height), in an order that follows the new
 netlist. Of the 235 signal pins, 219 moved along their edge, and 62 stream
 pins changed between Metal2 and Metal4. The top must route to the block's
-pins again from the new abstract. The pin list of this release is given under
-`Pins`_, regenerated from the abstract of run ``release_2_0``. A build that
+pins again from the new abstract. Release 2.0's pin list is doc/tnr_pins.rst
+as committed at 9ef8765. A build that
 kept release 1.2's pin places missed setup at 7.24 ns and the clock skew
 target, so the pins were not kept (run ``release_2_0``, Attempts that failed).
 
@@ -209,9 +253,9 @@ on its planned edge and layer; obstructions on Metal1 to Metal5 and nothing on
 TopMetal2; every pin's antenna figures recomputed from the routed nets; each
 model's setup, hold and clock-to-output arcs within 2% or 10 ps of the routed
 block's own timing at that corner; and the scan order traced through the
-delivered netlist. In run ``release_2_0`` it passed at both corners, with
-916 arcs compared at each (67,936 checks in all at the slow corner and 68,027
-at the fast).
+delivered netlist. In run ``release_2_1`` it passed at both corners, with
+916 arcs compared at each (68,131 checks in all at the slow corner and
+68,222 at the fast).
 
 Outline and placement
 ---------------------
@@ -235,14 +279,14 @@ its whole outline, so the top may route only TopMetal2 over it.
 
 The check then times the top at each corner, a corner a session, from the
 models and the block's own constraints on the top's pins, with ideal clocks
-at the top. In run ``release_2_0``, with release 2.0's views and pins, a
+at the top. In run ``release_2_1``, with release 2.1's views and pins, a
 channel of 50.4 um on every side was enough, with no global-route overflow, no
-router marker and no antenna violation, and the 235 nets took 11,693 um of
-wire, the longest 49.8 um. At 7.24 ns the worst slacks were +1.469 ns for
-setup and +0.409 ns for hold at the slow corner, and +2.597 ns for setup and
-+0.147 ns for hold at the fast corner, with no buffer in the top. With release
-1.2's models at 8.51 ns they had been +1.787 ns, +0.402 ns and, for hold at
-the fast corner, +0.143 ns (run ``release_1_2``).
+router marker and no antenna violation, and the 235 nets took 11,694 um of
+wire, the longest 50.7 um. At 7.24 ns the worst slacks were +1.298 ns for
+setup and +0.402 ns for hold at the slow corner, and +2.567 ns for setup and
++0.170 ns for hold at the fast corner, with no buffer in the top. With release
+2.0's models they had been +1.469 ns, +0.409 ns, +2.597 ns and +0.147 ns (run
+``release_2_0``).
 These figures show that the wires from the die edge to the block's pins cost
 little. They are not a tight check of the port budgets, because the top's
 timer takes the models' clock-tree delay at the block's clock pin rather than
@@ -253,22 +297,22 @@ Pins
 ----
 
 All 235 signal pins are 0.2 x 0.72 um (0.72 x 0.2 um on the west edge) and
-stand on the outline. Their places are release 2.0's, placed anew since
-release 1.2 (see `Release 2.0`_).
+stand on the outline. Their places are release 2.1's, placed anew since
+release 2.0 (see `Release 2.1`_).
 
 ==========================  ======  ================  ==============================
  Interface                  Edge    Layers            Position (um)
 ==========================  ======  ================  ==============================
  current-tile stream        north   Metal2, Metal4    x 1,793.76 to 1,833.12
- reference window stream    south   Metal2, Metal4    x 1,794.72 to 1,828.32
- denoised tile stream       south   Metal2, Metal4    x 1,793.76 to 1,833.12
- ``clk``, ``rst_n``         south   Metal4, Metal2    x 1,794.72 and 1,793.76
- register port              west    Metal3            y 219.24 to 1,001.70
- scan                       west    Metal3            y 215.88 to 643.86
+ reference window stream    south   Metal2, Metal4    x 1,793.76 to 1,823.04
+ denoised tile stream       south   Metal2, Metal4    x 1,811.52 to 1,833.12
+ ``clk``, ``rst_n``         south   Metal4            x 1,794.72 and 1,794.24
+ register port              west    Metal3            y 218.82 to 1,001.70
+ scan                       west    Metal3            y 215.46 to 644.28
 ==========================  ======  ================  ==============================
 
 The pin list gives every pin's edge, layer and centre. It is generated from
-the abstract of run ``release_2_0`` by ``scripts/pin_list.py`` (``make
+the abstract of run ``release_2_1`` by ``scripts/pin_list.py`` (``make
 pin-list``):
 
 .. include:: tnr_pins.rst
@@ -287,28 +331,30 @@ and ``VSS`` alternating every 37.8 um, each crossing joined by two TopVia2
 cuts of 0.9 um at a 1.96 um pitch (752 vias on ``VDD`` and 768 on ``VSS``),
 and fed every pin of both nets.
 
-On the workload at the typical corner the block draws 60.73 mW at 138.1 MHz
-and 51.72 mW at 117.5 MHz (run ``release_2_0``), in the sign-off's grouping:
+On the workload at the typical corner the block draws 60.34 mW at 138.1 MHz
+and 51.39 mW at 117.5 MHz (run ``release_2_1``), in the sign-off's grouping:
 
 ========================  ====================  ====================
  Group                    138.1 MHz             117.5 MHz
 ========================  ====================  ====================
- clock network            10.29 mW              8.77 mW
- sequential               21.22 mW              18.07 mW
- combinational            8.07 mW               6.87 mW
+ clock network            9.97 mW               8.51 mW
+ sequential               21.27 mW              18.11 mW
+ combinational            7.94 mW               6.76 mW
  SRAMs                    21.15 mW              18.01 mW
  leakage                  0.02 mW               0.02 mW
- total                    60.73 mW              51.72 mW
+ total                    60.34 mW              51.39 mW
 ========================  ====================  ====================
 
 At 138.1 MHz that is about 51 mA on each rail at 1.2 V, or about 1.1 mA for
 each TopMetal1 pin. The activity comes from a simulation without cell delays,
-so glitch power is not included. The block's own static drop, with every
-TopMetal1 pin held at the supply, is 0.214% of the supply (2.57 mV) on ``VDD`` at 138.1 MHz and 0.182%
-(2.19 mV) at 117.5 MHz (run ``release_2_0``). Release 1.2's
-was 0.150% of the supply (1.80 mV) on ``VDD`` at 117.5 MHz (run
-``release_1_2``). The rest of the 3% budget is the chip's, for its grid down
-to the TopMetal1 pins.
+so glitch power is not included. The specification limits the static drop to
+3% of 1.08 V (32 mV) on each rail. The block's own drop, with every TopMetal1
+pin held at the supply, is 2.60 mV on ``VDD`` at 138.1 MHz and 2.22 mV at
+117.5 MHz, 0.241% and 0.205% of 1.08 V (run ``release_2_1``). Release 2.0's
+was 2.57 mV (0.238%) and 2.19 mV (0.203%), and release 1.2's 1.80 mV (0.167%)
+at 117.5 MHz. The sign-off measures the drop at the typical corner and holds it
+to 2.7% of that corner's 1.2 V, which is the same 32.4 mV. The rest of the
+32 mV is the chip's, for its grid down to the TopMetal1 pins.
 
 Clocks
 ------
@@ -317,9 +363,9 @@ The ``clk`` tree starts at the port buffer. Two lead buffers (sg13g2_buf_8)
 follow it ahead of the register tree's root. The SRAM clock pins have a
 branch of their own, which starts at a root buffer (sg13g2_buf_16) beside the
 ``clk`` pin and does not pass the lead buffers. The SRAM clock therefore
-reaches the macros 1.03 to 1.16 ns ahead of their pin registers at the slow
-corner with nominal wires (1.06 to 1.21 ns on the slow view's parasitics, and
-0.40 to 0.51 ns at the fast corner). The read path and the hold at the SRAM
+reaches the macros 1.31 to 1.47 ns ahead of their pin registers at the slow
+corner with nominal wires (1.37 to 1.55 ns on the slow view's parasitics, and
+0.53 to 0.66 ns at the fast corner). The read path and the hold at the SRAM
 inputs need that lead. ``cfg_clk`` has a small tree on the west.
 
 The block holds 344 clock gates (sg13g2_slgcp_1), one for each group of eight
@@ -327,14 +373,14 @@ or more flops of one domain that loads under one enable. Each gate is a sink
 of its clock's tree and drives a small branch of its own, and the trees are
 balanced to the flops behind the gates. The routed clock trees are evened out
 on the extracted wires before the last hold repair. At the slow corner, with
-nominal extraction and no derate, the trees give (run ``release_2_0``):
+nominal extraction and no derate, the trees give (run ``release_2_1``):
 
 =============  ===================  ========================  ===========
  Clock         Sinks                Insertion delay (ns)      Skew (ns)
 =============  ===================  ========================  ===========
- ``clk``       registers            1.857 to 1.969            0.112
- ``clk``       SRAM clock pins (8)  0.812 to 0.831
- ``cfg_clk``   registers            1.003 to 1.044            0.040
+ ``clk``       registers            2.121 to 2.261            0.140
+ ``clk``       SRAM clock pins (8)  0.787 to 0.809
+ ``cfg_clk``   registers            1.081 to 1.118            0.037
 =============  ===================  ========================  ===========
 
 The top sees the block's clock arrival through the Liberty models, as
@@ -344,8 +390,8 @@ capacitance is 1.12 times the nominal, so their slow figures lie above those
 of the table.
 
 The block's port budgets count from the mean clock arrival at its registers,
-which the sign-off command puts at 1.988 ns on ``clk`` (its figure
-``clock_latency_ns``), with a port skew of 0.062 ns. The top should balance
+which the sign-off command puts at 2.288 ns on ``clk`` (its figure
+``clock_latency_ns``), with a port skew of 0.073 ns. The top should balance
 its own flops at the stream ports against that arrival. ``clk`` and
 ``cfg_clk`` are asynchronous, and neither tree needs balancing against the
 other.
@@ -383,33 +429,35 @@ block's constraints for these paths and must not put the two clocks in one
 clock group.
 
 The block's own worst slacks at sign-off, with its extracted parasitics and
-5% OCV, are given in ns. Release 2.0's come from run ``release_2_0``, at
+5% OCV, are given in ns. Release 2.1's come from run ``release_2_1``, at
 7.24 ns under ``tnr_138`` unless marked; the hold slacks under ``tnr`` at
 8.51 ns are the same:
 
-===================  ===========  ==========================================
- Slack               Release 1.2  Release 2.0
-                     (8.51 ns)
-===================  ===========  ==========================================
- setup, func, slow   +0.352       +0.087 at 7.24 ns, +1.357 at 8.51 ns
- setup, func, fast   +3.254       +2.257 at 7.24 ns
- setup, shift, slow  +20.677      +24.039
- setup, shift, fast  +26.103      +27.577
- hold, func, slow    +0.347       +0.219
- hold, func, fast    +0.110       +0.064
- hold, shift, slow   +0.207       +0.178
- hold, shift, fast   +0.053       +0.053 (``cfg_rst_n`` into its
-                                  synchronizer)
-===================  ===========  ==========================================
+===================  ======================================  ==========================================
+ Slack               Release 2.0                             Release 2.1
+===================  ======================================  ==========================================
+ setup, func, slow   +0.087 at 7.24 ns, +1.357 at 8.51 ns    +0.075 at 7.24 ns, +1.345 at 8.51 ns
+ setup, func, fast   +2.257 at 7.24 ns                       +2.075 at 7.24 ns
+ setup, shift, slow  +24.039                                 +23.792
+ setup, shift, fast  +27.577                                 +27.495
+ hold, func, slow    +0.219                                  +0.200
+ hold, func, fast    +0.064                                  +0.077
+ hold, shift, slow   +0.178                                  +0.171
+ hold, shift, fast   +0.053 (``cfg_rst_n`` into its          +0.077 (a window fill register into the
+                     synchronizer)                           scan input of a current-tile SRAM's input
+                                                             register)
+===================  ======================================  ==========================================
 
-The worst setup path at 7.24 ns runs from the group select of the chroma
-blend's mix (``x1_group_q``) into a lane's ``strength_q`` register.
+The worst setup path at 7.24 ns runs from the luma extractor's run tag
+(``u_luma_extract.run_tag_q``) into a luma blend lane's ``product_q``
+register.
 
 Frame-buffer DMA
 ----------------
 
-The DMA must serve the reference stream from the frame buffer as it stands
-and never hold it back to wait for output tiles, or the block and the DMA can
+The DMA writes each frame's output into a buffer other than the one that it
+reads that frame's reference from. It must serve the reference stream from the
+frame buffer as it stands and never hold it back to wait for output tiles, or the block and the DMA can
 wait for each other after a core reset. Reading at most 256 beats ahead of the
 beat that the block takes keeps every read behind the output of the previous
 frame at every legal frame size. The interface description gives the rule.
@@ -417,17 +465,17 @@ frame at every legal frame size. The interface description gives the rule.
 Scan
 ----
 
-There are eight chains with 12,109 flops in all. Chains 0 to 6 run on ``clk``
+There are eight chains with 12,148 flops in all. Chains 0 to 6 run on ``clk``
 and chain 7 on ``cfg_clk``. Each shifts from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz with ``scan_mode`` and ``scan_en`` at 1, one bit a
 rising edge of the chain's clock. ``scan_en`` is the test enable of all 344
 clock gates as well as the shift select of the scan flops, so at 1 it opens
-every gate and each flop shifts on every edge. In release 2.0's models
-``scan_en`` has the largest setup, 12.76 ns before ``clk`` at the slow corner
-and 5.03 ns at the fast corner (run ``release_2_0``; release 1.1's models gave
-10.0 and 3.7 ns). ``scan_en`` should change only in shift-speed cycles. The scan order is in ``tnr_scan.tsv``. The views check traces every
+every gate and each flop shifts on every edge. In release 2.1's models
+``scan_en`` has the largest setup, 10.65 ns before ``clk`` at the slow corner
+and 3.99 ns at the fast corner (run ``release_2_1``; release 2.0's models gave
+12.76 and 5.03 ns). ``scan_en`` should change only in shift-speed cycles. The scan order is in ``tnr_scan.tsv``. The views check traces every
 chain through the delivered netlist, and ``make signoff`` runs a shift
-simulation through all eight, which passed in run ``release_2_0``. Capture
+simulation through all eight, which passed in run ``release_2_1``. Capture
 patterns were not generated.
 
 Antennas
@@ -441,20 +489,17 @@ net into the block. Outputs are protected by their drivers. The kit's antenna
 deck passes some faults that cross a block edge, so the top's GDS should also
 go through a stricter check.
 
-In release 2.0's abstract (run ``release_2_0``, read from the LEF of that
+In release 2.1's abstract (run ``release_2_1``, read from the LEF of that
 build) the 147 inputs have 0.18 to 0.73 um2 of gate area, and the six that
 nothing reads (``isp_tlast``, ``dma_ref_tlast``, ``reg_wdata[14]``,
 ``reg_wdata[15]``, ``reg_wdata[30]`` and ``reg_wdata[31]``) carry none. The
 88 outputs have 0.7086 um2 of diffusion area each. No input has a diode inside
-the block. The block's own wiring brings ``reg_wdata[4]`` to a cumulative
-ratio of 163.9 of the 200 allowed, and ``reg_write`` (160.5),
-``reg_wdata[7]`` (157.6), ``reg_wdata[17]`` (152.4), ``reg_wdata[23]``
-(143.1), ``rst_n`` (116.8), ``scan_in[5]`` (102.5) and ``scan_in[1]`` (100.1)
-lie above 100. Those eight need a diode beside the pin on the top's side, or
-a change to a higher layer right at the pin, unless the top's own wire to
-them is short. In releases 1.1 and 1.2 (run ``release_1_1``) the highest was
-``cfg_rst_n`` at 188.2, and ``reg_wdata[20]`` and ``reg_wdata[21]`` had a
-diode inside the block.
+the block. The block's own wiring brings ``reg_wdata[8]`` to a cumulative
+ratio of 195.5 of the 200 allowed, and no other input above 70 (``rst_n``
+69.8, ``dma_ref_tdata[17]`` 68.6). ``reg_wdata[8]`` needs a diode beside the
+pin on the top's side, or a change to a higher layer right at the pin. In
+release 2.0 the highest was ``reg_wdata[4]`` at 163.9, with eight inputs
+above 100.
 
 Density
 -------

@@ -5,10 +5,12 @@ One row for each run that decided something. Setup slack is the worst in
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, hold the worst over the modes at the fast corner; from release
 2.0 on, setup is at 7.24 ns under ``tnr_138`` unless the row says otherwise.
-Each run has a record of the same name. runs/signoff.csv holds the figures of
-run ``release_2_0`` under the names ``tnr_138`` and ``tnr``, written with
+Each run has a record of the same name, except ``release_2_1_first``, whose
+record is in runs/release_2_1.rst. runs/signoff.csv holds the figures of run
+``release_2_1`` under the names ``tnr_138`` and ``tnr``, written with
 ``--record`` on its build, beside those of run ``release_1_2`` under
-``tnr_frame_sad``. Those of release 1.1 are in the file as committed at
+``tnr_frame_sad``. Those of run ``release_2_0`` are in the file as committed
+at 7dfd874. Those of release 1.1 are in the file as committed at
 7cc168b, and those of release 1.0 as committed at 3d3a44b.
 
 =====================  ==================================  ========  ========  ==========  =============================  ========================  ==============
@@ -44,6 +46,16 @@ run ``release_2_0`` under the names ``tnr_138`` and ``tnr``, written with
                        faults and record: electrical FAIL
  release_2_0           GDS at 7.24 ns, whole sign-off of   +0.087    0.000     +0.053      none over raw capacity         0, main and extra rules   1,250,252
                        ``tnr_138`` and ``tnr`` (+1.357 at
+                       8.51 ns) with extra rules: PASS
+                       both; release runs on the same
+                       build: PASS both
+ release_2_1_first     GDS at 7.24 ns on the repaired      +0.075    0.000     +0.077      none over raw capacity         0, main and extra rules   1,253,613
+                       RTL, whole sign-off of ``tnr_138``
+                       and ``tnr``: faults FAIL both
+                       (a planted fault's expected
+                       message)
+ release_2_1           the same build, whole sign-off of   +0.075    0.000     +0.077      none over raw capacity         0, main and extra rules   1,253,613
+                       ``tnr_138`` and ``tnr`` (+1.345 at
                        8.51 ns) with extra rules: PASS
                        both; release runs on the same
                        build: PASS both

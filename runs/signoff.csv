@@ -1,34 +1,34 @@
 name,figure,value
 tnr,bench_tile_cycles,1754
 tnr,bench_tile_cycles_wmin,1295
-tnr,cell_area_um2,1.25025e+06
+tnr,cell_area_um2,1.25361e+06
 tnr,core_area_um2,4.38011e+06
 tnr,die_area_um2,4.41566e+06
 tnr,excepted_endpoints,1100
 tnr,exceptions,14
-tnr,hold_slack_ns,0.053369
+tnr,hold_slack_ns,0.077346
 tnr,max_delays_ns,48.51
 tnr,period_ns,8.51
-tnr,power_mw,51.7221
-tnr,setup_slack_ns,1.35664
-tnr,synth_cells,49617
-tnr,timed_endpoints,52906
-tnr,wire_length_um,5.14914e+06
+tnr,power_mw,51.3902
+tnr,setup_slack_ns,1.3448
+tnr,synth_cells,49623
+tnr,timed_endpoints,53074
+tnr,wire_length_um,5.19119e+06
 tnr_138,bench_tile_cycles,1754
 tnr_138,bench_tile_cycles_wmin,1295
-tnr_138,cell_area_um2,1.25025e+06
+tnr_138,cell_area_um2,1.25361e+06
 tnr_138,core_area_um2,4.38011e+06
 tnr_138,die_area_um2,4.41566e+06
 tnr_138,excepted_endpoints,1100
 tnr_138,exceptions,14
-tnr_138,hold_slack_ns,0.053369
+tnr_138,hold_slack_ns,0.077346
 tnr_138,max_delays_ns,47.24
 tnr_138,period_ns,7.24
-tnr_138,power_mw,60.7311
-tnr_138,setup_slack_ns,0.086639
-tnr_138,synth_cells,49617
-tnr_138,timed_endpoints,52906
-tnr_138,wire_length_um,5.14914e+06
+tnr_138,power_mw,60.3416
+tnr_138,setup_slack_ns,0.0748
+tnr_138,synth_cells,49623
+tnr_138,timed_endpoints,53074
+tnr_138,wire_length_um,5.19119e+06
 tnr_frame_sad,bench_tile_cycles,1754
 tnr_frame_sad,bench_tile_cycles_wmin,1295
 tnr_frame_sad,cell_area_um2,1.25898e+06

@@ -12,45 +12,88 @@ frame's summed SAD in `FSAD` to detect scene cuts.
 
 ![Routed tnr](doc/images/routed.png)
 
-The routed block of release run `release_2_0`: vector field, luma window,
+The routed block of release run `release_2_1`: vector field, luma window,
 current tile and chroma window from west to east, bank 0 of each pair in the
 north row and bank 1 in the south row, the datapath channel between them and
 the stream gap between the second and third columns.
 
 ## Targets and results
 
-Release 2.0 is one build, made with `clk` at 7.24 ns, and signed off under two
+Release 2.1 is one build, made with `clk` at 7.24 ns, and signed off under two
 configurations: `tnr_138` at 7.24 ns (138.1 MHz) and `tnr` at the
-requirements' 8.51 ns (117.5 MHz). Figures from release run `release_2_0`
-(runs/release_2_0.rst): `make signoff` on commit 9ef8765 in a clean checkout
+requirements' 8.51 ns (117.5 MHz). Figures from release run `release_2_1`
+(runs/release_2_1.rst): `make signoff` on commit 68da62c in a clean checkout
 with an empty build folder, and the release runs of both configurations on the
-same build. Release 1.2's figures are those of run `release_1_2` on commit
-6c5adc7.
+same build. Release 2.0's figures are those of run `release_2_0` on commit
+9ef8765, at 7.24 ns.
 
-| Target | Goal | `tnr_138`, 7.24 ns | `tnr`, 8.51 ns | Release 1.2, 8.51 ns |
+| Target | Goal | `tnr_138`, 7.24 ns | `tnr`, 8.51 ns | Release 2.0, 7.24 ns |
 |---|---|---|---|---|
-| Setup slack, `func`, slow corner, 5% OCV, 0.25 ns uncertainty | at least 0 | +0.087 ns | +1.357 ns | +0.352 ns |
-| Hold slack, every mode and corner, with the 0.05 ns hold uncertainty | at least 0 | +0.053 ns (`shift`, fast corner, `cfg_rst_n` into its synchronizer) | +0.053 ns | +0.053 ns |
-| Mean cycles a tile, 128x64 workload (bench `test=workload`) | at most 2,000 | 1,754 | 1,754 | 1,754 |
-| Mean cycles a tile, smallest legal frame 128x16 (bench `test=size_wmin`) | at most 2,000 | 1,295 | 1,295 | 1,295 |
-| Power, workload, typical corner | at most 64.0 mW at 138.1 MHz, 54.5 mW at 117.5 MHz | 60.7 mW | 51.7 mW | 51.9 mW |
-| Standard cells after synthesis | at most 60,000 (limit 62,000) | 49,617 | 49,617 | 49,525 |
-| Standard-cell area, routed block | at most 1,350,000 um2 | 1,250,252 um2 (62,700 placed cells, sign-off count) | same build | 1,258,983 um2 |
-| Hold cells, routed block | at most 2,500 | 194 | same build | 4,320 |
-| Clock skew, registers on `clk` (target script, extracted) | at most 0.15 ns | 0.112 ns | same build | 0.219 ns |
-| SRAM clock lead, slow corner | at least 0.81 ns (release 1.1's) | 1.03 to 1.16 ns | same build | 0.81 to 1.05 ns |
-| Die area | at most 4,760,000 um2 | 4,415,662 um2 (3,627.84 x 1,217.16 um), release 1.2's outline | same build | 4,415,662 um2 |
+| Setup slack, `func`, slow corner, 5% OCV, 0.25 ns uncertainty | at least 0 | +0.075 ns | +1.345 ns | +0.087 ns |
+| Hold slack, every mode and corner, with the 0.05 ns hold uncertainty | at least 0 | +0.077 ns (`func` and `shift`, fast corner, a window fill register into a scan input) | +0.077 ns | +0.053 ns |
+| Mean cycles a tile, 128x64 workload, frames 2 to 4 of a four-frame run (bench `test=workload`) | at most 2,000 | 1,754 | 1,754 | 1,754 |
+| Mean cycles a tile, smallest legal frame 128x16, frames 2 to 4 of a four-frame run (bench `test=size_wmin`) | at most 2,000 | 1,295 | 1,295 | 1,295 |
+| Power, workload, typical corner | at most 64.0 mW at 138.1 MHz, 54.5 mW at 117.5 MHz | 60.3 mW | 51.4 mW | 60.7 mW |
+| Standard cells after synthesis | at most 60,000 (limit 62,000) | 49,623 | 49,623 | 49,617 |
+| Standard-cell area, routed block | at most 1,350,000 um2 | 1,253,613 um2 (62,735 placed cells, sign-off count) | same build | 1,250,252 um2 |
+| Hold cells, routed block | at most 2,500 | 638 | same build | 194 |
+| Clock skew, registers on `clk` (target script, extracted) | at most 0.15 ns | 0.140 ns | same build | 0.112 ns |
+| SRAM clock lead, slow corner | at least 0.81 ns (release 1.1's) | 1.31 to 1.47 ns | same build | 1.03 to 1.16 ns |
+| Die area | at most 4,760,000 um2 | 4,415,662 um2 (3,627.84 x 1,217.16 um), release 2.0's outline | same build | 4,415,662 um2 |
 | Tie cells, routed block | at most 2,000, eight pins each at most | 1,655 | same build | 1,655 |
-| Static IR drop, each rail | at most 3% | 0.214% (2.57 mV, `VDD`) | 0.182% (2.19 mV, `VDD`) | 0.150% |
-| Port skew on `clk` | at most 0.5 ns | 0.062 ns | 0.062 ns | 0.124 ns |
+| Static IR drop, each rail | at most 3% of 1.08 V (32 mV); the sign-off judges 2.7% of the 1.2 V at which it measures, 32.4 mV | 2.60 mV, 0.241% of 1.08 V (`VDD`) | 2.22 mV, 0.205% of 1.08 V (`VDD`) | 2.57 mV, 0.238% of 1.08 V |
+| Port skew on `clk` | at most 0.5 ns | 0.073 ns | 0.073 ns | 0.062 ns |
 | DRC (KLayout, the kit's main and extra rules) | no marker | 0 markers, 862 rules | 0 markers, 862 rules | 0 markers, 862 rules |
 | LVS, antennas, router markers | clean | clean, 0, 0 | clean, 0, 0 | clean, 0, 0 |
 | Bench bit-exact on RTL and netlists (12 runs, random starts), `FSAD` after every frame | pass | pass | pass | pass |
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | 99.7% / 99.2% | 99.7% / 99.2% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
-| Planted faults of the project's own checks | each caught | 7 of 7 (10 of 10 at the release run) | 7 of 7 (10 of 10 at the release run) | 9 of 9 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 15 of 20 |
+| Planted faults of the project's own checks | each caught | 7 of 7 (10 of 10 at the release run) | 7 of 7 (10 of 10 at the release run) | 7 of 7 (10 of 10 at the release run) |
 | Scan shift through all eight chains, four-state run with `FSAD` read after each reset, bit slices, targets | pass | pass | same build | pass |
 | Hand-off views against each other and the routed block; placement in an empty top | pass | pass (916 arcs a corner; top: no overflow, no marker) | same build | pass |
+
+## Release 2.1
+
+Release 2.1 repairs three faults of release 2.0's RTL, each with a test that
+failed on release 2.0's RTL and passes now (doc/verification.rst):
+
+- A padded tile row was blended from window lines that had not landed when the
+  reference stream trailed the block, because a padded tile searches block
+  row 0 alone. The sequencer now counts the lines of strip `s(t) + 1` that
+  have landed, and each blend run waits for its line. With every stream ready
+  it never waits, so the cycles a tile and every output beat of the earlier
+  cases are unchanged.
+- A commit written while the core was held in reset, once any commit had been
+  made, was ignored, and `COMMIT` read 1 through the reset. The request to
+  offer the commit set again now rises only in the first cycle after the
+  reset.
+- A `COMMIT` write held across a register reset loaded the commit set with the
+  registers' reset values. The register reset now masks the taken commit.
+
+The repaired RTL missed setup at 7.24 ns on its first layout (-0.228 ns in the
+flow), on the blend lanes' strength paths, which lost 0.3 ns to the skew of one
+gated branch and began with the fan-out of one group-select register to eight
+lanes. The routed skew repair now judges hold without the uncertainty that the
+repair after it restores, and each blend lane has a copy of the group select of
+its own, which changes no cycle (runs/release_2_1.rst). The build was made
+again by the flow, so the pins moved along their edges (see Open).
+
+The sign-off's limits now hold the IR drop to 2.7% of 1.2 V, the
+specification's 3% of 1.08 V, and scan chain 7, which runs on `cfg_clk`, to
+the register port's 9.0 ns port budget in `func`.
+
+Release 2.1 is commit 68da62c. Its release run, `release_2_1`
+(runs/release_2_1.rst), is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+that commit in a clean clone with an empty build folder: it rebuilt the block
+to GDS and views, gave SIGNOFF PASS tnr_138 and SIGNOFF PASS tnr, both whole
+with the kit's extra DRC rules, and passed the views check, the placement
+check and the project's own scripts, ending with status 0 after 90 minutes.
+`signoff run signoff/tnr_138.toml --release` and `signoff run
+signoff/tnr.toml --release` then passed on the same build, each into a folder
+of its own and with the locked limits beside the clone (SIGNOFF PASS, 31
+items, the lock's 3 and the record's 17 figures equal, 10 planted faults
+caught). runs/signoff.csv holds that build's figures under both names. The
+commits after 68da62c change only records, documents and the picture.
 
 ## Release 2.0
 
@@ -58,45 +101,16 @@ Release 2.0 implements the block again from its RTL, with release 1.2's frame
 SAD unit now in the sources, with `clk` at 7.24 ns: 920 tiles of a 720p
 frame, 75 frames a second and 2,000 cycles a tile need 138.0 MHz. Function,
 cycle timing, ports, pins by edge, modes, the bit slices, the floorplan and
-every output beat are release 1.2's, and the testbench and its cases are
-release 1.2's. The functional constraints take the `clk` period from
-`CLK_PERIOD_NS`, 7.24 ns by default, which the flow uses at every stage;
-`signoff/tnr.toml` sets 8.51 ns in its `func` mode and runs its bench and
-power workload at 117.5 MHz, and both configurations include one project part,
-`signoff/tnr_block.toml`. The specification's section "Release 2.0: the 138
-MHz grade" derives the period, the turnaround loop, the SRAM clock lead, the
-schedule's room on every case and the hold margins, and the design review's X1
-to X5 give the reasons.
-
-No RTL change was needed: the worst paths at 7.24 ns lie in the blend lanes'
-strength selection, outside the turnaround loop, and placement, sizing and
-cone rebuilding closed them (runs/grade_trial.rst). The layout changed:
-
-- Two buffers ahead of the register tree lengthen the SRAM clock lead from
-  0.76 to 0.97 ns to 1.03 to 1.16 ns, above the 0.94 ns that the SRAM inputs'
-  hold needs, which took the hold cells from 4,320 in release 1.2 to 194.
-- Hold is repaired with 20 ps of margin before routing and none over the
-  specification's 0.05 ns on the routed block, on each corner's parasitics in
-  both modes, extracted again after each repair route.
-- Estimates and extraction take the vias' resistance from the technology LEF,
-  as sign-off does; before, the flow's routed stages read a fifth of
-  sign-off's wire resistance.
-- The routed clock trees are evened out before the last hold repair: `clk`'s
-  register skew fell from 0.197 to 0.112 ns.
-- The outline is release 1.2's, but the pins are placed anew on the same
-  edges, so the abstract is not pin-compatible with release 1.2 (see Open).
-
-Release 2.0 is commit 9ef8765. Its release run, `release_2_0`
-(runs/release_2_0.rst), is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-that commit in a clean clone with an empty build folder: it rebuilt the block
-to GDS and views, gave SIGNOFF PASS tnr_138 and SIGNOFF PASS tnr, both whole
-with the kit's extra DRC rules, and passed the views check, the placement
-check and the project's own scripts, ending with status 0 after 3 hours 48
-minutes. `signoff run signoff/tnr_138.toml --release` and `signoff run
-signoff/tnr.toml --release` then passed on the same build, each into a
-folder of its own (SIGNOFF PASS, 31 items, the record's 17 figures equal).
-runs/signoff.csv holds that build's figures under both names. The commits
-after 9ef8765 change only records, documents and the picture.
+every output beat are release 1.2's. The functional constraints take the `clk`
+period from `CLK_PERIOD_NS`, 7.24 ns by default, which the flow uses at every
+stage; `signoff/tnr.toml` sets 8.51 ns in its `func` mode and runs its bench
+and power workload at 117.5 MHz, and both configurations include one project
+part, `signoff/tnr_block.toml`. The specification's section "Release 2.0: the
+138 MHz grade" derives the period, the turnaround loop, the SRAM clock lead,
+the schedule's room on every case and the hold margins, and the design
+review's X1 to X5 give the reasons. Release 2.0 is commit 9ef8765, signed off
+by run `release_2_0` (runs/release_2_0.rst), whole and at release, under both
+configurations.
 
 The hand-off views serve both clocks: the Liberty models carry the block's
 own timing, and the hand-off constraints take the `clk` period from
@@ -116,15 +130,17 @@ clock gates for load enables and shared ties (run `release_1_1`), and release
 rebuilt from its own commit: `git checkout COMMIT`, then `make signoff
 THREADS=8` in an empty build folder. Their records are in runs/, and
 runs/signoff.csv keeps release 1.2's recorded figures under `tnr_frame_sad`
-beside release 2.0's under `tnr_138` and `tnr`. No tag marks a release in this
-repository.
+beside release 2.1's under `tnr_138` and `tnr`; release 2.0's are in the file
+as committed at 7dfd874. No tag marks a release in this repository.
 
 ## Open
 
-- The abstract is not pin-compatible with release 1.2. The outline and each
-  pin's edge are release 1.2's, but a build that kept release 1.2's pin places
-  missed setup at 7.24 ns and the clock skew target in three attempts
-  (runs/release_2_0.rst), so the pins are placed anew along the same edges.
+- The abstract is not pin-compatible with release 2.0: the outline, each pin's
+  edge and its set of layers are release 2.0's, but the flow places the pins
+  anew from the netlist, and 229 of the 235 signal pins moved along their edge
+  (doc/integration.rst). Release 2.0 had likewise moved them from release
+  1.2's places, which three attempts to keep had missed setup at 7.24 ns or the
+  clock skew target (runs/release_2_0.rst).
 - The kit's density rules were not run: the chip fills the block. The IR drop
   does not include the chip's TopMetal2 feed.
 - The placement check's timing of the top shows that the top's wires cost
@@ -137,9 +153,15 @@ repository.
 - The blend units' power-up unknowns that synthesis reports, and the
   capacitance limit that synthesis does not read, stand with their reasons in
   the specification's section Synthesis warnings.
-- Setup at 7.24 ns is met by 0.087 ns, on the blend lanes' strength paths, 32
-  to 53 cells deep; a later change of the RTL or flow there should be judged
+- Setup at 7.24 ns is met by 0.075 ns, on the blend lanes' product and
+  strength paths; a later change of the RTL or flow there should be judged
   against that margin.
+- A `COMMIT` write whose request stands across a register reset is taken as a
+  new access when the reset ends and commits the registers' reset values, as
+  the interface now states (design review, Y1).
+- `reg_wdata[8]` reaches an antenna ratio of 195.5 of the 200 allowed within
+  the block, so the top needs a diode or a layer change at that pin
+  (doc/integration.rst).
 
 No item is pending, so there is no signoff/pending file.
 
@@ -155,9 +177,9 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
   equivalence of the placed netlist with the RTL, the early sign-off run of
   `tnr_138` on the placed layout, and the floorplan check. `.ci/run` runs it
   after installing what it needs. In a clean clone with an empty home folder
-  and no locked copy beside it, with six threads, it passed on commit 52aac02
-  in 11 minutes 45 seconds and on commit 7dfd874, which records run
-  `release_2_0`, in 10 minutes 57 seconds.
+  and no locked copy beside it, with six threads, it passed on commit 68da62c,
+  release 2.1, in 7 minutes 39 seconds (and on 9133763 in 7 minutes 18
+  seconds).
 - `make gds` builds the block to GDS, and `make views` its hand-off views
   (GDS, LEF, Liberty for the slow and fast corners, netlist with the scan
   order, SPEF, SDC) and checks them.
@@ -167,13 +189,13 @@ OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
   run, bit slices, and the utilization, clock, tie and hold-cell targets).
   Give every make call the same `THREADS` (8 for the recorded runs): each
   stage's checkpoint records it, and a call with another count rebuilds the
-  stages. In run `release_2_0` the flow reached the views in under 5
+  stages. In run `release_2_1` the flow reached the views in under 5
   minutes, and the slowest deck of the kit's extra DRC rules, which runs on
-  one core, took most of the 3 hours 48 minutes.
+  one core, took most of the 90 minutes.
 - `CLK_PERIOD_NS` builds the same RTL at another period, in a build folder of
   its own (`BUILD=...`), which sign-off judges with `-D flow=FOLDER`: 8.51 ns
-  gives the fallback build for `tnr` that the specification names. Release
-  2.0 did not need it, and no such build was run.
+  gives the fallback build for `tnr` that the specification names. Releases
+  2.0 and 2.1 did not need it, and no such build was run.
 - `python3 scripts/tile_schedule.py` runs the bench of a configuration and
   prints every run's tile schedule against the model's count, for comparing
   the schedule before and after an RTL change.
