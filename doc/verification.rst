@@ -346,10 +346,11 @@ reading the RTL and was not shown by a run.
 Each extended run was also run on release 2.0's RTL with one of the two
 repairs: with the register port's alone, ``test=size_128x48`` failed as above
 and ``test=size_1280x32`` passed, and with the blend's alone the reverse. On
-the repaired RTL all twelve runs and the unit benches pass. With its first
-check taken out, the sequence of the core reset read ``COMMIT`` as 3 after the
-commit on release 2.0's RTL, and the output then failed at the first beat of
-frame 2 that set A gives differently. In the padded case frame 2 stands still,
+the repaired RTL all twelve runs and the unit benches pass. In a first form
+of the sequence, on a case of its own that went from 128x32 to 128x16, a copy
+of the testbench with its register checks taken out read ``COMMIT`` as 3 after
+the commit on release 2.0's RTL, and its output check then failed at the first
+beat of frame 2 that set A gives differently. In the padded case frame 2 stands still,
 so the zero vector wins and the padded tile row reads window lines below 31; a
 third pan of (8, 8) had kept those reads within lines 0 to 31 and passed on
 release 2.0's RTL. Frame 2 of the wide case takes lines 0 to 15 of frame 1's
